@@ -1,0 +1,159 @@
+# PUCCH receiver build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+BUILD := build
+TECH_DIR := $(BUILD)/tech
+SIGNOFF_SDC_DIR := /opt/signoff
+CARRIER := pucch_carrier
+TOP := pucch_rx
+
+include tools/tools.mk
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
+# content of its inputs and not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); printf '%s\n' $(2); } | sha256sum > $@.$$$$$$$$; \
+	if cmp -s $@.$$$$$$$$ $@; then rm -f $@.$$$$$$$$; else mv $@.$$$$$$$$ $@; echo "stamp: $@ changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# RTL file lists of the sign-off design files
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+CARRIER_FILES ?= $(call design_files,designs/$(CARRIER).json)
+TOP_FILES ?= $(call design_files,design.json)
+
+# technology set-up
+$(TECH_DIR)/inputs.sha: FORCE
+	$(call stamp,flow/tech/tech.py,$(FLOW_HOME))
+
+$(TECH_DIR)/tech.mk: $(TECH_DIR)/inputs.sha
+	python3 flow/tech/tech.py --out $(TECH_DIR)
+
+tech: $(TECH_DIR)/tech.mk
+.PHONY: tech
+
+include $(TECH_DIR)/tech.mk
+
+# synthesis
+SYNTH_ENV = SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" RC_TCL="$(RC_TCL)" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)
+
+CARRIER_VIEW_LIB := $(BUILD)/$(CARRIER)/views/$(CARRIER)_ss.lib
+CARRIER_VIEW_LEF := $(BUILD)/$(CARRIER)/views/$(CARRIER).lef
+
+# level, files, block views, black boxes, hierarchy kept, folder
+define synth_rules
+$(BUILD)/$(1)/$(6)/inputs.sha: FORCE
+	@test -n "$(2)" || { echo "synthesis: no RTL file list for $(1)"; exit 1; }
+	$$(call stamp,$(2) constraints/$(1).func.sdc tools/synth.tcl $(TECH_DIR)/tech.mk $(3),$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(4) $(5))
+
+$(BUILD)/$(1)/$(6)/synth.v: $(BUILD)/$(1)/$(6)/inputs.sha
+	@echo "synthesis: $(1) into $$(@D)"
+	@$(SYNTH_ENV) SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$(2)" SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_BLOCK_LIBS="$(filter %.lib,$(3))" SYNTH_BLOCK_LEFS="$(filter %.lef,$(3))" \
+	SYNTH_BLACKBOXES="$(4)" SYNTH_KEEP_HIERARCHY=$(5) \
+	$(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $$(@D)/synth.log || true
+	python3 scripts/unit_counts.py $$@ --top $(1) --depth 2 --out $$(@D)/units.txt
+endef
+
+$(eval $(call synth_rules,$(CARRIER),$(CARRIER_FILES),,,0,synth))
+$(eval $(call synth_rules,$(TOP),$(TOP_FILES),$(wildcard $(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF)),$(CARRIER),0,synth))
+$(eval $(call synth_rules,$(CARRIER),$(CARRIER_FILES),,,1,units))
+$(eval $(call synth_rules,$(TOP),$(TOP_FILES),$(wildcard $(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF)),$(CARRIER),1,units))
+
+synth-carrier: $(BUILD)/$(CARRIER)/synth/synth.v
+synth-top: $(BUILD)/$(TOP)/synth/synth.v
+units-carrier: $(BUILD)/$(CARRIER)/units/synth.v
+units-top: $(BUILD)/$(TOP)/units/synth.v
+.PHONY: synth-carrier synth-top units-carrier units-top
+
+# layout stages
+NETLIST_$(CARRIER) := $(BUILD)/$(CARRIER)/synth/synth.v
+NETLIST_$(TOP) := $(BUILD)/$(TOP)/synth/synth.v
+-include flow/stages.mk
+
+# equivalence of the partition with its RTL; the netlist defaults to synthesis
+EQUIV_NETLIST ?= $(BUILD)/$(CARRIER)/synth/synth.v
+EQUIV_DIR ?= $(BUILD)/$(CARRIER)/equiv
+
+$(EQUIV_DIR)/inputs.sha: FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(CARRIER_FILES) tools/equivalence.sh $(TECH_DIR)/tech.mk,$(EQUIV_BUDGET_S))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha $(EQUIV_NETLIST)
+	rm -f $@
+	$(EQUIV_RUN) $(CARRIER) $(@D) $(EQUIV_NETLIST) $(BUILD)/$(CARRIER)/synth/stages \
+		$(CARRIER_FILES) -- $(SLOW_LIBS) $(MACRO_LIBS) -- clk
+	touch $@
+
+equiv-carrier: $(EQUIV_DIR)/pass
+.PHONY: equiv-carrier
+
+# stage checks on the placed partition, one mode at a time
+CHECK_STAGE ?= 6_detail_place
+PLACED_CARRIER := $(BUILD)/$(CARRIER)/place/$(CHECK_STAGE)
+
+$(PLACED_CARRIER).v: $(PLACED_CARRIER).odb scripts/check_stage.tcl constraints/$(CARRIER).func.sdc constraints/$(CARRIER).shift.sdc
+	for mode in func shift; do \
+		echo "check: $(CARRIER) $$mode mode"; \
+		LEVEL=$(CARRIER) STAGE_DB=$< SDC_FILE=constraints/$(CARRIER).$$mode.sdc TECH_DIR=$(TECH_DIR) \
+		BLOCK_LEFS= BLOCK_LIBS= NETLIST_OUT=$$([[ $$mode == func ]] && echo $@.new) \
+		$(PNR_RUN) scripts/check_stage.tcl > $(PLACED_CARRIER).check_$$mode.log 2>&1 \
+		|| { grep '^check:' $(PLACED_CARRIER).check_$$mode.log; tail -5 $(PLACED_CARRIER).check_$$mode.log; exit 1; }; \
+		grep '^check:' $(PLACED_CARRIER).check_$$mode.log; \
+	done
+	mv $@.new $@
+
+check-stage-carrier: $(PLACED_CARRIER).v
+.PHONY: check-stage-carrier
+
+# sign-off of sources, benches and early constraints
+signoff-design-carrier:
+	signoff run signoff/$(CARRIER).toml --only lock,design,bench
+
+signoff-design-top:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+early-carrier: $(PLACED_CARRIER).odb
+	signoff run signoff/$(CARRIER).toml --early $(PLACED_CARRIER).def
+
+early-top: $(BUILD)/$(TOP)/synth/synth.v
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth/synth.v
+.PHONY: signoff-design-carrier signoff-design-top early-carrier early-top
+
+# floorplan and scan targets of the placed partition
+floorplan-check-carrier: $(PLACED_CARRIER).odb
+	$(MAKE) check-floorplan-$(CARRIER) check-floorplan-bad
+.PHONY: floorplan-check-carrier
+
+# continuous integration
+ci:
+	@echo "ci: sources and benches"
+	$(MAKE) signoff-design-carrier signoff-design-top
+	@echo "ci: synthesis and early constraints of the top"
+	$(MAKE) synth-top
+	$(MAKE) early-top
+	@echo "ci: partition through placement"
+	$(MAKE) synth-carrier
+	$(MAKE) $(PLACED_CARRIER).odb
+	$(MAKE) check-stage-carrier
+	$(MAKE) floorplan-check-carrier
+	$(MAKE) early-carrier
+	@echo "ci: equivalence of the placed partition"
+	$(MAKE) equiv-carrier EQUIV_NETLIST=$(PLACED_CARRIER).v \
+		EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_placed
+	@echo "ci: done"
+.PHONY: ci
+
+clean:
+	rm -rf $(BUILD)/$(CARRIER) $(BUILD)/$(TOP) $(TECH_DIR)
+.PHONY: clean

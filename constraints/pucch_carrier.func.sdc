@@ -1,0 +1,53 @@
+# Carrier partition, functional mode
+
+# clk
+create_clock -name clk -period 904.2 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Hold scan_en low so that the scan multiplexers pass functional data only.
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+
+# grid stream from the west edge
+set grid_inputs [get_ports {grid_valid grid_data* grid_tag*}]
+set_input_delay {*}$clk_edge -max 560 $grid_inputs
+set_input_delay {*}$clk_edge -min 0 $grid_inputs
+set_output_delay {*}$clk_edge -max 650 [get_ports grid_ready]
+set_output_delay {*}$clk_edge -min 0 [get_ports grid_ready]
+
+# links to the band
+set link_inputs [get_ports {user_valid user_data* user_last cov_ready whiten_valid whiten_data* whiten_last result_ready}]
+set link_outputs [get_ports {user_req cov_valid cov_data* cov_last result_valid result_data*}]
+set_input_delay {*}$clk_edge -max 450 $link_inputs
+set_input_delay {*}$clk_edge -min 0 $link_inputs
+set_output_delay {*}$clk_edge -max 450 $link_outputs
+set_output_delay {*}$clk_edge -min 0 $link_outputs
+
+# configuration, status and the registered reset
+set control_inputs [get_ports {cfg_* rst_n}]
+set_input_delay {*}$clk_edge -max 450 $control_inputs
+set_input_delay {*}$clk_edge -min 0 $control_inputs
+set_output_delay {*}$clk_edge -max 450 [get_ports stat_*]
+set_output_delay {*}$clk_edge -min 0 [get_ports stat_*]
+
+# scan ports, which still show each chain's last flop
+set_input_delay {*}$clk_edge -max 450 [get_ports scan_in*]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_edge -max 450 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]

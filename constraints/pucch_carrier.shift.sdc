@@ -1,0 +1,32 @@
+# Carrier partition, scan shift mode
+
+# clk at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Hold scan_en high so that every flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+
+# every port
+set inputs [get_ports {grid_valid grid_data* grid_tag* user_valid user_data* user_last cov_ready whiten_* result_ready cfg_* rst_n scan_in*}]
+set_input_delay {*}$clk_edge -max 4000 $inputs
+set_input_delay {*}$clk_edge -min 0 $inputs
+set_output_delay {*}$clk_edge -max 4000 [all_outputs]
+set_output_delay {*}$clk_edge -min 0 [all_outputs]

@@ -1,0 +1,84 @@
+# Layout stage set-up
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set stage_dir $build_dir/place
+file mkdir $stage_dir $stage_dir/reports
+source $::env(TECH_DIR)/tech.tcl
+source [file dirname [info script]]/$level.cfg
+set_thread_count $::env(THREADS)
+
+# Read the kit and any hardened blocks
+proc read_views {} {
+    global tech
+    read_lef $tech(TECH_LEF)
+    foreach lef [concat $tech(SC_LEFS) $tech(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
+        if {$lef ne ""} { read_lef $lef }
+    }
+    foreach lib [concat $tech(SLOW_LIBS) $tech(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+        if {$lib ne ""} { read_liberty $lib }
+    }
+}
+
+# Constraints and wire values
+proc read_constraints {} {
+    global tech
+    read_sdc $::env(SDC_FILE)
+    source $tech(RC_TCL)
+    set_dont_use $tech(DONT_USE_CELLS)
+}
+
+# Open the checkpoint of an earlier stage
+proc load_stage {name} {
+    global stage_dir
+    read_views
+    read_db $stage_dir/$name.odb
+    read_constraints
+    puts "stage: loaded $name"
+}
+
+# Save this stage's checkpoint
+proc save_stage {name} {
+    global stage_dir
+    write_db $stage_dir/$name.odb
+    write_def $stage_dir/$name.def
+    puts "stage: saved $name"
+}
+
+# Find instances by master and name pattern
+proc find_instances {master_pattern {name_pattern *}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $master_pattern [[$inst getMaster] getName]]
+            && [string match $name_pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Snap a length in microns to a pitch
+proc snap {value pitch {mode nearest}} {
+    set steps [expr {double($value) / $pitch}]
+    switch $mode {
+        up      { set steps [expr {ceil($steps - 1e-9)}] }
+        down    { set steps [expr {floor($steps + 1e-9)}] }
+        default { set steps [expr {round($steps)}] }
+    }
+    return [expr {$steps * $pitch}]
+}
+
+# Turn a strap setting into add_pdn_stripe options
+proc pdn_strap {setting} {
+    set options {}
+    foreach {key value} $setting {
+        lappend options -$key $value
+    }
+    return $options
+}

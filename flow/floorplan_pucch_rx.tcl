@@ -1,0 +1,136 @@
+# Receiver top floorplan
+
+# Size the die from the partition outline, the channel, the band and the ring
+set partition_master [[ord::get_db] findMaster $PARTITION_MASTER]
+if {$partition_master eq "NULL"} {
+    error "floorplan: no view of $PARTITION_MASTER"
+}
+set part_width  [expr {double([$partition_master getWidth]) / $dbu}]
+set part_height [expr {double([$partition_master getHeight]) / $dbu}]
+set ring_x  [snap $EDGE_RING $site_width up]
+set ring_y  [snap $EDGE_RING $row_height up]
+set east_x  [snap [expr {$ring_x + $part_width + $PARTITION_CHANNEL}] $site_width down]
+set north_y [snap [expr {$ring_y + $part_height + $BAND_HEIGHT}] $row_height down]
+set die_width  [snap [expr {$east_x + $part_width + $EDGE_RING}] $site_width up]
+set die_height [snap [expr {$north_y + $part_height + $EDGE_RING}] $row_height up]
+set band_low  [expr {$ring_y + $part_height}]
+set band_high $north_y
+puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, channel %.3f um, band %.3f um" \
+    $part_width $part_height $die_width $die_height \
+    [expr {$east_x - $ring_x - $part_width}] [expr {$band_high - $band_low}]]
+
+initialize_floorplan -site $tech(SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $tech(TECH_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Place the partitions, the south row mirrored so every link edge faces the band
+set columns [dict create west $ring_x east $east_x]
+set rows [dict create south $ring_y north $north_y]
+set partitions [find_instances $PARTITION_MASTER]
+if {[llength $partitions] != [dict size $PARTITION_PLACES]} {
+    error "floorplan: [llength $partitions] partitions, the plan places [dict size $PARTITION_PLACES]"
+}
+foreach {pattern place} $PARTITION_PLACES {
+    lassign $place column row orientation
+    set found [find_instances $PARTITION_MASTER $pattern]
+    if {[llength $found] != 1} {
+        error "floorplan: one $PARTITION_MASTER must match $pattern, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    place_macro -macro_name [$inst getName] -orientation $orientation \
+        -location [list [dict get $columns $column] [dict get $rows $row]]
+    puts "floorplan: [$inst getName] $column $row $orientation"
+}
+
+# Stand the band's macros upright, centred in the band
+set centre_x [expr {$die_width / 2.0}]
+foreach {pattern place} $TOP_MACROS {
+    lassign $place master anchor offset orientation
+    set found [find_instances $master $pattern]
+    if {[llength $found] != 1} {
+        error "floorplan: one $master must match $pattern, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set x [expr {($anchor eq "centre" ? $centre_x : $die_width) + $offset}]
+    set x [snap $x $site_width]
+    set y [snap [expr {$band_low + ($band_high - $band_low - $height) / 2.0}] $row_height]
+    place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
+    puts [format "floorplan: %s at x %.3f, y %.3f, %s" [$inst getName] $x $y $orientation]
+}
+
+# Collect port names by pattern
+proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Bring each grid stream in on the west edge, beside the logic it feeds
+set band_middle [expr {($band_low + $band_high) / 2.0}]
+foreach {stream place} $PIN_STREAMS {
+    lassign $place kind where
+    if {$kind eq "partition"} {
+        set inst [lindex [find_instances $PARTITION_MASTER $where] 0]
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set high [expr {double([$box yMax]) / $dbu}]
+            set low [expr {$high - $PARTITION_LOGIC_BAND}]
+        } else {
+            set low [expr {double([$box yMin]) / $dbu}]
+            set high [expr {$low + $PARTITION_LOGIC_BAND}]
+        }
+    } elseif {$where eq "upper"} {
+        set low $band_middle
+        set high $band_high
+    } else {
+        set low $band_low
+        set high $band_middle
+    }
+    # Spread each stream over M4 and M6, since one layer cannot hold it in half the band
+    set ports [ports_matching [list ${stream}_*]]
+    set_io_pin_constraint -pin_names $ports -region left:$low-$high
+}
+
+# Send the soft records out on the east edge of the band
+set ports [ports_matching $PIN_GROUPS_EAST]
+set_io_pin_constraint -pin_names $ports -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names $ports -group -order
+
+# Put the clocks over the centre channel and spread the rest along the north edge
+set channel_x [expr {$ring_x + $part_width + ($east_x - $ring_x - $part_width) / 2.0}]
+set step 2.0
+foreach clock $CLOCK_PORTS {
+    place_pin -pin_name $clock -layer [lindex $IO_PLACER_V 0] -location [list $channel_x $die_height] -force_to_die_boundary
+    set channel_x [expr {$channel_x + $step}]
+}
+set counts {}
+set total 0
+foreach group $PIN_GROUPS_NORTH {
+    set ports [ports_matching $group]
+    foreach clock $CLOCK_PORTS { set ports [lsearch -all -inline -not -exact $ports $clock] }
+    lappend counts [llength $ports]
+    incr total [llength $ports]
+}
+set start 2.0
+set length [expr {$die_width - 4.0}]
+foreach group $PIN_GROUPS_NORTH count $counts {
+    if {$count == 0} { continue }
+    set end [expr {$start + $length * $count / double($total)}]
+    set ports [ports_matching $group]
+    foreach clock $CLOCK_PORTS { set ports [lsearch -all -inline -not -exact $ports $clock] }
+    set_io_pin_constraint -pin_names $ports -region top:$start-$end
+    set_io_pin_constraint -pin_names $ports -group -order
+    set start $end
+}
+
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -exclude bottom:*

@@ -1,0 +1,126 @@
+# Scan stitch by location
+
+source [file dirname [info script]]/common.tcl
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+
+# Follow a clock net back through buffers and gates to its port
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Sort the scan flops by clock domain
+set domains [dict create]
+foreach inst [find_instances SDFH*] {
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    dict lappend domains $port $inst
+}
+foreach port [dict keys $domains] {
+    if {![dict exists $SCAN_CHAINS $port]} {
+        error "scan stitch: [llength [dict get $domains $port]] flops on clock '$port', which has no chains"
+    }
+}
+
+# Centre of an instance
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pick up or make the net of a port
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "scan stitch: no port $name" }
+    return $bterm
+}
+
+set chain_file [open $stage_dir/scan_chains.txt w]
+foreach {port range} $SCAN_CHAINS {
+    if {![dict exists $domains $port]} { continue }
+    set flops [dict get $domains $port]
+    lassign $range first_chain last_chain
+    set chains [expr {$last_chain - $first_chain + 1}]
+    set length [expr {int(ceil([llength $flops] / double($chains)))}]
+    if {$length > $SCAN_MAX_LENGTH} {
+        error "scan stitch: $port needs chains of $length flops, over $SCAN_MAX_LENGTH"
+    }
+
+    # Cut the domain into columns, one a chain, west to east
+    set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set column [lrange $by_x [expr {$chain * [llength $by_x] / $chains}] \
+            [expr {($chain + 1) * [llength $by_x] / $chains - 1}]]
+
+        # Run up the west half and down the east half, so both ends sit at the south
+        set half [expr {[llength $column] / 2}]
+        set up   [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
+        set order [lmap entry [concat $up $down] {lindex $entry 0}]
+
+        # Keep a synchroniser's first stage off the end of the chain
+        set last [expr {[llength $order] - 1}]
+        for {set i $last} {$i >= 0} {incr i -1} {
+            if {![string match $SCAN_SYNC_FIRST_STAGE [[lindex $order $i] getName]]} { break }
+        }
+        if {$i < 0} { error "scan stitch: chain of $port holds only first stages" }
+        if {$i != $last} {
+            set keep [lindex $order $i]
+            set order [concat [lreplace $order $i $i] [list $keep]]
+        }
+
+        # Wire scan_in through the flops to scan_out
+        set index [expr {$first_chain + $chain}]
+        set in_bterm [port_net [format $SCAN_PORTS_IN $index]]
+        set net [$in_bterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$in_bterm getName]]
+            $in_bterm connect $net
+        }
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set output [$inst findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block [$inst getName]_scan]
+                $output connect $net
+            }
+        }
+        set out_bterm [port_net [format $SCAN_PORTS_OUT $index]]
+        set old [$out_bterm getNet]
+        $out_bterm disconnect
+        $out_bterm connect $net
+
+        # Drop the tie that held the output low
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads == 0} {
+                foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "scan stitch: chain $index on $port, [llength $order] flops"
+        puts $chain_file "$index $port [llength $order] [lmap inst $order {$inst getName}]"
+    }
+}
+close $chain_file
+
+save_stage 5_scan_stitch

@@ -1,0 +1,119 @@
+# Layout stages through placement
+
+LAYOUT_LEVELS := pucch_carrier pucch_rx
+LAYOUT_THREADS ?= 4
+LAYOUT_VIEWER ?= openroad
+
+# Rewrite a stamp only when the hash of its inputs changes
+ifndef stamp
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(1)) | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+FORCE:
+.PHONY: FORCE
+endif
+TECH_DIR ?= build/tech
+
+LAYOUT_BUILD ?= build
+layout_netlist = $(or $(NETLIST_$(1)),build/$(1)/synth/synth.v)
+layout_sdc = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
+layout_dir = $(LAYOUT_BUILD)/$(1)/place
+block_lefs_pucch_carrier :=
+block_libs_pucch_carrier :=
+block_lefs_pucch_rx := build/pucch_carrier/views/pucch_carrier.lef
+block_libs_pucch_rx := build/pucch_carrier/views/pucch_carrier_ss.lib
+
+# Run one stage script for a level
+define layout_run
+	@mkdir -p $(call layout_dir,$(1))/logs
+	@echo "layout: $(1) $(3)"
+	@(LEVEL=$(1) BUILD_DIR=$(LAYOUT_BUILD)/$(1) TECH_DIR=$(TECH_DIR) THREADS=$(LAYOUT_THREADS) \
+	NETLIST=$(call layout_netlist,$(1)) SDC_FILE=$(call layout_sdc,$(1)) \
+	BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS="$(block_libs_$(1))" \
+	$(PNR_RUN) flow/$(2).tcl 2>&1 && echo 0 > $(call layout_dir,$(1))/logs/$(3).status || echo $$$$? > $(call layout_dir,$(1))/logs/$(3).status) \
+	| tee $(call layout_dir,$(1))/logs/$(3).log
+	@exit $$$$(cat $(call layout_dir,$(1))/logs/$(3).status)
+endef
+
+# Stage after the first: redone when its script, settings or the earlier stage's layout change
+define layout_stage
+$(LAYOUT_BUILD)/$(1)/place/$(2).sha: FORCE
+	$$(call stamp,$(LAYOUT_BUILD)/$(1)/place/$(3).def flow/common.tcl flow/$(4).tcl flow/$(1).cfg $(5))
+
+$(LAYOUT_BUILD)/$(1)/place/$(2).odb: $(LAYOUT_BUILD)/$(1)/place/$(2).sha $(LAYOUT_BUILD)/$(1)/place/$(3).odb
+	$(call layout_run,$(1),$(4),$(2))
+endef
+
+# Hold a placed DEF to the floorplan and scan targets
+define layout_check
+	@mkdir -p $(call layout_dir,$(1))/logs
+	@(LEVEL=$(1) BUILD_DIR=$(LAYOUT_BUILD)/$(1) TECH_DIR=$(TECH_DIR) THREADS=$(LAYOUT_THREADS) \
+	CHECK_DEF=$(2) BLOCK_LEFS="$(block_lefs_$(1))" \
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 && echo 0 > $(call layout_dir,$(1))/logs/$(3).status || echo $$$$? > $(call layout_dir,$(1))/logs/$(3).status) \
+	| tee $(call layout_dir,$(1))/logs/$(3).log
+	@exit $$$$(cat $(call layout_dir,$(1))/logs/$(3).status)
+endef
+
+define layout_rules
+$(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha: FORCE $(call layout_netlist,$(1)) $(block_lefs_$(1)) $(block_libs_$(1))
+	$$(call stamp,$(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(block_lefs_$(1)) $(block_libs_$(1)) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg $(TECH_DIR)/tech.tcl)
+
+$(LAYOUT_BUILD)/$(1)/place/1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha
+	$(call layout_run,$(1),floorplan,1_floorplan)
+
+$(call layout_stage,$(1),2_pdn,1_floorplan,pdn,flow/pdn_$(1).tcl)
+$(call layout_stage,$(1),3_scan_swap,2_pdn,scan_swap)
+$(call layout_stage,$(1),4_global_place,3_scan_swap,global_place)
+$(call layout_stage,$(1),5_scan_stitch,4_global_place,scan_stitch)
+$(call layout_stage,$(1),6_detail_place,5_scan_stitch,detail_place)
+
+$(LAYOUT_BUILD)/$(1)/place/reports/timing.rpt: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/place_timing.tcl
+	$(call layout_run,$(1),place_timing,7_place_timing)
+
+$(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_lef.tcl
+	$(call layout_run,$(1),abstract_lef,8_abstract_lef)
+
+$(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
+	$(call layout_run,$(1),abstract_timing,8_abstract_timing)
+
+check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb scripts/check_floorplan.tcl
+	$(call layout_check,$(1),$(LAYOUT_BUILD)/$(1)/place/6_detail_place.def,check_floorplan)
+
+place-$(1): $(LAYOUT_BUILD)/$(1)/place/reports/timing.rpt check-floorplan-$(1)
+views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).lef $(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib
+.PHONY: place-$(1) views-$(1) check-floorplan-$(1)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+
+# Floorplan check on a bad input: a macro moved onto its neighbour must fail
+BAD_CASE := tests/cases/floorplan_bad
+BAD_DEF := $(LAYOUT_BUILD)/pucch_carrier/place/floorplan_bad.def
+
+$(BAD_DEF): $(LAYOUT_BUILD)/pucch_carrier/place/6_detail_place.odb $(BAD_CASE)/move_macro.tcl
+	TECH_DIR=$(TECH_DIR) GOOD_DEF=$(LAYOUT_BUILD)/pucch_carrier/place/6_detail_place.def BAD_DEF=$@ \
+	$(PNR_RUN) $(BAD_CASE)/move_macro.tcl > $(LAYOUT_BUILD)/pucch_carrier/place/logs/floorplan_bad_input.log 2>&1
+
+check-floorplan-bad: $(BAD_DEF) scripts/check_floorplan.tcl
+	@echo "check: expecting the floorplan check to fail on $(BAD_DEF)"
+	@LEVEL=pucch_carrier TECH_DIR=$(TECH_DIR) CHECK_DEF=$(BAD_DEF) BLOCK_LEFS= \
+	$(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/pucch_carrier/place/logs/floorplan_bad.log 2>&1 \
+	&& status=0 || status=$$?; grep -E '^(FAIL|check:)' $(LAYOUT_BUILD)/pucch_carrier/place/logs/floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check: the bad input passed"; exit 1; fi; \
+	while read -r expected; do \
+	    grep -q "^$$expected" $(LAYOUT_BUILD)/pucch_carrier/place/logs/floorplan_bad.log || { echo "check: no '$$expected'"; exit 1; }; \
+	done < $(BAD_CASE)/expected_failures.txt; \
+	echo "check: the bad input failed as expected"
+
+# Picture of the placed top
+IMAGE_FILE := doc/images/pucch_rx_placed.png
+
+layout-image: $(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.odb flow/image.tcl
+	@mkdir -p $(dir $(IMAGE_FILE))
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_LEFS="$(block_lefs_pucch_rx)" \
+	IMAGE_DEF=$(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.def IMAGE_RESOLUTION=0.46 IMAGE_FILE=$(IMAGE_FILE) \
+	$(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
+
+.PHONY: check-floorplan-bad layout-image
