@@ -1,0 +1,108 @@
+{
+  "top": "pucch_rx",
+  "files": [
+    "rtl/pucch_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/base_sequence_rom.sv",
+    "rtl/gold_sequence.sv",
+    "rtl/grid_ingest.sv",
+    "rtl/bin_set.sv",
+    "rtl/twiddle_mac.sv",
+    "rtl/shift_transform.sv",
+    "rtl/estimate_store.sv",
+    "rtl/covariance_accum.sv",
+    "rtl/cmul16.sv",
+    "rtl/combine_lane.sv",
+    "rtl/combine_ctrl.sv",
+    "rtl/carrier_ctrl.sv",
+    "rtl/carrier_link.sv",
+    "rtl/pucch_carrier.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/reset_sync.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/apb_regs.sv",
+    "rtl/frame_timing.sv",
+    "rtl/rsqrt18.sv",
+    "rtl/complex_msub.sv",
+    "rtl/cholesky_engine.sv",
+    "rtl/link_arbiter.sv",
+    "rtl/user_sched.sv",
+    "rtl/soft_buffer.sv",
+    "rtl/pucch_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pucch_rx_tb",
+    "files": [
+      "tb/pucch_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=stalls",
+      "+test=idle_carriers",
+      "+test=deadline",
+      "+test=table_rewrite",
+      "+test=back_to_back",
+      "+test=full_prb"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/receiver.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "pucch_carrier"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pucch_rx.cfg",
+    "sdc": [
+      "constraints/pucch_rx.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

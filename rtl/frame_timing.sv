@@ -1,0 +1,65 @@
+// Frame counter and deadline timers
+
+module frame_timing (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        frame_strobe,
+    input  logic [16:0] deadline,
+    input  logic [1:0]  timer_start,
+    input  logic [1:0]  timer_stop,
+    output logic [1:0]  timer_expired,
+    output logic        frame_pulse,
+    output logic [31:0] frame_count
+);
+
+    logic       strobe_in;
+    logic       strobe_last;
+    logic [1:0] running;
+    logic [16:0] elapsed [2];
+
+    // register the strobe at the port, count rising edges
+    always_ff @(posedge clk) begin
+        strobe_in <= frame_strobe;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            strobe_last <= 1'b0;
+            frame_pulse <= 1'b0;
+            frame_count <= '0;
+        end else begin
+            strobe_last <= strobe_in;
+            frame_pulse <= strobe_in && !strobe_last;
+            if (strobe_in && !strobe_last) begin
+                frame_count <= frame_count + 32'd1;
+            end
+        end
+    end
+
+    // one deadline timer for each slot parity
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            running <= '0;
+            timer_expired <= '0;
+            elapsed[0] <= '0;
+            elapsed[1] <= '0;
+        end else begin
+            for (int parity = 0; parity < 2; parity++) begin
+                timer_expired[parity] <= 1'b0;
+                if (timer_start[parity]) begin
+                    running[parity] <= 1'b1;
+                    elapsed[parity] <= 17'd1;
+                end else if (timer_stop[parity]) begin
+                    running[parity] <= 1'b0;
+                end else if (running[parity]) begin
+                    elapsed[parity] <= elapsed[parity] + 17'd1;
+                    if (elapsed[parity] >= deadline) begin
+                        running[parity] <= 1'b0;
+                        timer_expired[parity] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,351 @@
+// Soft-symbol buffers and east-edge stream
+
+module soft_buffer (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // result ports
+    input  logic [3:0]  result_valid,
+    output logic [3:0]  result_ready,
+    input  logic [63:0] result_data [4],
+
+    // slot events
+    input  logic [3:0]  cfg_enable,
+    input  logic [3:0]  stat_slot_end,
+    input  logic [4:0]  stat_slot [4],
+    input  logic [3:0]  stat_done,
+    input  logic [4:0]  stat_done_slot [4],
+
+    // deadline timers
+    output logic [1:0]  timer_start,
+    output logic [1:0]  timer_stop,
+    input  logic [1:0]  timer_expired,
+
+    // east edge
+    output logic        soft_valid,
+    output logic        soft_last,
+    output logic [63:0] soft_data,
+
+    output logic [3:0]  deadline_missed,
+    output logic        stream_active
+);
+
+    // slot state of each parity
+    logic [1:0]  open;
+    logic [1:0]  streaming;
+    logic [4:0]  slot_ns [2];
+    logic [3:0]  done [2];
+    logic [1:0]  closed_valid;
+    logic [4:0]  closed_ns [2];
+    logic [1:0]  pending;
+    logic [4:0]  pending_ns [2];
+    logic [3:0]  pending_done [2];
+    logic [1:0]  expired;
+
+    // written flags, one a record address and parity
+    logic [255:0] written [2];
+
+    // record classification
+    logic [3:0]  accept;
+    logic [3:0]  discard;
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            logic       parity;
+            logic [4:0] ns;
+            ns = result_data[p][56:52];
+            parity = ns[0];
+            accept[p] = open[parity] && (slot_ns[parity] == ns);
+            discard[p] = !accept[p] && closed_valid[parity] && (closed_ns[parity] == ns);
+        end
+    end
+
+    // Result ports: one record a cycle, round robin. A port is never ready in
+    // two cycles running, so a partition that registers result_ready learns
+    // of each transfer before it has to present the next record.
+    logic [1:0]  pointer;
+    logic [1:0]  chosen;
+    logic        chosen_found;
+    logic [3:0]  take;
+
+    always_comb begin
+        chosen = pointer;
+        chosen_found = 1'b0;
+        for (int offset = 4; offset >= 1; offset--) begin
+            if (result_valid[2'(pointer + 2'(offset))] && !result_ready[2'(pointer + 2'(offset))] &&
+                (accept[2'(pointer + 2'(offset))] || discard[2'(pointer + 2'(offset))])) begin
+                chosen = 2'(pointer + 2'(offset));
+                chosen_found = 1'b1;
+            end
+        end
+    end
+
+    assign take = result_valid & result_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_ready <= '0;
+            pointer <= 2'd3;
+        end else begin
+            result_ready <= '0;
+            if (chosen_found) begin
+                result_ready[chosen] <= 1'b1;
+                pointer <= chosen;
+            end
+        end
+    end
+
+    // write stage
+    logic        write_valid;
+    logic        write_parity;
+    logic [7:0]  write_address;
+    logic [63:0] write_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= 1'b0;
+            for (int p = 0; p < 4; p++) begin
+                if (take[p] && accept[p]) begin
+                    write_valid <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            if (take[p]) begin
+                write_parity <= result_data[p][52];
+                write_address <= {2'(p), result_data[p][49:44]};
+                write_data <= result_data[p];
+            end
+        end
+    end
+
+    // a record taken this cycle keeps its parity from starting a stream
+    logic [1:0] taking;
+
+    always_comb begin
+        taking = '0;
+        for (int p = 0; p < 4; p++) begin
+            if (take[p] && accept[p]) begin
+                taking[result_data[p][52]] = 1'b1;
+            end
+        end
+    end
+
+    // stream selection
+    logic       stream_parity;
+    logic       start_stream;
+    logic       start_parity;
+    logic [1:0] ready_to_stream;
+    logic [7:0] stream_address;
+    logic       stream_any;
+    logic       stream_issue;
+
+    always_comb begin
+        for (int parity = 0; parity < 2; parity++) begin
+            ready_to_stream[parity] = open[parity] &&
+                                      (((done[parity] | ~cfg_enable) == 4'hF) || expired[parity]) &&
+                                      !(write_valid && (write_parity == 1'(parity))) &&
+                                      !taking[parity];
+        end
+        start_stream = (streaming == 2'b00) && (ready_to_stream != 2'b00);
+        start_parity = !ready_to_stream[0];
+    end
+
+    // Lowest written address of the streaming parity. The lowest set bit is
+    // isolated with an add instead of a priority chain, to keep the loop
+    // through the clear inside one cycle.
+    logic [255:0] stream_bits;
+    logic [255:0] lowest_bit;
+    logic [255:0] remaining_bits;
+
+    always_comb begin
+        stream_bits = written[stream_parity];
+        stream_any = |stream_bits;
+        lowest_bit = stream_bits & (~stream_bits + 256'd1);
+        remaining_bits = stream_bits & (stream_bits - 256'd1);
+        stream_address = '0;
+        for (int address = 0; address < 256; address++) begin
+            if (lowest_bit[address]) begin
+                stream_address = stream_address | 8'(address);
+            end
+        end
+    end
+
+    assign stream_issue = streaming[stream_parity] && stream_any;
+
+    // parity state
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open <= '0;
+            streaming <= '0;
+            closed_valid <= '0;
+            pending <= '0;
+            expired <= '0;
+            stream_parity <= 1'b0;
+            timer_start <= '0;
+            timer_stop <= '0;
+            deadline_missed <= '0;
+            for (int parity = 0; parity < 2; parity++) begin
+                done[parity] <= '0;
+                pending_done[parity] <= '0;
+                written[parity] <= '0;
+            end
+        end else begin
+            logic [1:0] open_next;
+            logic [4:0] slot_next [2];
+            logic [3:0] done_next [2];
+            logic [1:0] pending_next;
+            logic [4:0] pending_ns_next [2];
+            logic [3:0] pending_done_next [2];
+            logic [1:0] start_next;
+
+            open_next = open;
+            pending_next = pending;
+            start_next = '0;
+            for (int parity = 0; parity < 2; parity++) begin
+                slot_next[parity] = slot_ns[parity];
+                done_next[parity] = done[parity];
+                pending_ns_next[parity] = pending_ns[parity];
+                pending_done_next[parity] = pending_done[parity];
+            end
+            timer_stop <= '0;
+            deadline_missed <= '0;
+
+            // start a stream, report the carriers that missed the deadline
+            if (start_stream) begin
+                open_next[start_parity] = 1'b0;
+                streaming[start_parity] <= 1'b1;
+                stream_parity <= start_parity;
+                timer_stop[start_parity] <= 1'b1;
+                expired[start_parity] <= 1'b0;
+                if (expired[start_parity]) begin
+                    deadline_missed <= cfg_enable & ~done[start_parity];
+                end
+            end
+
+            // end of a stream, open a slot that waited for this parity
+            if ((streaming != 2'b00) && !stream_any) begin
+                streaming[stream_parity] <= 1'b0;
+                closed_valid[stream_parity] <= 1'b1;
+                closed_ns[stream_parity] <= slot_ns[stream_parity];
+                if (pending[stream_parity]) begin
+                    open_next[stream_parity] = 1'b1;
+                    slot_next[stream_parity] = pending_ns[stream_parity];
+                    done_next[stream_parity] = pending_done[stream_parity];
+                    pending_next[stream_parity] = 1'b0;
+                    start_next[stream_parity] = 1'b1;
+                end
+            end
+
+            // slot ends and carriers done
+            for (int c = 0; c < 4; c++) begin
+                if (stat_slot_end[c]) begin
+                    logic       parity;
+                    parity = stat_slot[c][0];
+                    if (!open_next[parity] && !streaming[parity] && !start_next[parity]) begin
+                        open_next[parity] = 1'b1;
+                        slot_next[parity] = stat_slot[c];
+                        done_next[parity] = '0;
+                        start_next[parity] = 1'b1;
+                    end else if (slot_next[parity] != stat_slot[c]) begin
+                        if (!pending_next[parity] || (pending_ns_next[parity] != stat_slot[c])) begin
+                            pending_done_next[parity] = '0;
+                        end
+                        pending_next[parity] = 1'b1;
+                        pending_ns_next[parity] = stat_slot[c];
+                    end
+                end
+            end
+            for (int c = 0; c < 4; c++) begin
+                if (stat_done[c]) begin
+                    logic parity;
+                    parity = stat_done_slot[c][0];
+                    if ((open_next[parity] || streaming[parity]) && (slot_next[parity] == stat_done_slot[c])) begin
+                        done_next[parity][c] = 1'b1;
+                    end else if (pending_next[parity] && (pending_ns_next[parity] == stat_done_slot[c])) begin
+                        pending_done_next[parity][c] = 1'b1;
+                    end
+                end
+            end
+
+            open <= open_next;
+            pending <= pending_next;
+            timer_start <= start_next;
+            for (int parity = 0; parity < 2; parity++) begin
+                slot_ns[parity] <= slot_next[parity];
+                done[parity] <= done_next[parity];
+                pending_ns[parity] <= pending_ns_next[parity];
+                pending_done[parity] <= pending_done_next[parity];
+                if (timer_expired[parity] && open[parity]) begin
+                    expired[parity] <= 1'b1;
+                end
+                if (start_next[parity]) begin
+                    expired[parity] <= 1'b0;
+                end
+            end
+
+            // written flags: set by a record, cleared as the stream reads it
+            if (write_valid) begin
+                written[write_parity][write_address] <= 1'b1;
+            end
+            if (stream_issue) begin
+                written[stream_parity] <= remaining_bits;
+            end
+        end
+    end
+
+    // two buffers, written by record and read by the stream
+    logic [63:0] buffer_rdata [2];
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_buffer
+        logic       write_here;
+        logic       read_here;
+        logic [7:0] address;
+
+        assign write_here = write_valid && (write_parity == 1'(parity));
+        assign read_here = stream_issue && (stream_parity == 1'(parity));
+        assign address = write_here ? write_address : stream_address;
+
+        sram_256x64 u_buffer (
+            .clk   (clk),
+            .ce    (write_here || read_here),
+            .we    (write_here),
+            .addr  (address),
+            .wdata (write_data),
+            .rdata (buffer_rdata[parity])
+        );
+    end
+
+    // Output stage, three cycles behind the read. A record is the last when
+    // no read follows it in the next cycle, because reads are back to back.
+    logic [1:0] read_valid;
+    logic       read_last;
+    logic [1:0] read_parity;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= '0;
+            read_last <= 1'b0;
+            soft_valid <= 1'b0;
+            soft_last <= 1'b0;
+        end else begin
+            read_valid <= {read_valid[0], stream_issue};
+            read_last <= read_valid[0] && !stream_issue;
+            soft_valid <= read_valid[1];
+            soft_last <= read_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_parity <= {read_parity[0], stream_parity};
+        soft_data <= buffer_rdata[read_parity[1]];
+    end
+
+    assign stream_active = streaming != 2'b00;
+
+endmodule

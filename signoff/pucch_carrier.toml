@@ -1,0 +1,59 @@
+# Carrier partition, hardened once and placed four times
+include = "signoff/pucch_carrier.limits.toml"
+design = "designs/pucch_carrier.json"
+
+[files]
+synth = "build/pucch_carrier/synth/synth.v"
+def = "build/pucch_carrier/final/final.def"
+gds = "build/pucch_carrier/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pucch_carrier.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pucch_carrier.shift.sdc"]
+
+# grid stream: 360 ps outside plus 200 ps of top wiring
+[[timing.port]]
+name = ["grid_valid", "grid_data*", "grid_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# grid ready back to the west edge: 450 ps outside plus 200 ps of top wiring
+[[timing.port]]
+name = ["grid_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# links to the top's registers in the band
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"

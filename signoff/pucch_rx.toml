@@ -1,0 +1,44 @@
+# Receiver top with its four carrier partitions
+include = "signoff/pucch_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pucch_rx/synth/synth.v"
+def = "build/pucch_rx/final/final.def"
+gds = "build/pucch_rx/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "pucch_carrier"
+lef = "build/pucch_carrier/views/pucch_carrier.lef"
+gds = "build/pucch_carrier/final/final.gds"
+lib = { slow = "build/pucch_carrier/views/pucch_carrier_ss.lib", typical = "build/pucch_carrier/views/pucch_carrier_tt.lib", fast = "build/pucch_carrier/views/pucch_carrier_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pucch_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pucch_rx.shift.sdc"]
+
+# the reset inputs and the APB bridge
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronised in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
