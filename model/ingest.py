@@ -2,8 +2,9 @@
 
 # Phase phi(n) of the length-12 base sequences, 3GPP TS 36.211, Physical
 # channels and modulation, table 5.5.1.2-1, one row per sequence group u.
-# The rows were typed in and have not yet been compared with the text of the
-# standard; the RTL ROM holds the same rows.
+# The rows were typed from knowledge of the standard and compared only with a
+# second, independent transcription (which corrected rows 18 and 19), never
+# with the text of the standard. The RTL ROM holds the same rows.
 BASE_PHASE = (
     (-1, 1, 3, -3, 3, 3, 1, 1, 3, 1, -3, 3),
     (1, 1, 3, 3, 3, -1, 1, -3, -3, 1, -3, 3),
@@ -23,8 +24,8 @@ BASE_PHASE = (
     (3, -1, 1, -3, -1, -1, 1, 1, 3, 1, -1, -3),
     (1, 3, 1, -1, 1, 3, 3, 3, -1, -1, 3, -1),
     (-3, 1, 1, 3, -3, 3, -3, -3, 3, 1, 3, -1),
-    (-3, 3, 1, 3, -3, 1, 1, 1, 1, 3, -3, 3),
-    (-3, 1, 3, -1, -1, -3, -3, -1, -1, 3, -1, -3),
+    (-3, 3, 1, 1, -3, 1, -3, -3, -1, -1, 1, -3),
+    (-1, 3, 1, 3, 1, -1, -1, 3, -3, -1, -3, -1),
     (-1, -3, 1, 1, 1, 1, 3, 1, -1, 1, -3, -1),
     (-1, 3, -1, 1, -3, -3, -3, -3, -3, 1, -1, -3),
     (1, 1, -3, -3, -3, -3, -1, 3, -3, 1, -3, 3),
@@ -148,24 +149,22 @@ def ingest(elements, cell_id, group_hop):
     """Run the ingest over a stream of (tag, data) elements.
 
     Elements are dropped until the first element of a slot. Each slot that is
-    started is written at its tag addresses until its last element.
+    started is written at its tag addresses until its last element. A first
+    element always starts a new slot: a slot still running then is abandoned
+    (not returned) and counts as skipped.
     Returns (slots, skipped): slots is a list of dicts with ns, pair, nprb, u,
     shifts and words (address -> 256-bit word) for every slot that ended, and
-    skipped counts the dropping episodes that pulse the skipped output.
+    skipped counts the pulses of the skipped output.
     """
     slots = []
     skipped = 0
-    seeking = True
     dropped = False
     current = None
     for tag, data in elements:
         fields = split_tag(tag)
-        if seeking:
-            if not is_first(tag):
-                if not dropped:
-                    skipped += 1
-                    dropped = True
-                continue
+        if is_first(tag):
+            if current is not None:
+                skipped += 1
             ns = fields["ns"]
             current = {
                 "ns": ns,
@@ -174,13 +173,16 @@ def ingest(elements, cell_id, group_hop):
                 "shifts": cell_shifts(cell_id, ns),
                 "words": {},
             }
-            seeking = False
             dropped = False
+        elif current is None:
+            if not dropped:
+                skipped += 1
+                dropped = True
+            continue
         address = grid_address(fields["prb"], fields["symbol"], fields["subcarrier"])
         current["words"][address] = remove_sequence(data, current["u"], fields["subcarrier"])
         if fields["last"]:
             current["nprb"] = fields["prb"] + 1
             slots.append(current)
             current = None
-            seeking = True
     return slots, skipped

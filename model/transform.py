@@ -102,6 +102,21 @@ def effective_window(window):
     return 1 if window == 0 else window
 
 
+def prb_words(entries, parity, nprb):
+    """Store addresses that are granted before prb_done of each PRB.
+
+    Returns one list per PRB: the estimate and data words of every list
+    position placed in that PRB. Words of unplaced positions are written
+    only after the last PRB and belong to no prb_done.
+    """
+    words = [[] for _ in range(nprb)]
+    for j, entry in enumerate(entries):
+        prb, shift, cover = entry_fields(entry, parity)
+        if prb < nprb and shift < 12 and cover < 3:
+            words[prb] += [ESTIMATE_BASE + 12 * j + k for k in range(SUBCARRIERS)] + [DATA_BASE + j]
+    return words
+
+
 def transform(grid, ns, nprb, shifts, entries, window):
     """Run the transform on one slot.
 

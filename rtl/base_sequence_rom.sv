@@ -6,8 +6,10 @@ module base_sequence_rom (
 );
 
     // phi(n) of 3GPP TS 36.211, Physical channels and modulation, table
-    // 5.5.1.2-1, phi(0) first. The rows were typed in and have not yet been
-    // compared with the text of the standard; the model holds the same rows.
+    // 5.5.1.2-1, phi(0) first. The rows were typed from knowledge of the
+    // standard and compared only with a second, independent transcription
+    // (which corrected rows 18 and 19), never with the text of the standard.
+    // The model holds the same rows.
     localparam logic [1:0] M3 = 2'd0;
     localparam logic [1:0] M1 = 2'd1;
     localparam logic [1:0] P1 = 2'd2;
@@ -33,8 +35,8 @@ module base_sequence_rom (
             5'd15: row = {P3, M1, P1, M3, M1, M1, P1, P1, P3, P1, M1, M3};
             5'd16: row = {P1, P3, P1, M1, P1, P3, P3, P3, M1, M1, P3, M1};
             5'd17: row = {M3, P1, P1, P3, M3, P3, M3, M3, P3, P1, P3, M1};
-            5'd18: row = {M3, P3, P1, P3, M3, P1, P1, P1, P1, P3, M3, P3};
-            5'd19: row = {M3, P1, P3, M1, M1, M3, M3, M1, M1, P3, M1, M3};
+            5'd18: row = {M3, P3, P1, P1, M3, P1, M3, M3, M1, M1, P1, M3};
+            5'd19: row = {M1, P3, P1, P3, P1, M1, M1, P3, M3, M1, M3, M1};
             5'd20: row = {M1, M3, P1, P1, P1, P1, P3, P1, M1, P1, M3, M1};
             5'd21: row = {M1, P3, M1, P1, M3, M3, M3, M3, M3, P1, M1, M3};
             5'd22: row = {P1, P1, M3, M3, M3, M3, M1, P3, M3, P1, M3, P3};

@@ -104,12 +104,13 @@ module grid_ingest (
     logic [4:0]  generator_group;
     logic [27:0] generator_shifts;
     logic [23:0] rom_row;
+    logic [4:0]  slot_ns;
 
     gold_sequence u_sequence (
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (generator_start),
-        .ns        (in_ns),
+        .ns        (slot_ns),
         .cell_id   (cfg_cell_id),
         .group_hop (cfg_group_hop),
         .busy      (generator_busy),
@@ -131,21 +132,27 @@ module grid_ingest (
     } state_t;
 
     state_t     state;
-    logic [4:0] slot_ns;
+    logic       first_last;
     logic [1:0] pair_busy;
     logic       dropped;
-    logic       target_pair;
+    logic       restart;
     logic       go;
+    logic       accept;
     logic       write;
+    logic       write_last;
     logic       drop;
     logic       ready_next;
 
-    assign target_pair = state == GENERATE ? in_ns[0] : slot_ns[0];
-    assign go = state == GENERATE && !generator_busy && !pair_busy[in_ns[0]];
-    assign write = pending && (state == RUN || go);
+    // A first element inside a running slot abandons that slot and starts
+    // the generator again, exactly as a first element does while seeking.
+    assign restart = cfg_enable && state == RUN && pending && in_first;
+    assign generator_start = (state == SEEK && cfg_enable && pending && in_first) || restart;
+    assign go = state == GENERATE && !generator_busy && !pair_busy[slot_ns[0]];
+    assign accept = state == RUN && pending && !in_first;
+    assign write = accept || go;
+    assign write_last = go ? first_last : in_last;
     assign drop = pending && (state == DISABLED || (state == SEEK && !in_first));
-    assign consume = write | drop;
-    assign generator_start = state == SEEK && cfg_enable && pending && in_first;
+    assign consume = accept || drop || generator_start;
 
     // Ready is a register, so it must already be low in every cycle whose
     // element could not be used at once. Outside a running slot that is
@@ -157,9 +164,9 @@ module grid_ingest (
             ready_next = 1'b1;
         end else begin
             case (state)
-                RUN: ready_next = !(write && in_last);
+                RUN: ready_next = !(accept && in_last) && !restart;
                 SEEK: ready_next = !ready_copy && !(pending && in_first);
-                GENERATE: ready_next = go;
+                GENERATE: ready_next = go && !first_last;
                 DISABLED: ready_next = 1'b0;
             endcase
         end
@@ -176,7 +183,7 @@ module grid_ingest (
         end else begin
             grid_ready <= ready_next;
             ready_copy <= ready_next;
-            skipped <= state == SEEK && cfg_enable && drop && !dropped;
+            skipped <= (state == SEEK && cfg_enable && drop && !dropped) || restart;
             dropped <= state == SEEK && (dropped || drop);
 
             if (!cfg_enable) begin
@@ -185,8 +192,14 @@ module grid_ingest (
                 case (state)
                     DISABLED: state <= SEEK;
                     SEEK: if (generator_start) state <= GENERATE;
-                    GENERATE: if (go) state <= RUN;
-                    RUN: if (write && in_last) state <= SEEK;
+                    GENERATE: if (go) state <= first_last ? SEEK : RUN;
+                    RUN: begin
+                        if (restart) begin
+                            state <= GENERATE;
+                        end else if (accept && in_last) begin
+                            state <= SEEK;
+                        end
+                    end
                 endcase
             end
 
@@ -195,8 +208,8 @@ module grid_ingest (
                     pair_busy[p] <= 1'b0;
                 end
             end
-            if (write && in_last) begin
-                pair_busy[target_pair] <= 1'b1;
+            if (write && write_last) begin
+                pair_busy[slot_ns[0]] <= 1'b1;
             end
         end
     end
@@ -205,38 +218,71 @@ module grid_ingest (
     logic [23:0] slot_row;
 
     always_ff @(posedge clk) begin
+        if (generator_start) begin
+            slot_ns <= in_ns;
+            first_last <= in_last;
+        end
         if (state == GENERATE) begin
             slot_row <= rom_row;
         end
-        if (go && pending) begin
-            slot_ns <= in_ns;
-            if (in_ns[0]) begin
-                pair_ns1 <= in_ns;
+        if (go) begin
+            if (slot_ns[0]) begin
+                pair_ns1 <= slot_ns;
                 pair_ncs1 <= generator_shifts;
             end else begin
-                pair_ns0 <= in_ns;
+                pair_ns0 <= slot_ns;
                 pair_ncs0 <= generator_shifts;
             end
         end
-        if (write && in_last) begin
-            if (target_pair) begin
-                pair_nprb1 <= in_prb + 2'd1;
+        if (write && write_last) begin
+            if (slot_ns[0]) begin
+                pair_nprb1 <= (go ? 2'd0 : in_prb) + 2'd1;
             end else begin
-                pair_nprb0 <= in_prb + 2'd1;
+                pair_nprb0 <= (go ? 2'd0 : in_prb) + 2'd1;
             end
         end
     end
 
+    // write stage registers
+    logic         wr_en;
+    logic         wr_pair;
+    logic [7:0]   wr_addr;
+    logic [255:0] wr_data;
+    logic         wr_last;
+    logic [4:0]   wr_ns;
+
     // base sequence removal
+    logic [255:0] source;
+    logic [3:0]   source_subcarrier;
     logic [31:0]  row_codes;
     logic [1:0]   phase;
     logic         real_negative;
     logic         imag_negative;
     logic [255:0] product;
 
+    // The first element of a slot waits in the write register while the
+    // generator runs, so that the port register can take the element behind
+    // it. It is always subcarrier 0. The select is a flop, one per antenna,
+    // to keep the decode of go off the arithmetic.
+    logic [7:0] parked;
+
+    always_ff @(posedge clk) begin
+        if (generator_start) begin
+            parked <= '1;
+        end else if (go) begin
+            parked <= '0;
+        end
+    end
+
+    for (genvar a = 0; a < 8; a++) begin : g_source
+        assign source[32 * a +: 32] = parked[a] ? wr_data[32 * a +: 32] : in_data[32 * a +: 32];
+    end
+
+    assign source_subcarrier = parked[0] ? 4'd0 : in_subcarrier;
+
     // subcarriers 12 to 15 do not exist; they read phase 1 to keep the index in range
     assign row_codes = {slot_row, 8'b10101010};
-    assign phase = row_codes[31 - 2 * in_subcarrier -: 2];
+    assign phase = row_codes[31 - 2 * source_subcarrier -: 2];
     assign real_negative = phase[1] == phase[0];
     assign imag_negative = !phase[1];
 
@@ -248,8 +294,8 @@ module grid_ingest (
             logic signed [17:0] imag_sum;
             logic signed [16:0] real_half;
             logic signed [16:0] imag_half;
-            in_real = 18'(signed'(in_data[32 * a +: 16]));
-            in_imag = 18'(signed'(in_data[32 * a + 16 +: 16]));
+            in_real = 18'(signed'(source[32 * a +: 16]));
+            in_imag = 18'(signed'(source[32 * a + 16 +: 16]));
             real_sum = (real_negative ? -in_real : in_real) + (imag_negative ? -in_imag : in_imag);
             imag_sum = (real_negative ? -in_imag : in_imag) - (imag_negative ? -in_real : in_real);
             real_half = real_sum[17:1];
@@ -260,29 +306,27 @@ module grid_ingest (
     end
 
     // write stage
-    logic         wr_en;
-    logic         wr_pair;
-    logic [7:0]   wr_addr;
-    logic [255:0] wr_data;
-    logic         wr_last;
-    logic [4:0]   wr_ns;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wr_en <= 1'b0;
             wr_last <= 1'b0;
         end else begin
             wr_en <= write;
-            wr_last <= write && in_last;
+            wr_last <= write && write_last;
         end
     end
 
+    // keep the raw first element until go
     always_ff @(posedge clk) begin
-        if (write) begin
-            wr_pair <= target_pair;
+        if (accept || generator_start) begin
             wr_addr <= {6'd0, in_prb} * 8'd84 + {5'd0, in_symbol} * 8'd12 + {4'd0, in_subcarrier};
-            wr_data <= product;
-            wr_ns <= go ? in_ns : slot_ns;
+        end
+        if (write || generator_start) begin
+            wr_data <= generator_start ? in_data : product;
+        end
+        if (write) begin
+            wr_pair <= slot_ns[0];
+            wr_ns <= slot_ns;
         end
     end
 

@@ -10,6 +10,8 @@ module shift_transform (
     input  logic         start_pair,
     input  logic [5:0]   list_count,
     output logic         done,
+    output logic         prb_done,
+    output logic [1:0]   prb_done_index,
     output logic [1:0]   pair_release,
 
     input  logic [4:0]   pair_ns0,
@@ -64,8 +66,6 @@ module shift_transform (
     logic        slot_pair;
 
     assign rd_pair = slot_pair;
-    assign nprb = slot_pair ? pair_nprb1 : pair_nprb0;
-    assign ncs = slot_pair ? pair_ncs1 : pair_ncs0;
     assign window = cfg_window == 2'd0 ? 2'd1 : cfg_window;
 
     // position in the slot
@@ -105,7 +105,6 @@ module shift_transform (
     logic       valid3;
     logic [3:0] exponent1;
     logic [3:0] exponent2;
-    logic [3:0] exponent3;
     logic       group_start1;
     logic       group_start2;
     logic       group_start3;
@@ -136,8 +135,11 @@ module shift_transform (
     logic advance;
 
     // A finished estimate waits in the accumulators, and the pipeline stands
-    // still, until the store grants the write
-    assign freeze = estimate_mode && result_valid && !est_gnt;
+    // still, while the request register holds a write that is not granted
+    logic request_free;
+
+    assign request_free = !est_req || est_gnt;
+    assign freeze = estimate_mode && result_valid && !request_free;
     assign advance = !freeze;
 
     // issue stage
@@ -333,7 +335,7 @@ module shift_transform (
         .term_valid     (valid3),
         .grid_word      (rd_data),
         .bin_word       (x_value),
-        .exponent       (exponent3),
+        .exponent_ahead (exponent2),
         .group_start    (group_start3),
         .group_end      (group_end3),
         .bin_first      (bin_first3),
@@ -412,7 +414,6 @@ module shift_transform (
             bin_last2 <= bin_last1;
             index2 <= index1;
             tag2 <= tag1;
-            exponent3 <= exponent2;
             group_start3 <= group_start2;
             group_end3 <= group_end2;
             bin_first3 <= bin_first2;
@@ -428,6 +429,8 @@ module shift_transform (
     logic       list_request;
     logic       result_request;
     logic       clear_request;
+    logic       request_load;
+    logic [8:0] request_addr;
     logic [3:0] clear_count;
     logic [8:0] clear_address;
     logic       clear_active;
@@ -436,17 +439,50 @@ module shift_transform (
     assign list_request = phase == LIST && list_issued < list_words;
     assign result_request = estimate_mode && result_valid;
     assign clear_request = clear_active;
-
-    assign est_req = list_request || result_request || clear_request;
-    assign est_we = phase != LIST;
-    assign est_wdata = clear_active ? '0 : estimate_value;
+    assign request_load = (list_request || result_request || clear_request) && request_free;
 
     always_comb begin
         case (phase)
-            LIST: est_addr = LIST_BASE + {6'd0, list_issued};
-            CLEAR: est_addr = clear_address;
-            default: est_addr = result_tag;
+            LIST: request_addr = LIST_BASE + {6'd0, list_issued};
+            CLEAR: request_addr = clear_address;
+            default: request_addr = result_tag;
         endcase
+    end
+
+    // request register
+    // Every port to the store comes from a flop. The request is loaded when
+    // the register is empty or granted in the same cycle, so back-to-back
+    // requests still go out one a cycle.
+    logic wdata_load;
+    logic wdata_clk;
+
+    assign wdata_load = request_load && !list_request;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            est_req <= 1'b0;
+            est_we <= 1'b0;
+        end else if (request_free) begin
+            est_req <= list_request || result_request || clear_request;
+            est_we <= !list_request;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (request_load) begin
+            est_addr <= request_addr;
+        end
+    end
+
+    clock_gate u_wdata_gate (
+        .clk     (clk),
+        .en      (wdata_load),
+        .test_en (scan_en),
+        .gclk    (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+        est_wdata <= clear_request ? '0 : estimate_value;
     end
 
     // list capture
@@ -471,17 +507,21 @@ module shift_transform (
         if (!rst_n) begin
             phase <= IDLE;
             done <= 1'b0;
+            prb_done <= 1'b0;
             pair_release <= '0;
             estimate_mode <= 1'b0;
             clear_active <= 1'b0;
         end else begin
             done <= 1'b0;
+            prb_done <= 1'b0;
             pair_release <= '0;
             case (phase)
                 IDLE: begin
                     if (start) begin
                         count <= list_count;
                         slot_pair <= start_pair;
+                        nprb <= start_pair ? pair_nprb1 : pair_nprb0;
+                        ncs <= start_pair ? pair_ncs1 : pair_ncs0;
                         list_issued <= '0;
                         list_received <= '0;
                         prb <= '0;
@@ -496,7 +536,7 @@ module shift_transform (
                 end
 
                 LIST: begin
-                    if (list_request && est_gnt) begin
+                    if (list_request && request_free) begin
                         list_issued <= list_issued + 3'd1;
                     end
                     if (est_rvalid) begin
@@ -579,12 +619,18 @@ module shift_transform (
                     if (send_step) begin
                         send_count <= send_count + 4'd1;
                     end
-                    if (send_count == 4'd12 && (!bin_valid || bin_ready)) begin
+                    // The last set of a PRB also waits for the grant of the
+                    // PRB's last word, so that prb_done covers every word.
+                    if (send_count == 4'd12 && (!bin_valid || bin_ready) && (!last_set || request_free)) begin
                         phase <= USERS;
                         estimate_mode <= 1'b1;
                         position <= '0;
                         user_subcarrier <= '0;
                         user_delay <= '0;
+                        if (last_set) begin
+                            prb_done <= 1'b1;
+                            prb_done_index <= prb;
+                        end
                     end
                 end
 
@@ -638,8 +684,10 @@ module shift_transform (
                 CLEAR: begin
                     if (!clear_active) begin
                         if (position >= count) begin
-                            phase <= IDLE;
-                            done <= 1'b1;
+                            if (request_free) begin
+                                phase <= IDLE;
+                                done <= 1'b1;
+                            end
                         end else if (entry_placed) begin
                             position <= position + 6'd1;
                         end else begin
@@ -647,7 +695,7 @@ module shift_transform (
                             clear_count <= '0;
                             clear_address <= position_base;
                         end
-                    end else if (est_gnt) begin
+                    end else if (request_free) begin
                         clear_count <= clear_count + 4'd1;
                         clear_address <= clear_count == 4'd11 ? DATA_BASE + {3'b000, position} : clear_address + 9'd1;
                         if (clear_count == 4'd12) begin

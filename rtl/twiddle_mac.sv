@@ -10,7 +10,7 @@ module twiddle_mac (
     input  logic         term_valid,
     input  logic [255:0] grid_word,
     input  logic [287:0] bin_word,
-    input  logic [3:0]   exponent,
+    input  logic [3:0]   exponent_ahead,
     input  logic         group_start,
     input  logic         group_end,
     input  logic         bin_first,
@@ -27,21 +27,39 @@ module twiddle_mac (
     // T[3q + r] = (-j)^q * T[r]: the quarter turn of each term is applied
     // while a group is summed, and T[r], which is the same for the whole
     // group, is applied once to the group sum
-    logic [1:0] quarter;
-    logic [1:0] residue;
+    logic [1:0] quarter_ahead;
+    logic [1:0] residue_ahead;
 
     always_comb begin
-        case (exponent)
-            4'd0, 4'd1, 4'd2: quarter = 2'd0;
-            4'd3, 4'd4, 4'd5: quarter = 2'd1;
-            4'd6, 4'd7, 4'd8: quarter = 2'd2;
-            default: quarter = 2'd3;
+        case (exponent_ahead)
+            4'd0, 4'd1, 4'd2: quarter_ahead = 2'd0;
+            4'd3, 4'd4, 4'd5: quarter_ahead = 2'd1;
+            4'd6, 4'd7, 4'd8: quarter_ahead = 2'd2;
+            default: quarter_ahead = 2'd3;
         endcase
-        case (exponent)
-            4'd0, 4'd3, 4'd6, 4'd9: residue = 2'd0;
-            4'd1, 4'd4, 4'd7, 4'd10: residue = 2'd1;
-            default: residue = 2'd2;
+        case (exponent_ahead)
+            4'd0, 4'd3, 4'd6, 4'd9: residue_ahead = 2'd0;
+            4'd1, 4'd4, 4'd7, 4'd10: residue_ahead = 2'd1;
+            default: residue_ahead = 2'd2;
         endcase
+    end
+
+    // Decode the turn one stage early and keep one copy per antenna, because
+    // each select drives every bit of that antenna's group adders.
+    logic [1:0] residue;
+    logic [7:0] swap_in;
+    logic [7:0] negate_first;
+    logic [7:0] negate_second;
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            residue <= residue_ahead;
+            for (int a = 0; a < 8; a++) begin
+                swap_in[a] <= quarter_ahead[0];
+                negate_first[a] <= quarter_ahead[1];
+                negate_second[a] <= quarter_ahead == 2'd1 || quarter_ahead == 2'd2;
+            end
+        end
     end
 
     // group sums, eight antennas
@@ -49,9 +67,6 @@ module twiddle_mac (
     logic               group_clk;
     logic               hold_load;
     logic               hold_clk;
-    logic               swap_in;
-    logic               negate_first;
-    logic               negate_second;
     logic signed [18:0] group_real [8];
     logic signed [18:0] group_imag [8];
     logic signed [18:0] sum_real [8];
@@ -61,9 +76,6 @@ module twiddle_mac (
 
     assign group_load = advance && term_valid && !group_end;
     assign hold_load = advance && term_valid && group_end;
-    assign swap_in = quarter[0];
-    assign negate_first = quarter[1];
-    assign negate_second = quarter == 2'd1 || quarter == 2'd2;
 
     clock_gate u_group_gate (
         .clk     (clk),
@@ -87,11 +99,11 @@ module twiddle_mac (
 
         assign x_real = estimate_mode ? 19'(signed'(bin_word[36 * a +: 18])) : 19'(signed'(grid_word[32 * a +: 16]));
         assign x_imag = estimate_mode ? 19'(signed'(bin_word[36 * a + 18 +: 18])) : 19'(signed'(grid_word[32 * a + 16 +: 16]));
-        assign turned_real = (swap_in ? x_imag : x_real) ^ {19{negate_first}};
-        assign turned_imag = (swap_in ? x_real : x_imag) ^ {19{negate_second}};
+        assign turned_real = (swap_in[a] ? x_imag : x_real) ^ {19{negate_first[a]}};
+        assign turned_imag = (swap_in[a] ? x_real : x_imag) ^ {19{negate_second[a]}};
 
-        assign sum_real[a] = (group_start ? 19'sd0 : group_real[a]) + turned_real + 19'(negate_first);
-        assign sum_imag[a] = (group_start ? 19'sd0 : group_imag[a]) + turned_imag + 19'(negate_second);
+        assign sum_real[a] = (group_start ? 19'sd0 : group_real[a]) + turned_real + 19'(negate_first[a]);
+        assign sum_imag[a] = (group_start ? 19'sd0 : group_imag[a]) + turned_imag + 19'(negate_second[a]);
 
         always_ff @(posedge group_clk) begin
             group_real[a] <= sum_real[a];

@@ -128,7 +128,7 @@ module grid_ingest_tb;
                    pair_ns[pair], pair_nprb[pair], pair_ncs[pair], header[4:0], header[9:8], header[43:16]);
             errors++;
         end
-        words = 84 * int'(header[9:8]);
+        words = int'(header[59:48]);
         for (int a = 0; a < words + 1; a++) begin
             rd_ce = a < words;
             rd_pair = pair[0];

@@ -14,7 +14,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     --top-module shift_transform_tb -Mdir "$build_dir" -f tests/unit/shift_transform.f \
     > "$build_dir/build.log" 2>&1 || { tail -20 "$build_dir/build.log"; exit 1; }
 
-for setting in "+gnt=100 +ready=100" "+gnt=70 +ready=60 +seed=1" "+gnt=20 +ready=15 +seed=2"; do
+for setting in "+gnt=100 +ready=100" "+gnt=70 +ready=60 +seed=1" "+gnt=20 +ready=15 +seed=2" \
+    "+gnt=70 +ready=60 +stall=1000 +stall_percent=25 +seed=3"; do
     name=$(echo "$setting" | tr -d '+' | tr ' =' '_-')
     echo "running with $setting"
     "$build_dir/Vshift_transform_tb" $setting > "$build_dir/run_$name.log" || true

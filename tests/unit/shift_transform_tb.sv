@@ -18,6 +18,8 @@ module shift_transform_tb;
     // stimulus knobs
     int gnt_percent = 70;
     int ready_percent = 60;
+    int stall_cycles = 0;
+    int stall_percent = 0;
     int seed = 1;
 
     // DUT ports
@@ -26,6 +28,8 @@ module shift_transform_tb;
     logic         start_pair;
     logic [5:0]   list_count;
     logic         done;
+    logic         prb_done;
+    logic [1:0]   prb_done_index;
     logic [1:0]   pair_release;
     logic [4:0]   pair_ns [2];
     logic [1:0]   pair_nprb [2];
@@ -57,6 +61,8 @@ module shift_transform_tb;
         .start_pair   (start_pair),
         .list_count   (list_count),
         .done         (done),
+        .prb_done     (prb_done),
+        .prb_done_index (prb_done_index),
         .pair_release (pair_release),
         .pair_ns0     (pair_ns[0]),
         .pair_nprb0   (pair_nprb[0]),
@@ -101,9 +107,24 @@ module shift_transform_tb;
     logic [1:0]   read_valid_pipe;
     logic [255:0] read_data_pipe [2];
 
-    assign est_gnt = est_req && grant_allow;
+    // A share of the data words is held back for stall_cycles, so that a
+    // PRB's last word can still wait after the PRB's last bin
+    logic         request_waiting = 1'b0;
+    logic         stall_pick = 1'b0;
+    logic         stall_now;
+    int           stall_left = 0;
+
+    assign stall_now = est_req && !request_waiting && est_we && est_addr >= 9'd432 && stall_pick;
+    assign est_gnt = est_req && grant_allow && stall_left == 0 && !stall_now;
 
     always @(posedge clk) begin
+        request_waiting <= est_req && !est_gnt;
+        stall_pick <= $urandom_range(99) < stall_percent;
+        if (stall_now) begin
+            stall_left <= stall_cycles;
+        end else if (stall_left > 0) begin
+            stall_left <= stall_left - 1;
+        end
         grant_allow <= $urandom_range(99) < gnt_percent;
         bin_ready <= $urandom_range(99) < ready_percent;
         read_valid_pipe <= {read_valid_pipe[0], est_gnt && !est_we};
@@ -129,6 +150,8 @@ module shift_transform_tb;
     int releases;
     int dones;
     int case_pair;
+    int prbs_done;
+    int last_bins;
 
     always @(posedge clk) begin
         if (bin_valid && bin_ready) begin
@@ -146,7 +169,18 @@ module shift_transform_tb;
                        bin_prb, bin_last, bin_data, expected[290:289], expected[288], expected[287:0]);
                 errors++;
             end
+            if (int'(bin_prb) > prbs_done) begin
+                $error("bin %0d of PRB %0d before prb_done of PRB %0d", bins_seen, bin_prb, prbs_done);
+                errors++;
+            end
+            if (bin_last) begin
+                last_bins <= last_bins + 1;
+            end
             bins_seen <= bins_seen + 1;
+        end
+        if (prb_done) begin
+            check_prb_done();
+            prbs_done <= prbs_done + 1;
         end
         if (pair_release != 2'b00) begin
             if (pair_release != (2'b01 << case_pair)) begin
@@ -160,6 +194,28 @@ module shift_transform_tb;
         end
     end
 
+    // At prb_done of PRB p, the PRB's bin_last has been taken and every word
+    // of its placed users has been granted. Pulses come in PRB order.
+    task automatic check_prb_done();
+        if (int'(prb_done_index) != prbs_done || prbs_done >= int'(lines[3][1:0]) || lines[5][5:0] == 0) begin
+            $error("prb_done for PRB %0d, after %0d pulses in a slot of %0d PRBs and %0d users", prb_done_index,
+                   prbs_done, lines[3][1:0], lines[5][5:0]);
+            errors++;
+        end
+        if (last_bins != int'(prb_done_index) + 1) begin
+            $error("prb_done for PRB %0d after %0d bin_last transfers", prb_done_index, last_bins);
+            errors++;
+        end
+        for (int a = 0; a < 468; a++) begin
+            logic [295:0] expected;
+            expected = lines[STORE_LINE + a];
+            if (expected[257] && expected[259:258] == prb_done_index && !written[a]) begin
+                $error("prb_done for PRB %0d before word %0d was granted", prb_done_index, a);
+                errors++;
+            end
+        end
+    endtask
+
     initial begin
         logic [31:0] count_line [1];
         int cases;
@@ -169,12 +225,15 @@ module shift_transform_tb;
 
         void'($value$plusargs("gnt=%d", gnt_percent));
         void'($value$plusargs("ready=%d", ready_percent));
+        void'($value$plusargs("stall=%d", stall_cycles));
+        void'($value$plusargs("stall_percent=%d", stall_percent));
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
         $readmemh("tests/cases/shift_transform/count.hex", count_line);
         cases = count_line[0];
-        $display("transform bench: %0d cases, grant %0d%%, bin ready %0d%%", cases, gnt_percent, ready_percent);
+        $display("transform bench: %0d cases, grant %0d%%, bin ready %0d%%, %0d%% of data words held %0d cycles",
+                 cases, gnt_percent, ready_percent, stall_percent, stall_cycles);
 
         start = 1'b0;
         cfg_window = '0;
@@ -216,6 +275,8 @@ module shift_transform_tb;
             bins_expected = int'(lines[6][15:0]);
             releases = 0;
             dones = 0;
+            prbs_done = 0;
+            last_bins = 0;
 
             // start and wait for done, driving in the middle of the cycle
             @(negedge clk);
@@ -224,6 +285,12 @@ module shift_transform_tb;
             list_count = lines[5][5:0];
             @(negedge clk);
             start = 1'b0;
+
+            // The pair's slot information may change once start has been
+            // given, as it does when ingest writes the next slot of the pair.
+            pair_ns[case_pair] = ~lines[2][4:0];
+            pair_nprb[case_pair] = lines[3][1:0] + 2'd1;
+            pair_ncs[case_pair] = ~lines[4][27:0];
             cycles = 1;
             while (dones == 0 && cycles < TIMEOUT) begin
                 @(negedge clk);
@@ -239,6 +306,10 @@ module shift_transform_tb;
             end
             if (dones != 1 || releases != 1) begin
                 $error("case %0d: %0d done and %0d release pulses", number, dones, releases);
+                errors++;
+            end
+            if (prbs_done != (lines[5][5:0] == 0 ? 0 : int'(lines[3][1:0]))) begin
+                $error("case %0d: %0d prb_done pulses", number, prbs_done);
                 errors++;
             end
             if (bins_seen != bins_expected) begin
