@@ -22,13 +22,17 @@ module carrier_ctrl (
     output logic       xform_start_pair,
     output logic [5:0] xform_count,
     input  logic       xform_done,
-    input  logic       cov_idle,
+    input  logic       prb_done,
+    input  logic [1:0] prb_done_index,
+    input  logic [1:0] whiten_prb,
+    input  logic       whiten_stored,
 
     // lanes
     output logic       lanes_start,
     output logic [4:0] lanes_ns,
     output logic [5:0] lanes_count,
     output logic [1:0] lanes_nprb,
+    output logic [2:0] lanes_prb_ready,
     input  logic       lanes_busy,
     input  logic       lanes_reads_done,
     input  logic       lanes_done,
@@ -93,6 +97,7 @@ module carrier_ctrl (
     logic [1:0] slot_nprb;
     logic [5:0] slot_count;
     logic       transform_seen;
+    logic       lanes_started;
     logic       empty_done;
 
     always_ff @(posedge clk) begin
@@ -110,6 +115,7 @@ module carrier_ctrl (
         if (!rst_n) begin
             state <= FRONT_IDLE;
             transform_seen <= 1'b0;
+            lanes_started <= 1'b0;
             lanes_reading <= 1'b0;
             list_request <= 1'b0;
             xform_start <= 1'b0;
@@ -133,6 +139,7 @@ module carrier_ctrl (
                     if (list_end) begin
                         xform_start <= 1'b1;
                         transform_seen <= 1'b0;
+                        lanes_started <= 1'b0;
                         if (list_count == 6'd0) begin
                             empty_done <= 1'b1;
                             state <= FRONT_EMPTY;
@@ -141,13 +148,19 @@ module carrier_ctrl (
                         end
                     end
                 end
+                // The lanes start as soon as the previous slot has left them,
+                // and then wait for each PRB. The front end is free again once
+                // the transform is done and the lanes have the slot.
                 FRONT_TRANSFORM: begin
                     if (xform_done) begin
                         transform_seen <= 1'b1;
                     end
-                    if (transform_seen && cov_idle && !lanes_busy) begin
+                    if (!lanes_started && !lanes_busy) begin
                         lanes_start <= 1'b1;
+                        lanes_started <= 1'b1;
                         lanes_reading <= 1'b1;
+                    end
+                    if ((transform_seen || xform_done) && (lanes_started || !lanes_busy)) begin
                         state <= FRONT_IDLE;
                     end
                 end
@@ -159,6 +172,27 @@ module carrier_ctrl (
             endcase
         end
     end
+
+    // A PRB is ready for the lanes once the transform has written every word
+    // of its users and its whitening matrix is stored.
+    logic [2:0] prb_written;
+    logic [2:0] prb_whitened;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || pop) begin
+            prb_written <= '0;
+            prb_whitened <= '0;
+        end else begin
+            if (prb_done && prb_done_index != 2'd3) begin
+                prb_written[prb_done_index] <= 1'b1;
+            end
+            if (whiten_stored && whiten_prb != 2'd3) begin
+                prb_whitened[whiten_prb] <= 1'b1;
+            end
+        end
+    end
+
+    assign lanes_prb_ready = prb_written & prb_whitened;
 
     assign xform_start_pair = slot_pair;
     assign xform_count = slot_count;

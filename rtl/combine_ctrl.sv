@@ -11,6 +11,7 @@ module combine_ctrl
     input  logic [4:0]               start_ns,
     input  logic [5:0]               start_count,
     input  logic [1:0]               start_nprb,
+    input  logic [2:0]               prb_ready,
     input  logic [1:0]               cfg_carrier,
     output logic                     busy,
     output logic                     reads_done,
@@ -72,6 +73,7 @@ module combine_ctrl
         LOAD_VECTOR,
         PASS,
         POWER,
+        SYMBOL,
         WAIT_VECTOR,
         DRAIN,
         FINISH
@@ -182,23 +184,31 @@ module combine_ctrl
                                    && load_returned == 3'(lane);
     end
 
-    // keep {index, format, prb} of each list position
-    logic [79:0] fields_word [5];
-    logic [79:0] fields_next;
+    // Keep {index, format, void, prb} of each list position. A user of a
+    // valid PRB whose shift or cover places it in no bin is void: the
+    // transform clears its words only after the last PRB, so its record is
+    // sent as zero whatever the lane read.
+    logic [87:0] fields_word [5];
+    logic [87:0] fields_next;
 
     always_comb begin
         for (int m = 0; m < 8; m++) begin
             logic [31:0] entry;
             logic [1:0]  format;
+            logic [3:0]  shift;
+            logic [1:0]  orthogonal_cover;
             entry = store_rdata[32 * m +: 32];
             format = entry[2:1] == 2'd3 ? 2'd2 : entry[2:1];
-            fields_next[10 * m +: 10] = {entry[24:19], format, slot_ns[0] ? entry[12:11] : entry[4:3]};
+            shift = slot_ns[0] ? entry[16:13] : entry[8:5];
+            orthogonal_cover = slot_ns[0] ? entry[18:17] : entry[10:9];
+            fields_next[11 * m +: 11] = {entry[24:19], format, shift >= 4'd12 || orthogonal_cover == 2'd3,
+                                         slot_ns[0] ? entry[12:11] : entry[4:3]};
         end
     end
 
     // the last list word holds positions 32 to 35 only
     for (genvar w = 0; w < 5; w++) begin : g_fields
-        localparam int WIDTH = w == 4 ? 40 : 80;
+        localparam int WIDTH = w == 4 ? 44 : 88;
 
         gated_register #(.WIDTH(WIDTH)) u_fields (
             .clk     (clk),
@@ -208,8 +218,8 @@ module combine_ctrl
             .q       (fields_word[w][WIDTH-1:0])
         );
 
-        if (WIDTH < 80) begin : g_unused
-            assign fields_word[w][79:WIDTH] = '0;
+        if (WIDTH < 88) begin : g_unused
+            assign fields_word[w][87:WIDTH] = '0;
         end
     end
 
@@ -240,6 +250,10 @@ module combine_ctrl
     end
 
     // index the covariance results by PRB (PRB 3 never occurs)
+    logic [3:0] ready_prbs;
+
+    assign ready_prbs = {1'b0, prb_ready};
+
     logic       prb_flags [4];
     logic [3:0] prb_exponents [4];
     logic [5:0] prb_shifts [4];
@@ -258,12 +272,13 @@ module combine_ctrl
     // count the steps of a pass
     logic [2:0] row;
     logic [2:0] column;
-    logic [3:0] power_step;
+    logic [4:0] lower;
+    logic [2:0] power_step;
     logic       pass_end;
     logic       power_end;
 
     assign pass_end = row == 3'd7 && column == 3'd7;
-    assign power_end = power_step == 4'd15;
+    assign power_end = power_step == 3'd7;
 
     // round the weight of a step to 16 bits
     function automatic logic signed [15:0] round_weight(input logic signed [17:0] value);
@@ -281,15 +296,14 @@ module combine_ctrl
     logic [17:0] step_re;
     logic [17:0] step_im;
 
+    // lower counts the strictly-lower entries already passed
     always_comb begin
-        logic [5:0] t;
-        t = ((6'(row) * (6'(row) - 6'd1)) >> 1) + 6'(column);
         if (column == row) begin
             step_re = matrix_value[6'(row)];
             step_im = '0;
         end else begin
-            step_re = matrix_value[8 + 2 * t];
-            step_im = matrix_value[9 + 2 * t];
+            step_re = matrix_value[6'd8 + {lower, 1'b0}];
+            step_im = matrix_value[6'd9 + {lower, 1'b0}];
         end
     end
 
@@ -298,8 +312,9 @@ module combine_ctrl
     logic [2:0]           group_size;
     logic [5:0]           lane_user [LANES];
     logic [1:0]           lane_format [LANES];
-    logic [9:0]           scan_fields;
-    logic [399:0]         fields_all;
+    logic                 lane_void [LANES];
+    logic [10:0]          scan_fields;
+    logic [439:0]         fields_all;
     logic [5:0]           assigned;
     logic [3:0]           drain_count;
     logic                 prb_flag_now;
@@ -308,7 +323,7 @@ module combine_ctrl
     logic                 group_full;
 
     assign fields_all = {fields_word[4], fields_word[3], fields_word[2], fields_word[1], fields_word[0]};
-    assign scan_fields = fields_all[10 * scan +: 10];
+    assign scan_fields = fields_all[11 * scan +: 11];
     assign group_full = group_size == 3'(LANES) || scan == slot_count;
 
     // track the records being sent
@@ -317,6 +332,7 @@ module combine_ctrl
     logic [2:0]           send_size;
     logic [5:0]           send_user [LANES];
     logic [1:0]           send_format [LANES];
+    logic                 send_void [LANES];
     logic                 send_flag;
     logic [3:0]           send_exponent;
     logic [5:0]           accepted;
@@ -340,7 +356,7 @@ module combine_ctrl
                 end
             end
             SELECT_PRB: begin
-                if (prb < slot_nprb && prb != 2'd3) begin
+                if (prb < slot_nprb && prb != 2'd3 && ready_prbs[prb]) begin
                     load_start = 1'b1;
                     load_start_kind = LOAD_MATRIX;
                     load_start_total = 3'd6;
@@ -354,7 +370,7 @@ module combine_ctrl
                 load_start_vector = 4'd0;
             end
             POWER: begin
-                load_start = power_step == 4'd0 && vector_index != 4'd11;
+                load_start = power_step == 3'd0 && vector_index != 4'd11;
                 load_start_vector = vector_index + 4'd1;
             end
             default: begin
@@ -371,6 +387,7 @@ module combine_ctrl
             assigned <= '0;
             row <= '0;
             column <= '0;
+            lower <= '0;
             power_step <= '0;
             vector_index <= '0;
             drain_count <= '0;
@@ -389,10 +406,10 @@ module combine_ctrl
                     end
                 end
                 SELECT_PRB: begin
-                    if (prb < slot_nprb && prb != 2'd3) begin
-                        state <= LOAD_WEIGHTS;
-                    end else begin
+                    if (!(prb < slot_nprb && prb != 2'd3)) begin
                         state <= FINISH;
+                    end else if (ready_prbs[prb]) begin
+                        state <= LOAD_WEIGHTS;
                     end
                 end
                 LOAD_WEIGHTS: begin
@@ -418,8 +435,9 @@ module combine_ctrl
                         if (scan_fields[1:0] == prb) begin
                             lane_position[group_size[LANE_BITS-1:0]] <= scan;
                             lane_estimates[group_size[LANE_BITS-1:0]] <= 9'(scan) * 9'd12;
-                            lane_user[group_size[LANE_BITS-1:0]] <= scan_fields[9:4];
-                            lane_format[group_size[LANE_BITS-1:0]] <= scan_fields[3:2];
+                            lane_user[group_size[LANE_BITS-1:0]] <= scan_fields[10:5];
+                            lane_format[group_size[LANE_BITS-1:0]] <= scan_fields[4:3];
+                            lane_void[group_size[LANE_BITS-1:0]] <= scan_fields[2];
                             group_size <= group_size + 3'd1;
                             assigned <= assigned + 6'd1;
                         end
@@ -431,6 +449,7 @@ module combine_ctrl
                         state <= PASS;
                         row <= '0;
                         column <= '0;
+                        lower <= '0;
                     end
                 end
                 PASS: begin
@@ -439,6 +458,7 @@ module combine_ctrl
                         row <= row + 3'd1;
                     end else begin
                         column <= column + 3'd1;
+                        lower <= lower + 5'd1;
                     end
                     if (pass_end) begin
                         if (vector_index == 4'd12) begin
@@ -451,15 +471,21 @@ module combine_ctrl
                     end
                 end
                 POWER: begin
-                    power_step <= power_step + 4'd1;
+                    power_step <= power_step + 3'd1;
                     if (power_end) begin
                         if (vector_index == 4'd11) begin
-                            drain_count <= '0;
-                            state <= DRAIN;
+                            state <= SYMBOL;
                         end else begin
                             vector_index <= vector_index + 4'd1;
                             state <= WAIT_VECTOR;
                         end
+                    end
+                end
+                SYMBOL: begin
+                    power_step <= power_step + 3'd1;
+                    if (power_end) begin
+                        drain_count <= '0;
+                        state <= DRAIN;
                     end
                 end
                 WAIT_VECTOR: begin
@@ -467,6 +493,7 @@ module combine_ctrl
                         state <= PASS;
                         row <= '0;
                         column <= '0;
+                        lower <= '0;
                     end
                 end
                 DRAIN: begin
@@ -506,16 +533,16 @@ module combine_ctrl
             op_valid <= 1'b0;
             group_start <= 1'b0;
         end else begin
-            step_valid <= state == PASS || state == POWER;
+            step_valid <= state == PASS || state == POWER || state == SYMBOL;
             op_valid <= step_valid;
             group_start <= state == GROUP && group_full && group_size != 3'd0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (state == POWER) begin
-            step_mode <= power_step[0] ? MODE_SYMBOL : MODE_POWER;
-            step_row <= power_step[3:1];
+        if (state == POWER || state == SYMBOL) begin
+            step_mode <= state == SYMBOL ? MODE_SYMBOL : MODE_POWER;
+            step_row <= power_step;
         end else begin
             step_mode <= vector_index == 4'd12 ? MODE_DATA : MODE_CHANNEL;
             step_row <= row;
@@ -560,6 +587,7 @@ module combine_ctrl
             send_size <= group_size;
             send_user <= lane_user;
             send_format <= lane_format;
+            send_void <= lane_void;
             send_flag <= prb_flag_now;
             send_exponent <= prb_exponent_now;
         end
@@ -567,7 +595,7 @@ module combine_ctrl
 
     assign record_valid = send_active;
     assign record_data = {send_exponent, send_flag, send_format[send_lane], slot_ns, cfg_carrier,
-                          send_user[send_lane], lane_result[44 * send_lane +: 44]};
+                          send_user[send_lane], send_void[send_lane] ? 44'd0 : lane_result[44 * send_lane +: 44]};
 
     always_ff @(posedge clk) begin
         if (!rst_n || (state == IDLE && start)) begin

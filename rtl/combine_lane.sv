@@ -47,24 +47,24 @@ module combine_lane (
         end
     endfunction
 
-    // Keep a copy of the group's shifts in each lane, to avoid a broadcast
-    // from the lane control into every bit of the shifters.
-    logic [4:0] row_shift;
-    logic       row_shift_odd;
-
-    always_ff @(posedge clk) begin
-        row_shift <= vector_shift;
-        row_shift_odd <= shift_odd;
-    end
-
-    // form the rounding bias of the row sums and of the soft symbol
+    // Keep a copy of the group's shifts and rounding biases in each lane, to
+    // avoid a broadcast from the lane control into every bit of the shifters.
+    logic [4:0]         row_shift;
+    logic [4:0]         row_shift_im;
+    logic               row_shift_odd;
     logic [4:0]         symbol_shift;
     logic signed [35:0] row_bias;
     logic signed [38:0] symbol_bias;
 
+    always_ff @(posedge clk) begin
+        row_shift <= vector_shift;
+        row_shift_im <= vector_shift;
+        row_shift_odd <= shift_odd;
+        row_bias <= 36'sd1 <<< (vector_shift - 5'd1);
+        symbol_bias <= shift_odd ? 39'sd1 <<< SYMBOL_SHIFT : 39'sd1 <<< (SYMBOL_SHIFT - 1);
+    end
+
     assign symbol_shift = row_shift_odd ? 5'(SYMBOL_SHIFT + 1) : 5'(SYMBOL_SHIFT);
-    assign row_bias = 36'sd1 <<< (row_shift - 5'd1);
-    assign symbol_bias = 39'sd1 <<< (symbol_shift - 5'd1);
 
     // hold the vector and the whitened data and channel
     logic [255:0] vector;
@@ -104,6 +104,43 @@ module combine_lane (
         );
     end
 
+    // Sum the whitened channel over the subcarriers, so that the soft symbol
+    // takes one product per antenna instead of one per subcarrier. The sums
+    // are exact, which keeps the symbol equal to the sum of the products.
+    // The row is summed a cycle after it is stored, to keep the saturation
+    // and the sum in separate stages.
+    logic [39:0] channel_sum [8];
+    logic [39:0] channel_sum_next;
+    logic        sum_valid;
+    logic [2:0]  sum_index;
+    logic [31:0] sum_value;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= shifted_done && shifted_mode == MODE_CHANNEL;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum_index <= shifted_index;
+        sum_value <= row_result;
+    end
+
+    assign channel_sum_next = {channel_sum[sum_index][39:20] + 20'($signed(sum_value[31:16])),
+                               channel_sum[sum_index][19:0] + 20'($signed(sum_value[15:0]))};
+
+    for (genvar a = 0; a < 8; a++) begin : g_sum
+        gated_register #(.WIDTH(40)) u_channel_sum (
+            .clk     (clk),
+            .scan_en (scan_en),
+            .load    (group_start || (sum_valid && sum_index == 3'(a))),
+            .d       (group_start ? 40'd0 : channel_sum_next),
+            .q       (channel_sum[a])
+        );
+    end
+
     // select operands
     logic               l0_valid;
     logic [1:0]         l0_mode;
@@ -111,20 +148,27 @@ module combine_lane (
     logic               l0_row_first;
     logic               l0_row_last;
     logic               l0_conjugate;
-    logic signed [15:0] l0_x_re;
-    logic signed [15:0] l0_x_im;
+    logic signed [19:0] l0_x_re;
+    logic signed [19:0] l0_x_im;
     logic signed [15:0] l0_y_re;
     logic signed [15:0] l0_y_im;
 
     always_ff @(posedge clk) begin
         l0_conjugate <= op_mode[1];
-        if (op_mode[1]) begin
-            l0_x_re <= channel[op_row][15:0];
-            l0_x_im <= channel[op_row][31:16];
-        end else begin
-            l0_x_re <= weight_re;
-            l0_x_im <= weight_im;
-        end
+        case (op_mode)
+            MODE_POWER: begin
+                l0_x_re <= 20'($signed(channel[op_row][15:0]));
+                l0_x_im <= 20'($signed(channel[op_row][31:16]));
+            end
+            MODE_SYMBOL: begin
+                l0_x_re <= channel_sum[op_row][19:0];
+                l0_x_im <= channel_sum[op_row][39:20];
+            end
+            default: begin
+                l0_x_re <= 20'(weight_re);
+                l0_x_im <= 20'(weight_im);
+            end
+        endcase
         case (op_mode)
             MODE_POWER: begin
                 l0_y_re <= channel[op_row][15:0];
@@ -145,9 +189,9 @@ module combine_lane (
         l0_row_last <= op_row_last;
     end
 
-    // multiply, in two stages
-    logic signed [32:0] product_re;
-    logic signed [32:0] product_im;
+    // multiply, in three stages
+    logic signed [36:0] product_re;
+    logic signed [36:0] product_im;
 
     cmul16 u_multiply (
         .clk       (clk),
@@ -170,6 +214,11 @@ module combine_lane (
     logic [2:0] l2_row;
     logic       l2_row_first;
     logic       l2_row_last;
+    logic       l3_valid;
+    logic [1:0] l3_mode;
+    logic [2:0] l3_row;
+    logic       l3_row_first;
+    logic       l3_row_last;
 
     always_ff @(posedge clk) begin
         l1_mode <= l0_mode;
@@ -180,6 +229,10 @@ module combine_lane (
         l2_row <= l1_row;
         l2_row_first <= l1_row_first;
         l2_row_last <= l1_row_last;
+        l3_mode <= l2_mode;
+        l3_row <= l2_row;
+        l3_row_first <= l2_row_first;
+        l3_row_last <= l2_row_last;
     end
 
     always_ff @(posedge clk) begin
@@ -187,13 +240,15 @@ module combine_lane (
             l0_valid <= 1'b0;
             l1_valid <= 1'b0;
             l2_valid <= 1'b0;
+            l3_valid <= 1'b0;
             row_done <= 1'b0;
             shifted_done <= 1'b0;
         end else begin
             l0_valid <= op_valid;
             l1_valid <= l0_valid;
             l2_valid <= l1_valid;
-            row_done <= l2_valid && !l2_mode[1] && l2_row_last;
+            l3_valid <= l2_valid;
+            row_done <= l3_valid && !l3_mode[1] && l3_row_last;
             shifted_done <= row_done;
         end
     end
@@ -203,8 +258,8 @@ module combine_lane (
     logic signed [35:0] row_im;
 
     always_ff @(posedge clk) begin
-        if (l2_valid && !l2_mode[1]) begin
-            if (l2_row_first) begin
+        if (l3_valid && !l3_mode[1]) begin
+            if (l3_row_first) begin
                 row_re <= row_bias + 36'(product_re);
                 row_im <= row_bias + 36'(product_im);
             end else begin
@@ -212,8 +267,8 @@ module combine_lane (
                 row_im <= row_im + 36'(product_im);
             end
         end
-        row_mode <= l2_mode;
-        row_index <= l2_row;
+        row_mode <= l3_mode;
+        row_index <= l3_row;
     end
 
     // shift, then saturate in the next cycle
@@ -222,7 +277,7 @@ module combine_lane (
 
     always_ff @(posedge clk) begin
         shifted_re <= row_re >>> row_shift;
-        shifted_im <= row_im >>> row_shift;
+        shifted_im <= row_im >>> row_shift_im;
         shifted_mode <= row_mode;
         shifted_index <= row_index;
     end
@@ -236,8 +291,8 @@ module combine_lane (
     logic               power_step;
     logic               symbol_step;
 
-    assign power_step = l2_valid && l2_mode == MODE_POWER;
-    assign symbol_step = l2_valid && l2_mode == MODE_SYMBOL;
+    assign power_step = l3_valid && l3_mode == MODE_POWER;
+    assign symbol_step = l3_valid && l3_mode == MODE_SYMBOL;
 
     gated_register #(.WIDTH(38)) u_power_sum (
         .clk     (clk),

@@ -65,19 +65,14 @@ module covariance_accum
 
     // Scale by 2^(15 - amount), truncating toward zero: the arithmetic shift
     // rounds down, so a negative value that loses a set bit gains one. An
-    // amount below 15 is an exact left shift.
-    function automatic logic [17:0] scale_value(input logic signed [SUM_WIDTH-1:0] value,
-                                                input logic [5:0] amount);
+    // amount below 15 is an exact left shift. The shift and the correction
+    // bit are formed in one cycle and added in the next.
+    function automatic logic [18:0] scale_parts(input logic signed [SUM_WIDTH-1:0] value,
+                                                input logic [5:0] amount,
+                                                input logic [SUM_WIDTH-1:0] dropped);
         logic signed [SUM_WIDTH+14:0] extended;
-        logic [SUM_WIDTH-1:0]         dropped;
-        logic [17:0]                  floor_value;
         extended = {value, 15'b0};
-        floor_value = 18'(extended >>> amount);
-        dropped = '0;
-        if (amount > 6'd15) begin
-            dropped = (SUM_WIDTH'(1) << (amount - 6'd15)) - SUM_WIDTH'(1);
-        end
-        scale_value = floor_value + 18'(value[SUM_WIDTH-1] && |(value & dropped));
+        scale_parts = {value[SUM_WIDTH-1] && |(value & dropped), 18'(extended >>> amount)};
     endfunction
 
     // Step counter. A bin is taken from the stream in its last step, so the
@@ -117,12 +112,13 @@ module covariance_accum
     assign second_im = bin_data[36 * antennas[2:0] + 18 +: 18];
 
     logic               s0_valid;
-    logic               s0_subtract;
     logic               s0_odd;
     logic               s0_diagonal;
-    logic signed [17:0] s0_a [4];
+    logic signed [18:0] s0_a [4];
     logic signed [17:0] s0_b [4];
 
+    // The subtracted product of an off-diagonal step takes its first operand
+    // negated, so that both sums of a step are additions.
     always_ff @(posedge clk) begin
         s0_a[0] <= first_re;
         s0_b[0] <= diagonal ? first_re : second_re;
@@ -130,54 +126,58 @@ module covariance_accum
         s0_b[1] <= diagonal ? first_im : second_im;
         s0_a[2] <= diagonal ? second_re : first_im;
         s0_b[2] <= second_re;
-        s0_a[3] <= diagonal ? second_im : first_re;
+        s0_a[3] <= diagonal ? 19'(second_im) : -19'(first_re);
         s0_b[3] <= second_im;
-        s0_subtract <= !diagonal;
         s0_odd <= step[0];
         s0_diagonal <= diagonal;
     end
 
-    // multiply by the low and high parts of the second operand
+    // Multiply by two unsigned parts (bits 5:0 and 11:6) and a signed part
+    // (bits 17:12) of the second operand. Two parts of nine bits missed the
+    // clock at the slow corner.
     logic               s1_valid;
-    logic               s1_subtract;
     logic               s1_odd;
     logic               s1_diagonal;
-    logic signed [27:0] s1_low [4];
-    logic signed [26:0] s1_high [4];
+    logic signed [25:0] s1_low [4];
+    logic signed [25:0] s1_middle [4];
+    logic signed [24:0] s1_high [4];
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
-            s1_low[k] <= s0_a[k] * $signed({1'b0, s0_b[k][8:0]});
-            s1_high[k] <= s0_a[k] * $signed(s0_b[k][17:9]);
+            s1_low[k] <= s0_a[k] * $signed({1'b0, s0_b[k][5:0]});
+            s1_middle[k] <= s0_a[k] * $signed({1'b0, s0_b[k][11:6]});
+            s1_high[k] <= s0_a[k] * $signed(s0_b[k][17:12]);
         end
-        s1_subtract <= s0_subtract;
         s1_odd <= s0_odd;
         s1_diagonal <= s0_diagonal;
     end
 
-    // join the halves and form the two sums of a step
-    logic signed [35:0] product [4];
+    // join the parts
     logic               s2_valid;
     logic               s2_odd;
     logic               s2_diagonal;
-    logic signed [36:0] s2_sum_even;
-    logic signed [36:0] s2_sum_odd;
-
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            product[k] = (36'(s1_high[k]) <<< 9) + 36'(s1_low[k]);
-        end
-    end
+    logic signed [35:0] s2_product [4];
 
     always_ff @(posedge clk) begin
-        s2_sum_even <= 37'(product[0]) + 37'(product[1]);
-        if (s1_subtract) begin
-            s2_sum_odd <= 37'(product[2]) - 37'(product[3]);
-        end else begin
-            s2_sum_odd <= 37'(product[2]) + 37'(product[3]);
+        for (int k = 0; k < 4; k++) begin
+            s2_product[k] <= (36'(s1_high[k]) <<< 12) + (36'(s1_middle[k]) <<< 6) + 36'(s1_low[k]);
         end
         s2_odd <= s1_odd;
         s2_diagonal <= s1_diagonal;
+    end
+
+    // form the two sums of a step
+    logic               s3_valid;
+    logic               s3_odd;
+    logic               s3_diagonal;
+    logic signed [36:0] s3_sum_even;
+    logic signed [36:0] s3_sum_odd;
+
+    always_ff @(posedge clk) begin
+        s3_sum_even <= 37'(s2_product[0]) + 37'(s2_product[1]);
+        s3_sum_odd <= 37'(s2_product[2]) + 37'(s2_product[3]);
+        s3_odd <= s2_odd;
+        s3_diagonal <= s2_diagonal;
     end
 
     always_ff @(posedge clk) begin
@@ -185,10 +185,12 @@ module covariance_accum
             s0_valid <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
         end else begin
             s0_valid <= consuming;
             s1_valid <= s0_valid;
             s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
         end
     end
 
@@ -208,17 +210,17 @@ module covariance_accum
     logic                  chain_b_clk;
 
     assign clear_tail = state == CLEAR || state == SEND;
-    assign rotate_a = state == CLEAR || send_advance || (s2_valid && !s2_odd);
-    assign rotate_b = state == CLEAR || send_advance || (s2_valid && s2_odd);
+    assign rotate_a = state == CLEAR || send_advance || (s3_valid && !s3_odd);
+    assign rotate_b = state == CLEAR || send_advance || (s3_valid && s3_odd);
 
     always_comb begin
         tail_a = '0;
         tail_b = '0;
         if (!clear_tail) begin
-            tail_a[SUM_WIDTH-1:0] = chain_a[0][SUM_WIDTH-1:0] + SUM_WIDTH'(s2_sum_even);
-            tail_a[SLOT_WIDTH-1:SUM_WIDTH] = chain_a[0][SLOT_WIDTH-1:SUM_WIDTH] + SUM_WIDTH'(s2_sum_odd);
-            tail_b[SUM_WIDTH-1:0] = chain_b[0][SUM_WIDTH-1:0] + SUM_WIDTH'(s2_sum_even);
-            tail_b[SLOT_WIDTH-1:SUM_WIDTH] = chain_b[0][SLOT_WIDTH-1:SUM_WIDTH] + SUM_WIDTH'(s2_sum_odd);
+            tail_a[SUM_WIDTH-1:0] = chain_a[0][SUM_WIDTH-1:0] + SUM_WIDTH'(s3_sum_even);
+            tail_a[SLOT_WIDTH-1:SUM_WIDTH] = chain_a[0][SLOT_WIDTH-1:SUM_WIDTH] + SUM_WIDTH'(s3_sum_odd);
+            tail_b[SUM_WIDTH-1:0] = chain_b[0][SUM_WIDTH-1:0] + SUM_WIDTH'(s3_sum_even);
+            tail_b[SLOT_WIDTH-1:SUM_WIDTH] = chain_b[0][SLOT_WIDTH-1:SUM_WIDTH] + SUM_WIDTH'(s3_sum_odd);
         end
     end
 
@@ -257,8 +259,8 @@ module covariance_accum
     gated_register #(.WIDTH(45)) u_trace (
         .clk     (clk),
         .scan_en (scan_en),
-        .load    (!rst_n || bank_restart || (s2_valid && s2_diagonal)),
-        .d       ((!rst_n || bank_restart) ? 45'd0 : trace + 45'(s2_sum_even) + 45'(s2_sum_odd)),
+        .load    (!rst_n || bank_restart || (s3_valid && s3_diagonal)),
+        .d       ((!rst_n || bank_restart) ? 45'd0 : trace + 45'(s3_sum_even) + 45'(s3_sum_odd)),
         .q       (trace)
     );
 
@@ -300,7 +302,7 @@ module covariance_accum
     assign mean = trace[44:3];
     assign too_few = bin_count < 8'(MIN_UNUSED_BINS);
     assign magnitude = too_few ? mean : diagonal_or;
-    assign drained = !s0_valid && !s1_valid && !s2_valid;
+    assign drained = !s0_valid && !s1_valid && !s2_valid && !s3_valid;
 
     // an all-zero matrix keeps amount 15, which is no shift
     always_comb begin
@@ -320,12 +322,37 @@ module covariance_accum
         .q       ({shift_amount, scale_flag, scale_mean})
     );
 
-    // send the scaled matrix
+    // decode the bits that the shift drops while the matrix waits to leave
+    logic [SUM_WIDTH-1:0] dropped_mask;
+    logic [SUM_WIDTH-1:0] dropped_next;
+
+    always_comb begin
+        dropped_next = '0;
+        if (shift_amount > 6'd15) begin
+            dropped_next = (SUM_WIDTH'(1) << (shift_amount - 6'd15)) - SUM_WIDTH'(1);
+        end
+    end
+
+    gated_register #(.WIDTH(SUM_WIDTH)) u_dropped (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    (state == HOLD),
+        .d       (dropped_next),
+        .q       (dropped_mask)
+    );
+
+    // Send the scaled matrix through two stages: the chains rotate into the
+    // scaling stage, which moves on into the beat register.
     logic [4:0]  sent_count;
     logic        outstanding;
-    logic [71:0] scaled_beat;
+    logic [75:0] scaled_parts;
+    logic        scaled_valid;
+    logic        scaled_last;
+    logic [75:0] scaled_held;
+    logic        scaled_move;
 
-    assign send_advance = state == SEND && sent_count != 5'd16 && (!beat_valid || beat_ready);
+    assign scaled_move = scaled_valid && (!beat_valid || beat_ready);
+    assign send_advance = state == SEND && sent_count != 5'd16 && (!scaled_valid || scaled_move);
 
     always_comb begin
         logic signed [SUM_WIDTH-1:0] source [4];
@@ -339,25 +366,49 @@ module covariance_accum
             end
         end
         for (int i = 0; i < 4; i++) begin
-            scaled_beat[18*i +: 18] = scale_value(source[i], shift_amount);
+            scaled_parts[19*i +: 19] = scale_parts(source[i], shift_amount, dropped_mask);
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            scaled_valid <= 1'b0;
             beat_valid <= 1'b0;
-        end else if (send_advance) begin
-            beat_valid <= 1'b1;
-        end else if (beat_ready) begin
-            beat_valid <= 1'b0;
+        end else begin
+            if (send_advance) begin
+                scaled_valid <= 1'b1;
+            end else if (scaled_move) begin
+                scaled_valid <= 1'b0;
+            end
+            if (scaled_move) begin
+                beat_valid <= 1'b1;
+            end else if (beat_ready) begin
+                beat_valid <= 1'b0;
+            end
+        end
+    end
+
+    gated_register #(.WIDTH(77)) u_scaled (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    (send_advance),
+        .d       ({sent_count == 5'd15, scaled_parts}),
+        .q       ({scaled_last, scaled_held})
+    );
+
+    logic [71:0] rounded_beat;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            rounded_beat[18*i +: 18] = scaled_held[19*i +: 18] + 18'(scaled_held[19*i + 18]);
         end
     end
 
     gated_register #(.WIDTH(73)) u_beat (
         .clk     (clk),
         .scan_en (scan_en),
-        .load    (send_advance),
-        .d       ({sent_count == 5'd15, scaled_beat}),
+        .load    (scaled_move),
+        .d       ({scaled_last, rounded_beat}),
         .q       ({beat_last, beat_data})
     );
 
@@ -384,7 +435,7 @@ module covariance_accum
                     end
                 end
                 ACCUMULATE: begin
-                    if (bank_closed && drained && !beat_valid) begin
+                    if (bank_closed && drained && !scaled_valid && !beat_valid) begin
                         state <= EXPONENT;
                     end
                 end

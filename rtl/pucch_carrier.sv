@@ -46,12 +46,20 @@ module pucch_carrier
     output logic         stat_busy,
 
     input  logic         scan_en,
-    input  logic [15:0]  scan_in,
-    output logic [15:0]  scan_out
+    input  logic [19:0]  scan_in,
+    output logic [19:0]  scan_out
 );
 
     // tie the scan outputs low until the chains are stitched after synthesis
     assign scan_out = '0;
+
+    // The reset is registered at the pin, like every other port, so that its tree
+    // inside the partition has a whole cycle. grid_ready falls one edge later for it.
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
 
     // registered configuration
     logic       enable;
@@ -81,6 +89,8 @@ module pucch_carrier
     logic         xform_start_pair;
     logic [5:0]   xform_count;
     logic         xform_done;
+    logic         prb_done;
+    logic [1:0]   prb_done_index;
     logic         xform_req;
     logic         xform_we;
     logic [8:0]   xform_addr;
@@ -99,7 +109,7 @@ module pucch_carrier
 
     grid_ingest u_ingest (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .scan_en       (scan_en),
         .grid_valid    (grid_valid),
         .grid_ready    (grid_ready),
@@ -126,38 +136,40 @@ module pucch_carrier
     );
 
     shift_transform u_transform (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .cfg_window   (window),
-        .start        (xform_start),
-        .start_pair   (xform_start_pair),
-        .list_count   (xform_count),
-        .done         (xform_done),
-        .pair_release (pair_release),
-        .pair_ns0     (pair_ns0),
-        .pair_nprb0   (pair_nprb0),
-        .pair_ncs0    (pair_ncs0),
-        .pair_ns1     (pair_ns1),
-        .pair_nprb1   (pair_nprb1),
-        .pair_ncs1    (pair_ncs1),
-        .rd_ce        (grid_rd_ce),
-        .rd_pair      (grid_rd_pair),
-        .rd_addr      (grid_rd_addr),
-        .rd_data      (grid_rd_data),
-        .est_req      (xform_req),
-        .est_we       (xform_we),
-        .est_addr     (xform_addr),
-        .est_wdata    (xform_wdata),
-        .est_gnt      (xform_gnt),
-        .est_rvalid   (xform_rvalid),
-        .est_rdata    (store_rdata),
-        .bin_valid    (bin_valid),
-        .bin_none     (bin_none),
-        .bin_last     (bin_last),
-        .bin_prb      (bin_prb),
-        .bin_data     (bin_data),
-        .bin_ready    (bin_ready)
+        .clk            (clk),
+        .rst_n          (reset_n),
+        .scan_en        (scan_en),
+        .cfg_window     (window),
+        .start          (xform_start),
+        .start_pair     (xform_start_pair),
+        .list_count     (xform_count),
+        .done           (xform_done),
+        .prb_done       (prb_done),
+        .prb_done_index (prb_done_index),
+        .pair_release   (pair_release),
+        .pair_ns0       (pair_ns0),
+        .pair_nprb0     (pair_nprb0),
+        .pair_ncs0      (pair_ncs0),
+        .pair_ns1       (pair_ns1),
+        .pair_nprb1     (pair_nprb1),
+        .pair_ncs1      (pair_ncs1),
+        .rd_ce          (grid_rd_ce),
+        .rd_pair        (grid_rd_pair),
+        .rd_addr        (grid_rd_addr),
+        .rd_data        (grid_rd_data),
+        .est_req        (xform_req),
+        .est_we         (xform_we),
+        .est_addr       (xform_addr),
+        .est_wdata      (xform_wdata),
+        .est_gnt        (xform_gnt),
+        .est_rvalid     (xform_rvalid),
+        .est_rdata      (store_rdata),
+        .bin_valid      (bin_valid),
+        .bin_none       (bin_none),
+        .bin_last       (bin_last),
+        .bin_prb        (bin_prb),
+        .bin_data       (bin_data),
+        .bin_ready      (bin_ready)
     );
 
     // link registers
@@ -189,7 +201,7 @@ module pucch_carrier
 
     carrier_link u_link (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .scan_en           (scan_en),
         .user_req          (user_req),
         .user_valid        (user_valid),
@@ -259,15 +271,15 @@ module pucch_carrier
     logic [4:0]  lanes_ns;
     logic [5:0]  lanes_count;
     logic [1:0]  lanes_nprb;
+    logic [2:0]  lanes_prb_ready;
     logic        lanes_busy;
     logic        lanes_reads_done;
     logic        lanes_done;
     logic [4:0]  lanes_done_ns;
-    logic        cov_idle;
 
     carrier_ctrl u_ctrl (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .enable           (enable),
         .slot_end         (slot_end),
         .slot_end_ns      (slot_end_ns),
@@ -281,11 +293,15 @@ module pucch_carrier
         .xform_start_pair (xform_start_pair),
         .xform_count      (xform_count),
         .xform_done       (xform_done),
-        .cov_idle         (cov_idle),
+        .prb_done         (prb_done),
+        .prb_done_index   (prb_done_index),
+        .whiten_prb       (whiten_prb),
+        .whiten_stored    (whiten_stored),
         .lanes_start      (lanes_start),
         .lanes_ns         (lanes_ns),
         .lanes_count      (lanes_count),
         .lanes_nprb       (lanes_nprb),
+        .lanes_prb_ready  (lanes_prb_ready),
         .lanes_busy       (lanes_busy),
         .lanes_reads_done (lanes_reads_done),
         .lanes_done       (lanes_done),
@@ -303,7 +319,7 @@ module pucch_carrier
 
     estimate_store u_store (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .whiten_req   (whiten_req),
         .whiten_addr  (whiten_addr),
         .whiten_wdata (whiten_wdata),
@@ -332,7 +348,7 @@ module pucch_carrier
 
     covariance_accum u_covariance (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .scan_en       (scan_en),
         .bin_valid     (bin_valid),
         .bin_none      (bin_none),
@@ -350,7 +366,7 @@ module pucch_carrier
         .prb_exponent  (prb_exponent),
         .prb_shift     (prb_shift),
         .flagged       (flagged),
-        .idle          (cov_idle)
+        .idle          ()
     );
 
     // lanes
@@ -371,12 +387,13 @@ module pucch_carrier
 
     combine_ctrl u_combine (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .scan_en         (scan_en),
         .start           (lanes_start),
         .start_ns        (lanes_ns),
         .start_count     (lanes_count),
         .start_nprb      (lanes_nprb),
+        .prb_ready       (lanes_prb_ready),
         .cfg_carrier     (carrier),
         .busy            (lanes_busy),
         .reads_done      (lanes_reads_done),
@@ -413,7 +430,7 @@ module pucch_carrier
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         combine_lane u_lane (
             .clk          (clk),
-            .rst_n        (rst_n),
+            .rst_n        (reset_n),
             .scan_en      (scan_en),
             .op_valid     (op_valid),
             .op_mode      (op_mode),

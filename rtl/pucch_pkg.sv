@@ -3,7 +3,7 @@
 package pucch_pkg;
 
     // combining lanes per partition
-    parameter int LANES = 2;
+    parameter int LANES = 1;
 
     // users per carrier and slot
     parameter int MAX_USERS = 36;
@@ -12,8 +12,8 @@ package pucch_pkg;
     parameter int MIN_UNUSED_BINS = 16;
 
     // scan chains
-    parameter int CARRIER_CHAINS = 16;
-    parameter int TOP_CHAINS = 8;
+    parameter int CARRIER_CHAINS = 20;
+    parameter int TOP_CHAINS = 12;
     parameter int SCAN_CHAINS = 4 * CARRIER_CHAINS + TOP_CHAINS;
 
 endpackage

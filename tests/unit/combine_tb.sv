@@ -53,6 +53,7 @@ module combine_tb;
     logic [4:0]          start_ns = '0;
     logic [5:0]          start_count = '0;
     logic [1:0]          start_nprb = '0;
+    logic [2:0]          prb_ready = '0;
     logic [1:0]          carrier = '0;
     logic [2:0]          prb_flag = '0;
     logic [11:0]         prb_exponent = '0;
@@ -88,6 +89,7 @@ module combine_tb;
         .start_ns        (start_ns),
         .start_count     (start_count),
         .start_nprb      (start_nprb),
+        .prb_ready       (prb_ready),
         .cfg_carrier     (carrier),
         .busy            (busy),
         .reads_done      (reads_done),
@@ -149,6 +151,7 @@ module combine_tb;
     logic [255:0] words [MAX_WORDS];
     int           errors = 0;
     int           stall_percent = 0;
+    int           staggered = 0;
     longint       cycle = 0;
 
     always @(posedge clk) begin
@@ -176,6 +179,26 @@ module combine_tb;
         end
     end
 
+    // no whitening word of a PRB may be read before the PRB is ready
+    always @(posedge clk) begin
+        if (rst_n && lanes_req && lanes_gnt && lanes_addr >= 9'd468 && lanes_addr < 9'd486
+            && !prb_ready[(lanes_addr - 9'd468) / 9'd6]) begin
+            $error("whitening word %0d read before its PRB was ready", lanes_addr);
+            errors++;
+        end
+    end
+
+    // release the PRBs of a slot one by one, after random delays
+    task automatic release_prbs(input int prbs);
+        for (int p = 0; p < prbs; p++) begin
+            if (staggered != 0) begin
+                repeat ($urandom_range(p == 0 ? 40 : 4000)) @(posedge clk);
+            end
+            @(negedge clk);
+            prb_ready[p] = 1'b1;
+        end
+    endtask
+
     task automatic write_word(input int address, input logic [255:0] data);
         @(negedge clk);
         load_req = 1'b1;
@@ -202,9 +225,13 @@ module combine_tb;
         if (!$value$plusargs("stalls=%d", stall_percent)) begin
             stall_percent = 0;
         end
+        if (!$value$plusargs("staggered=%d", staggered)) begin
+            staggered = 0;
+        end
         $readmemh("tests/cases/combine/combine_cases.hex", words);
         slots = int'(words[0]);
-        $display("%0d slots, %0d lanes, %0d%% result stalls", slots, LANES, stall_percent);
+        $display("%0d slots, %0d lanes, %0d%% result stalls, PRBs %s", slots, LANES, stall_percent,
+                 staggered != 0 ? "released one by one" : "ready at the start");
         repeat (4) @(posedge clk);
         rst_n = 1'b1;
 
@@ -239,17 +266,22 @@ module combine_tb;
             prb_flag = header[17:15];
             prb_exponent = header[29:18];
             prb_shift = header[53:36];
+            prb_ready = '0;
             start = 1'b1;
             start_cycle = cycle;
             @(negedge clk);
             start = 1'b0;
             reads_seen = 1'b0;
+            fork
+                release_prbs(int'(header[12:11]));
+            join_none
             while (!done) begin
                 @(posedge clk);
                 if (reads_done) begin
                     reads_seen = 1'b1;
                 end
             end
+            wait fork;
             $display("slot case %0d done after %0d cycles", s, cycle - start_cycle);
             if (done_ns !== header[4:0] || !reads_seen) begin
                 $error("slot case %0d: done for slot %0d, reads done seen %b", s, done_ns, reads_seen);

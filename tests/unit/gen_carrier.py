@@ -47,8 +47,11 @@ def slot_elements(rng, ns, nprb, amplitude):
     return elements
 
 
-def user_entries(rng, count, nprb, ns, full_prb=None):
-    """List entries with distinct resources in the slot's parity."""
+def user_entries(rng, count, nprb, ns, full_prb=None, void=0):
+    """List entries with distinct resources in the slot's parity. The void
+    users (every fourth position from 1) sit in PRB 0 with a shift or cover
+    that places them in no bin, so their store words hold the previous
+    slot's estimates until the transform clears them after its last PRB."""
     resources = [(p, oc, s) for p in range(nprb) for oc in range(3) for s in range(0, 12, 1)]
     if full_prb is not None:
         resources = [r for r in resources if r[0] == full_prb]
@@ -58,6 +61,9 @@ def user_entries(rng, count, nprb, ns, full_prb=None):
     for j in range(count):
         prb, cover, shift = resources[j]
         other = (rng.randrange(3), rng.randrange(12), rng.randrange(3))
+        if void and j % 4 == 1 and j // 4 < void:
+            prb = 0
+            shift, cover = (12 + rng.randrange(4), rng.randrange(4)) if j % 8 == 1 else (rng.randrange(12), 3)
         even = (prb, shift, cover) if ns % 2 == 0 else other
         odd = (prb, shift, cover) if ns % 2 else other
         entry = (1 | rng.randrange(4) << 1 | even[0] << 3 | even[1] << 5 | even[2] << 9
@@ -69,17 +75,18 @@ def user_entries(rng, count, nprb, ns, full_prb=None):
 def main():
     rng = random.Random(53)
     plans = [
-        # slot, PRBs, users, amplitude, PRB taken by every user, list overflow
-        (4, 3, 12, 1500, None, 0),
-        (5, 1, 36, 800, 0, 0),
-        (6, 2, 0, 1500, None, 0),
-        (7, 2, 20, 3000, None, 0),
-        (8, 3, 36, 1500, None, 1),
+        # slot, PRBs, users, amplitude, PRB taken by every user, list overflow, void users
+        (4, 3, 12, 1500, None, 0, 0),
+        (5, 1, 36, 800, 0, 0, 0),
+        (6, 2, 0, 1500, None, 0, 0),
+        (7, 2, 20, 3000, None, 0, 0),
+        (8, 3, 36, 1500, None, 1, 0),
+        (9, 2, 16, 2000, None, 0, 4),
     ]
     words = [CELL_ID | GROUP_HOP << 9 | WINDOW << 10 | CARRIER << 12 | len(plans) << 14]
-    for ns, nprb, count, amplitude, full_prb, overflow in plans:
+    for ns, nprb, count, amplitude, full_prb, overflow, void in plans:
         elements = slot_elements(rng, ns, nprb, amplitude)
-        entries = user_entries(rng, count, nprb, ns, full_prb)
+        entries = user_entries(rng, count, nprb, ns, full_prb, void)
         slot = ingest(elements, CELL_ID, GROUP_HOP)[0][0]
         store, stream = transform(slot["words"], ns, nprb, slot["shifts"], entries, WINDOW)
         records, status = carrier_slot(CARRIER, ns, nprb, entries, store, stream, whiten_beats)

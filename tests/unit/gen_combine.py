@@ -98,16 +98,32 @@ def user_vectors(rng, amplitude):
     return estimates, pack_word(data)
 
 
-def make_slot(rng, ns, count, nprb, carrier, amplitude, kinds, beyond=0):
+def void_place(rng):
+    """Shift and cover of a user that occupies no bin."""
+    if rng.randrange(2):
+        return 12 + rng.randrange(4), rng.randrange(4)
+    return rng.randrange(16), 3
+
+
+def make_slot(rng, ns, count, nprb, carrier, amplitude, kinds, beyond=0, void_share=0):
+    """void_share: percentage of users whose shift or cover of this parity
+    places them in no bin. The transform clears their words only after the
+    last PRB, so the store holds stale words for them here, and their records
+    are those of zero vectors."""
     users = rng.sample(range(64), count)
     entries = []
+    void = []
     for j, user in enumerate(users):
         prb = rng.randrange(nprb) if j >= beyond else 3 - rng.randrange(3 - nprb + 1) if nprb < 3 else 3
         table_format = rng.randrange(4)
         prb_even = prb if ns % 2 == 0 else rng.randrange(3)
         prb_odd = prb if ns % 2 else rng.randrange(3)
-        entry = (1 | table_format << 1 | prb_even << 3 | rng.randrange(12) << 5 | rng.randrange(3) << 9
-                 | prb_odd << 11 | rng.randrange(12) << 13 | rng.randrange(3) << 17 | user << 19)
+        places = [(rng.randrange(12), rng.randrange(3)), (rng.randrange(12), rng.randrange(3))]
+        void.append(void_share and rng.randrange(100) < void_share)
+        if void[-1]:
+            places[ns % 2] = void_place(rng)
+        entry = (1 | table_format << 1 | prb_even << 3 | places[0][0] << 5 | places[0][1] << 9
+                 | prb_odd << 11 | places[1][0] << 13 | places[1][1] << 17 | user << 19)
         entries.append(entry)
     list_words = [0] * 5
     for j, entry in enumerate(entries):
@@ -129,7 +145,10 @@ def make_slot(rng, ns, count, nprb, carrier, amplitude, kinds, beyond=0):
         prb, table_format, user = entry_fields(entry, ns & 1)
         if prb >= nprb:
             continue
-        z_re, z_im, quality = combine(vectors, data_word, matrices[prb], shifts[prb])
+        if void[j]:
+            z_re, z_im, quality = combine([0] * 12, 0, matrices[prb], shifts[prb])
+        else:
+            z_re, z_im, quality = combine(vectors, data_word, matrices[prb], shifts[prb])
         records.append((carrier * 64 + user,
                         pack_record(z_re, z_im, quality, user, carrier, ns, table_format,
                                     flags[prb], exponents[prb])))
@@ -155,6 +174,8 @@ def main():
         make_slot(rng, 10, 3, 2, 1, 30000, ["extreme", "covariance", "covariance"], beyond=1),
         make_slot(rng, 19, 36, 3, 3, 1500, ["covariance"] * 3),
         make_slot(rng, 0, 1, 1, 1, 200, ["extreme"] * 3),
+        make_slot(rng, 13, 20, 3, 2, 6000, ["covariance"] * 3, beyond=2, void_share=30),
+        make_slot(rng, 2, 10, 2, 0, 4000, ["covariance", "extreme", "covariance"], void_share=50),
     ]
     words = [len(slots)]
     total = 0

@@ -143,6 +143,12 @@ module pucch_carrier_tb;
         return s == reset_slot && reset_phase == 0;
     endfunction
 
+    // The lanes start on a PRB while the transform goes on with the next, so a
+    // reset among the records of a slot can also cut its later covariances.
+    function automatic bit dropped(int s);
+        return s == reset_slot && reset_phase == 1 && reset_seen;
+    endfunction
+
     // reset the partition alone for 30 cycles
     task automatic pulse_reset();
         $display("reset at cycle %0d", cycle);
@@ -237,7 +243,7 @@ module pucch_carrier_tb;
         s = 0;
         c = 0;
         forever begin
-            while (s < slot_count && (c == field(s, 13, 2) || never_ends(s))) begin
+            while (s < slot_count && (c == field(s, 13, 2) || never_ends(s) || dropped(s))) begin
                 s++;
                 c = 0;
             end
@@ -248,7 +254,7 @@ module pucch_carrier_tb;
                 @(negedge clk);
                 cov_ready = 1'b1;
                 @(posedge clk);
-                if (cov_data !== words[base][71:0] || cov_last) begin
+                if (rst_n && (cov_data !== words[base][71:0] || cov_last)) begin
                     $error("slot case %0d covariance %0d beat 0: got %h, expected %h", s, c, cov_data,
                            words[base][71:0]);
                     errors++;
@@ -257,9 +263,9 @@ module pucch_carrier_tb;
                 cov_ready = 1'b0;
                 @(negedge clk);
                 cov_ready = 1'b1;
-                for (int b = 1; b < 16; b++) begin
+                for (int b = 1; b < 16 && rst_n; b++) begin
                     @(posedge clk);
-                    if (!cov_valid || cov_data !== words[base + b][71:0] || cov_last !== (b == 15)) begin
+                    if (rst_n && (!cov_valid || cov_data !== words[base + b][71:0] || cov_last !== (b == 15))) begin
                         $error("slot case %0d covariance %0d beat %0d: valid %b last %b data %h, expected %h",
                                s, c, b, cov_valid, cov_last, cov_data, words[base + b][71:0]);
                         errors++;

@@ -21,17 +21,20 @@ for lanes in 1 2 3 4; do
         --top-module combine_tb -Mdir "$lane_dir" -f "$lane_dir/files.f" \
         > "$lane_dir/build.log" 2>&1 || { tail -20 "$lane_dir/build.log"; exit 1; }
 
-    for stalls in 0 60; do
-        echo "running $lanes lanes with $stalls% result stalls"
-        "$lane_dir/Vcombine_tb" +stalls=$stalls > "$lane_dir/run_$stalls.log" 2>&1 || true
-        grep "done after" "$lane_dir/run_$stalls.log" | sed 's/^/  /'
-        grep "BENCH" "$lane_dir/run_$stalls.log"
-        grep -q "^BENCH PASS" "$lane_dir/run_$stalls.log"
+    # ready PRBs without stalls give the lane time, the rest waits for each PRB
+    for run in "0 0" "60 1"; do
+        set -- $run
+        echo "running $lanes lanes with $1% result stalls, staggered PRBs $2"
+        log="$lane_dir/run_$1_$2.log"
+        "$lane_dir/Vcombine_tb" +stalls=$1 +staggered=$2 > "$log" 2>&1 || true
+        grep "done after" "$log" | sed 's/^/  /'
+        grep "BENCH" "$log"
+        grep -q "^BENCH PASS" "$log"
     done
 done
 
 echo "running in the four-state simulator"
-poppy sim -f tests/unit/combine.f --top combine_tb --seed 7 +stalls=30 \
+poppy sim -f tests/unit/combine.f --top combine_tb --seed 7 +stalls=30 +staggered=1 \
     > "$build_dir/poppy.log" 2>&1 || { tail -5 "$build_dir/poppy.log"; exit 1; }
 grep "BENCH" "$build_dir/poppy.log"
 grep -q "^BENCH PASS" "$build_dir/poppy.log"
