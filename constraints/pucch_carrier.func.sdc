@@ -46,8 +46,10 @@ set_input_delay {*}$clk_edge -min 0 $control_inputs
 set_output_delay {*}$clk_edge -max 450 [get_ports stat_*]
 set_output_delay {*}$clk_edge -min 0 [get_ports stat_*]
 
-# scan ports, which still show each chain's last flop
-set_input_delay {*}$clk_edge -max 450 [get_ports scan_in*]
+# Scan ports still carry each chain's first and last flop in this mode, and the top runs
+# them to its north edge across the band. Keep 250 ps in and 200 ps out for that wire, so
+# the chains start and end at flops next to their pins.
+set_input_delay {*}$clk_edge -max 650 [get_ports scan_in*]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_edge -max 450 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -max 700 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]

@@ -49,10 +49,10 @@ set_input_delay {*}$pclk_edge -min 0 $apb_inputs
 set_output_delay {*}$pclk_edge -max 4500 $apb_outputs
 set_output_delay {*}$pclk_edge -min 0 $apb_outputs
 
-# scan ports: chains 0 to 70 on clk, chain 71 on pclk
+# scan ports: chains 0 to 90 on clk, chain 91 on pclk
 set clk_scan_inputs {}
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < 91} {incr chain} {
     lappend clk_scan_inputs "scan_in\[$chain\]"
     lappend clk_scan_outputs "scan_out\[$chain\]"
 }
@@ -60,10 +60,10 @@ set_input_delay {*}$clk_edge -max 360 [get_ports $clk_scan_inputs]
 set_input_delay {*}$clk_edge -min 0 [get_ports $clk_scan_inputs]
 set_output_delay {*}$clk_edge -max 450 [get_ports $clk_scan_outputs]
 set_output_delay {*}$clk_edge -min 0 [get_ports $clk_scan_outputs]
-set_input_delay {*}$pclk_edge -max 360 [get_ports {scan_in[71]}]
-set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$pclk_edge -max 450 [get_ports {scan_out[71]}]
-set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$pclk_edge -max 360 [get_ports {scan_in[91]}]
+set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[91]}]
+set_output_delay {*}$pclk_edge -max 450 [get_ports {scan_out[91]}]
+set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[91]}]
 
 # The resets are asynchronous and each enters a synchroniser of its own domain, which rst_n
 # also feeds on the pclk side. One clk period bounds them, and their hold is not checked.

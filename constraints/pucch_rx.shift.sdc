@@ -26,9 +26,9 @@ source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 set pclk_edge [at_mean_arrival pclk]
 
-# APB and scan chain 71 on pclk
-set pclk_inputs [get_ports {paddr* psel penable pwrite pwdata* pstrb* presetn scan_in[71]}]
-set pclk_outputs [get_ports {prdata* pready pslverr irq scan_out[71]}]
+# APB and scan chain 91 on pclk
+set pclk_inputs [get_ports {paddr* psel penable pwrite pwdata* pstrb* presetn scan_in[91]}]
+set pclk_outputs [get_ports {prdata* pready pslverr irq scan_out[91]}]
 set_input_delay {*}$pclk_edge -max 4000 $pclk_inputs
 set_input_delay {*}$pclk_edge -min 0 $pclk_inputs
 set_output_delay {*}$pclk_edge -max 4000 $pclk_outputs
@@ -39,7 +39,7 @@ set clk_inputs [get_ports {grid*_valid grid*_data* grid*_tag* frame_strobe rst_n
 set clk_outputs [get_ports {grid*_ready soft_*}]
 set clk_scan_inputs {}
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < 91} {incr chain} {
     lappend clk_scan_inputs "scan_in\[$chain\]"
     lappend clk_scan_outputs "scan_out\[$chain\]"
 }

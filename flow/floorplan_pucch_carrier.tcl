@@ -41,11 +41,15 @@ if {[llength $all_macros] != 2 * [dict size $pairs]} {
     error "floorplan: [llength $all_macros] $MACRO_MASTER instances, the pairs hold [expr {2 * [dict size $pairs]}]"
 }
 
-# Derive the core: the macro row sets the width, utilization the height
+# Derive a square core from utilization, no narrower than the macro row
 set east_offset [snap [expr {$macro_width + $MACRO_CHANNEL}] $site_width up]
-set pair_pitch  [snap [expr {$east_offset + $macro_width}] $site_width up]
+set pair_span   [snap [expr {$east_offset + $macro_width}] $site_width up]
+set core_area   [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+set core_width  [expr {max([dict size $pairs] * $pair_span, sqrt($core_area))}]
+set pair_pitch  [snap [expr {$core_width / [dict size $pairs]}] $site_width down]
 set core_width  [expr {[dict size $pairs] * $pair_pitch}]
-set core_height [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0) / $core_width}]
+set pair_inset  [snap [expr {($pair_pitch - $pair_span) / 2.0}] $site_width down]
+set core_height [expr {$core_area / $core_width}]
 set least_height [expr {$macro_height + [lindex $MACRO_PLACE_HALO 1] + $LOGIC_BAND}]
 if {$core_height < $least_height} { set core_height $least_height }
 set core_height [snap $core_height $row_height up]
@@ -66,7 +70,7 @@ source $tech(TECH_PLATFORM_DIR)/openRoad/make_tracks.tcl
 set macro_y [expr {$margin_y + [snap [expr {$core_height - $macro_height}] $row_height down]}]
 set index 0
 foreach {pair members} $pairs {
-    set west_x [expr {$margin_x + $index * $pair_pitch}]
+    set west_x [expr {$margin_x + $index * $pair_pitch + $pair_inset}]
     set east_x [expr {$west_x + $east_offset}]
     place_macro -macro_name [[lindex $members 0] getName] -location [list $west_x $macro_y] -orientation MY
     place_macro -macro_name [[lindex $members 1] getName] -location [list $east_x $macro_y] -orientation R0

@@ -67,11 +67,17 @@ foreach {port range} $SCAN_CHAINS {
         set column [lrange $by_x [expr {$chain * [llength $by_x] / $chains}] \
             [expr {($chain + 1) * [llength $by_x] / $chains - 1}]]
 
-        # Run up the west half and down the east half, so both ends sit at the south
+        # Run out along the west half and back along the east half, so both ends sit on
+        # the edge that holds the scan pins
         set half [expr {[llength $column] / 2}]
-        set up   [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-        set order [lmap entry [concat $up $down] {lindex $entry 0}]
+        if {$SCAN_PIN_EDGE eq "north"} {
+            set out  [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+            set back [lsort -integer -increasing -index 2 [lrange $column $half end]]
+        } else {
+            set out  [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+            set back [lsort -integer -decreasing -index 2 [lrange $column $half end]]
+        }
+        set order [lmap entry [concat $out $back] {lindex $entry 0}]
 
         # Keep a synchroniser's first stage off the end of the chain
         set last [expr {[llength $order] - 1}]

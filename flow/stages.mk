@@ -39,7 +39,7 @@ endef
 
 # Stage after the first: redone when its script, settings or the earlier stage's layout change
 define layout_stage
-$(LAYOUT_BUILD)/$(1)/place/$(2).sha: FORCE
+$(LAYOUT_BUILD)/$(1)/place/$(2).sha: FORCE $(LAYOUT_BUILD)/$(1)/place/$(3).odb
 	$$(call stamp,$(LAYOUT_BUILD)/$(1)/place/$(3).def flow/common.tcl flow/$(4).tcl flow/$(1).cfg $(5))
 
 $(LAYOUT_BUILD)/$(1)/place/$(2).odb: $(LAYOUT_BUILD)/$(1)/place/$(2).sha $(LAYOUT_BUILD)/$(1)/place/$(3).odb

@@ -41,8 +41,8 @@ module pucch_rx (
     input  logic         frame_strobe,
 
     input  logic         scan_en,
-    input  logic [71:0]  scan_in,
-    output logic [71:0]  scan_out
+    input  logic [91:0]  scan_in,
+    output logic [91:0]  scan_out
 );
 
     // resets
@@ -122,8 +122,8 @@ module pucch_rx (
         .clk               (clk),
         .rst_n             (carrier_rst_n[0]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[15:0]),
-        .scan_out          (scan_out[15:0]),
+        .scan_in           (scan_in[19:0]),
+        .scan_out          (scan_out[19:0]),
         .grid_valid        (grid_valid[0]),
         .grid_ready        (grid_ready[0]),
         .grid_data         (grid_data[0]),
@@ -162,8 +162,8 @@ module pucch_rx (
         .clk               (clk),
         .rst_n             (carrier_rst_n[1]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[31:16]),
-        .scan_out          (scan_out[31:16]),
+        .scan_in           (scan_in[39:20]),
+        .scan_out          (scan_out[39:20]),
         .grid_valid        (grid_valid[1]),
         .grid_ready        (grid_ready[1]),
         .grid_data         (grid_data[1]),
@@ -202,8 +202,8 @@ module pucch_rx (
         .clk               (clk),
         .rst_n             (carrier_rst_n[2]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[47:32]),
-        .scan_out          (scan_out[47:32]),
+        .scan_in           (scan_in[59:40]),
+        .scan_out          (scan_out[59:40]),
         .grid_valid        (grid_valid[2]),
         .grid_ready        (grid_ready[2]),
         .grid_data         (grid_data[2]),
@@ -242,8 +242,8 @@ module pucch_rx (
         .clk               (clk),
         .rst_n             (carrier_rst_n[3]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[63:48]),
-        .scan_out          (scan_out[63:48]),
+        .scan_in           (scan_in[79:60]),
+        .scan_out          (scan_out[79:60]),
         .grid_valid        (grid_valid[3]),
         .grid_ready        (grid_ready[3]),
         .grid_data         (grid_data[3]),
@@ -278,7 +278,7 @@ module pucch_rx (
         .stat_busy         (stat_busy[3])
     );
 
-    assign scan_out[71:64] = '0;
+    assign scan_out[91:80] = '0;
 
     // whitening engine and its arbiter
     logic        engine_valid;

@@ -7,8 +7,8 @@ source $flow_dir/$level.cfg
 
 # Targets of the plan for each level
 set targets {
-    pucch_carrier {top_layer M6 utilization {50 66} floorplan_utilization 56 chains 16}
-    pucch_rx      {top_layer M7 chains 8}
+    pucch_carrier {top_layer M6 utilization {50 66} floorplan_utilization 56 chains 20}
+    pucch_rx      {top_layer M7 chains 12}
 }
 set target [dict get $targets $level]
 

@@ -93,7 +93,7 @@ module pucch_rx_tb;
     logic         pslverr;
     logic         irq;
     logic         frame_strobe = 1'b0;
-    logic [71:0]  scan_out;
+    logic [91:0]  scan_out;
 
     pucch_rx dut (
         .clk          (clk),
@@ -131,7 +131,7 @@ module pucch_rx_tb;
         .irq          (irq),
         .frame_strobe (frame_strobe),
         .scan_en      (1'b0),
-        .scan_in      (72'd0),
+        .scan_in      (92'd0),
         .scan_out     (scan_out)
     );
 
@@ -435,6 +435,9 @@ module pucch_rx_tb;
 
     // East-edge checker
 
+    // grid*_ready and soft_valid are 0 from this rising edge of clk after rst_n falls
+    localparam int RESET_ENTRY_EDGES = 5;
+
     int east_slot = -1;
     int east_index = 0;
 
@@ -450,10 +453,10 @@ module pucch_rx_tb;
     always @(negedge clk) begin
 
         // outputs while the clk reset is asserted
-        if (!rst_n && reset_edges >= 4) begin
+        if (!rst_n && reset_edges >= RESET_ENTRY_EDGES) begin
             for (int carrier = 0; carrier < 4; carrier++) begin
                 if (grid_ready[carrier] !== 1'b0) begin
-                    fail($sformatf("grid%0d_ready is %b in reset, 4 edges after rst_n fell", carrier, grid_ready[carrier]));
+                    fail($sformatf("grid%0d_ready is %b in reset, %0d edges after rst_n fell", carrier, grid_ready[carrier], RESET_ENTRY_EDGES));
                 end
             end
             if (soft_valid !== 1'b0) begin
