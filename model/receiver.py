@@ -6,7 +6,7 @@ transform, covariance, engine, combining, then the soft buffer of the top.
 
 from model.carrier import carrier_slot
 from model.engine import whiten_beats
-from model.ingest import ingest
+from model.ingest import ingest, is_first, split_tag
 from model.transform import transform
 
 CARRIERS = 4
@@ -14,6 +14,17 @@ TABLE_WORDS = 256
 USERS_PER_CARRIER = 64
 MAX_USERS = 36
 ENTRY_FIELD_MASK = (1 << 19) - 1
+
+
+def open_tail(stream):
+    """Elements of a slot that the stream started and did not end, or []."""
+    start = None
+    for index, (tag, _) in enumerate(stream):
+        if is_first(tag):
+            start = index
+        if split_tag(tag)["last"]:
+            start = None
+    return [] if start is None else stream[start:]
 
 
 def list_of(table, carrier):
@@ -33,6 +44,10 @@ class Receiver:
     The model has no time. A carrier is missing from a slot (and flagged as
     having missed the deadline) when it is enabled and its elements end no
     slot of that number, while another carrier's elements do.
+
+    A slot that a carrier's elements start and do not end stays open into the
+    next run_slot call, as in the ingest. The next first element then
+    abandons it and raises that carrier's skipped flag.
     """
 
     def __init__(self):
@@ -41,9 +56,12 @@ class Receiver:
         self.group_hop = [False] * CARRIERS
         self.window = [0] * CARRIERS
         self.table = [0] * TABLE_WORDS
+        self.open_slot = [[] for _ in range(CARRIERS)]
 
     def configure(self, carrier, enable, cell_id, group_hop, window):
         self.enable[carrier] = bool(enable)
+        if not enable:
+            self.open_slot[carrier] = []
         self.cell_id[carrier] = cell_id
         self.group_hop[carrier] = bool(group_hop)
         self.window[carrier] = window
@@ -77,8 +95,11 @@ class Receiver:
             if not self.enable[carrier] or stream is None:
                 continue
 
-            # ingest, keeping the last slot of this number that ended
+            # ingest after the slot left open by the previous call, keeping
+            # the last slot of this number that ended
+            stream = self.open_slot[carrier] + list(stream)
             slots, skipped = ingest(stream, self.cell_id[carrier], self.group_hop[carrier])
+            self.open_slot[carrier] = open_tail(stream)
             flags["skipped"] = skipped > 0
             matching = [slot for slot in slots if slot["ns"] == slot_ns]
             if not matching:

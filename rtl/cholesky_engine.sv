@@ -76,8 +76,8 @@ module cholesky_engine (
     logic [1:0] lane_busy;
     logic [1:0] lane_issue;
     logic       phase_end;
-    logic [2:0] lane_valid0;
-    logic [2:0] lane_valid1;
+    logic [4:0] lane_valid0;
+    logic [4:0] lane_valid1;
 
     assign cov_ready = (state == IDLE) || (state == LOAD);
     assign load_fire = cov_valid && cov_ready;
@@ -102,7 +102,7 @@ module cholesky_engine (
     logic [17:0]        root_r11;
     logic               root_clamped;
     logic               root_ready;
-    logic [2:0]         release_delay;
+    logic [4:0]         release_delay;
 
     rsqrt18 u_rsqrt (
         .clk      (clk),
@@ -116,7 +116,7 @@ module cholesky_engine (
         .clamped  (root_clamped)
     );
 
-    // Start the pivot's root four cycles after phase 2 is released, when the
+    // Start the pivot's root six cycles after phase 2 is released, when the
     // first operation of the pivot row's lane has written the pivot.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -124,8 +124,8 @@ module cholesky_engine (
             rsqrt_start <= 1'b0;
             rsqrt_row <= '0;
         end else begin
-            release_delay <= {release_delay[1:0], release_now && phase2};
-            rsqrt_start <= (load_fire && (beat == 4'd0)) || release_delay[2];
+            release_delay <= {release_delay[3:0], release_now && phase2};
+            rsqrt_start <= (load_fire && (beat == 4'd0)) || release_delay[4];
             if (release_now && phase2) begin
                 rsqrt_row <= step + 3'd1;
             end else if (load_fire && (beat == 4'd0)) begin
@@ -410,11 +410,11 @@ module cholesky_engine (
     logic               operand_scale [2];
     logic [4:0]         operand_shift [2];
 
-    logic [1:0]         dest_pos [2][3];
-    logic [2:0]         dest_col [2][3];
-    logic               dest_diagonal [2][3];
-    logic               dest_pivot [2][3];
-    logic [2:0]         dest_target [2][3];
+    logic [1:0]         dest_pos [2][5];
+    logic [2:0]         dest_col [2][5];
+    logic               dest_diagonal [2][5];
+    logic               dest_pivot [2][5];
+    logic [2:0]         dest_target [2][5];
 
     // Operand a is always the pivot row entry of the lane's own row, so it
     // needs a 4-way choice only.
@@ -455,7 +455,7 @@ module cholesky_engine (
             dest_diagonal[lane][0] <= op_diagonal[lane];
             dest_pivot[lane][0] <= !phase2;
             dest_target[lane][0] <= op_target[lane];
-            for (int stage = 1; stage < 3; stage++) begin
+            for (int stage = 1; stage < 5; stage++) begin
                 dest_pos[lane][stage] <= dest_pos[lane][stage - 1];
                 dest_col[lane][stage] <= dest_col[lane][stage - 1];
                 dest_diagonal[lane][stage] <= dest_diagonal[lane][stage - 1];
@@ -470,8 +470,8 @@ module cholesky_engine (
             lane_valid0 <= '0;
             lane_valid1 <= '0;
         end else begin
-            lane_valid0 <= {lane_valid0[1:0], lane_issue[0]};
-            lane_valid1 <= {lane_valid1[1:0], lane_issue[1]};
+            lane_valid0 <= {lane_valid0[3:0], lane_issue[0]};
+            lane_valid1 <= {lane_valid1[3:0], lane_issue[1]};
         end
     end
 
@@ -480,8 +480,8 @@ module cholesky_engine (
     logic signed [17:0] result_im [2];
     logic               result_write [2];
 
-    assign result_write[0] = lane_valid0[2];
-    assign result_write[1] = lane_valid1[2];
+    assign result_write[0] = lane_valid0[4];
+    assign result_write[1] = lane_valid1[4];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         complex_msub u_msub (
@@ -508,7 +508,7 @@ module cholesky_engine (
                     logic write;
                     logic slot_clk;
 
-                    assign write = result_write[lane] && (dest_pos[lane][2] == 2'(pos)) && (dest_col[lane][2] == 3'(col));
+                    assign write = result_write[lane] && (dest_pos[lane][4] == 2'(pos)) && (dest_col[lane][4] == 3'(col));
 
                     clock_gate u_gate (
                         .clk     (clk),
@@ -529,7 +529,7 @@ module cholesky_engine (
                 end else if (col == lane_row(lane, pos)) begin : g_pivot
                     logic write;
 
-                    assign write = result_write[lane] && (dest_pos[lane][2] == 2'(pos)) && dest_diagonal[lane][2];
+                    assign write = result_write[lane] && (dest_pos[lane][4] == 2'(pos)) && dest_diagonal[lane][4];
 
                     always_ff @(posedge clk) begin
                         if (write) begin
@@ -550,8 +550,8 @@ module cholesky_engine (
         logic write_root;
         logic pivot_clk;
 
-        assign write0 = result_write[0] && dest_pivot[0][2] && (dest_target[0][2] == 3'(index));
-        assign write1 = result_write[1] && dest_pivot[1][2] && (dest_target[1][2] == 3'(index));
+        assign write0 = result_write[0] && dest_pivot[0][4] && (dest_target[0][4] == 3'(index));
+        assign write1 = result_write[1] && dest_pivot[1][4] && (dest_target[1][4] == 3'(index));
         assign write_root = release_now && !phase2 && (step == 3'(index));
 
         clock_gate u_gate (

@@ -139,47 +139,54 @@ module rsqrt18 (
         clamped2 <= clamped1;
     end
 
-    // start value y0 = base - slope * offset
-    logic [24:0] slope_product3;
+    // slope times offset in two digits
+    logic [19:0] slope_high3;
+    logic [18:0] slope_low3;
     logic [16:0] base3;
     logic [16:0] normal3;
     logic [2:0]  exponent3;
     logic        clamped3;
 
     always_ff @(posedge clk) begin
-        slope_product3 <= slope2 * offset2;
+        slope_high3 <= slope2 * offset2[10:5];
+        slope_low3 <= slope2 * offset2[4:0];
         base3 <= base2;
         normal3 <= normal2;
         exponent3 <= exponent2;
         clamped3 <= clamped2;
     end
 
-    logic [24:0] slope_rounded;
+    // Form y0 = base - round(slope * offset / 2^13) with one subtraction:
+    // (base * 2^13 + 2^12 - 1 - slope * offset) / 2^13, rounded down, is the
+    // same number.
+    logic [29:0] start_full;
     logic [16:0] y0_4;
     logic [16:0] normal4;
     logic [2:0]  exponent4;
     logic        clamped4;
 
-    assign slope_rounded = slope_product3 + 25'd4096;
+    assign start_full = {base3, 13'd4095} - (30'(slope_high3) << 5) - 30'(slope_low3);
 
     always_ff @(posedge clk) begin
-        y0_4 <= base3 - 17'(slope_rounded[24:13]);
+        y0_4 <= start_full[29:13];
         normal4 <= normal3;
         exponent4 <= exponent3;
         clamped4 <= clamped3;
     end
 
-    // square of y0 in two halves
-    logic [24:0] square_high5;
-    logic [25:0] square_low5;
+    // square of y0 in three digits
+    logic [21:0] square_top5;
+    logic [22:0] square_mid5;
+    logic [22:0] square_low5;
     logic [16:0] y0_5;
     logic [16:0] normal5;
     logic [2:0]  exponent5;
     logic        clamped5;
 
     always_ff @(posedge clk) begin
-        square_high5 <= y0_4 * y0_4[16:9];
-        square_low5 <= y0_4 * y0_4[8:0];
+        square_top5 <= y0_4 * y0_4[16:12];
+        square_mid5 <= y0_4 * y0_4[11:6];
+        square_low5 <= y0_4 * y0_4[5:0];
         y0_5 <= y0_4;
         normal5 <= normal4;
         exponent5 <= exponent4;
@@ -193,7 +200,7 @@ module rsqrt18 (
     logic [2:0]  exponent6;
     logic        clamped6;
 
-    assign square_full = (34'(square_high5) << 9) + 34'(square_low5) + 34'd2048;
+    assign square_full = (34'(square_top5) << 12) + (34'(square_mid5) << 6) + 34'(square_low5) + 34'd2048;
 
     always_ff @(posedge clk) begin
         square6 <= square_full[33:12];
@@ -203,93 +210,105 @@ module rsqrt18 (
         clamped6 <= clamped5;
     end
 
-    // residual 1 - x * y0^2 in two halves
-    logic [27:0] residual_high7;
+    // residual 1 - x * y0^2 in three digits of x
+    logic [26:0] residual_top7;
+    logic [27:0] residual_mid7;
     logic [27:0] residual_low7;
     logic [16:0] y0_7;
     logic [2:0]  exponent7;
     logic        clamped7;
 
     always_ff @(posedge clk) begin
-        residual_high7 <= normal6 * square6[21:11];
-        residual_low7 <= normal6 * square6[10:0];
+        residual_top7 <= square6 * normal6[16:12];
+        residual_mid7 <= square6 * normal6[11:6];
+        residual_low7 <= square6 * normal6[5:0];
         y0_7 <= y0_6;
         exponent7 <= exponent6;
         clamped7 <= clamped6;
     end
 
     logic signed [40:0] residual_full;
-    logic signed [40:0] residual_rounded;
     logic signed [15:0] residual8;
     logic [16:0]        y0_8;
     logic [2:0]         exponent8;
     logic               clamped8;
 
-    always_comb begin
-        residual_full = (41'sd1 <<< 37) - ((41'(residual_high7) <<< 11) + 41'(residual_low7));
-        residual_rounded = (residual_full + 41'sd4096) >>> 13;
-    end
+    assign residual_full = ((41'sd1 <<< 37) + 41'sd4096) -
+                           ((41'(residual_top7) <<< 12) + (41'(residual_mid7) <<< 6) + 41'(residual_low7));
 
     always_ff @(posedge clk) begin
-        residual8 <= residual_rounded[15:0];
+        residual8 <= 16'(residual_full >>> 13);
         y0_8 <= y0_7;
         exponent8 <= exponent7;
         clamped8 <= clamped7;
     end
 
-    // correction y0 * residual in two halves
-    logic signed [25:0] correction_high9;
-    logic signed [24:0] correction_low9;
+    // correction y0 * residual in three digits of y0
+    logic signed [21:0] correction_top9;
+    logic signed [22:0] correction_mid9;
+    logic signed [22:0] correction_low9;
     logic [16:0]        y0_9;
-    logic [2:0]         exponent9;
+    logic [5:0]         exponent_select9;
     logic               clamped9;
 
     always_ff @(posedge clk) begin
-        correction_high9 <= $signed({1'b0, y0_8[16:8]}) * residual8;
-        correction_low9 <= $signed({1'b0, y0_8[7:0]}) * residual8;
+        correction_top9 <= $signed({1'b0, y0_8[16:12]}) * residual8;
+        correction_mid9 <= $signed({1'b0, y0_8[11:6]}) * residual8;
+        correction_low9 <= $signed({1'b0, y0_8[5:0]}) * residual8;
         y0_9 <= y0_8;
-        exponent9 <= exponent8;
         clamped9 <= clamped8;
+        for (int value = 0; value < 6; value++) begin
+            exponent_select9[value] <= exponent8 == 3'(value);
+        end
     end
 
-    logic signed [34:0] correction_full;
-    logic signed [18:0] y1;
+    // Form y1 = y0 + round(y0 * residual / 2^25) as one sum, rounded down
+    // after adding y0 * 2^25 and the half.
+    logic signed [42:0] update_full;
+    logic signed [17:0] y1;
+    logic [16:0]        mantissa10;
+    logic [5:0]         exponent_select10;
+    logic               clamped10;
 
-    always_comb begin
-        correction_full = (35'(correction_high9) <<< 8) + 35'(correction_low9) + 35'sd16777216;
-        y1 = $signed({2'b00, y0_9}) + 19'(correction_full >>> 25);
-    end
-
-    logic [16:0] mantissa10;
-    logic [2:0]  exponent10;
-    logic        clamped10;
+    assign update_full = ($signed({1'b0, y0_9, 1'b1, 24'd0})) + (43'(correction_top9) <<< 12) +
+                         (43'(correction_mid9) <<< 6) + 43'(correction_low9);
+    assign y1 = 18'(update_full >>> 25);
 
     always_ff @(posedge clk) begin
-        if (y1 > 19'sd131071) begin
+        if (y1 > 18'sd131071) begin
             mantissa10 <= 17'd131071;
         end else begin
             mantissa10 <= y1[16:0];
         end
-        exponent10 <= exponent9;
+        exponent_select10 <= exponent_select9;
         clamped10 <= clamped9;
     end
 
-    // root at 2^-11 for the whitening diagonal
+    // Root at 2^-11 for the whitening diagonal. Shifting twice the mantissa
+    // right by 5 - e and then adding one and halving rounds like the model.
+    logic [17:0] twice_shifted;
     logic [17:0] rounded_r11;
 
     always_comb begin
-        if (exponent10 == 3'd5) begin
-            rounded_r11 = {1'b0, mantissa10};
-        end else begin
-            rounded_r11 = 18'((18'(mantissa10) + (18'd1 << (3'd4 - exponent10))) >> (3'd5 - exponent10));
+        twice_shifted = {mantissa10, 1'b0};
+        for (int value = 0; value < 5; value++) begin
+            if (exponent_select10[value]) begin
+                twice_shifted = {mantissa10, 1'b0} >> (5 - value);
+            end
         end
+        rounded_r11 = 18'((19'(twice_shifted) + 19'd1) >> 1);
     end
 
     always_ff @(posedge clk) begin
         mantissa <= mantissa10;
-        exponent <= exponent10;
         r11 <= rounded_r11;
         clamped <= clamped10;
+        exponent <= '0;
+        for (int value = 0; value < 6; value++) begin
+            if (exponent_select10[value]) begin
+                exponent <= 3'(value);
+            end
+        end
     end
 
 endmodule

@@ -124,14 +124,18 @@ module soft_buffer (
         end
     end
 
-    // a record taken this cycle keeps its parity from starting a stream
+    // A record granted in the last cycle keeps its parity from starting a
+    // stream while it can be taken. The grant is registered, so the partition
+    // ports stay off the path into the slot state.
     logic [1:0] taking;
 
-    always_comb begin
-        taking = '0;
-        for (int p = 0; p < 4; p++) begin
-            if (take[p] && accept[p]) begin
-                taking[result_data[p][52]] = 1'b1;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            taking <= '0;
+        end else begin
+            taking <= '0;
+            if (chosen_found && accept[chosen]) begin
+                taking[result_data[chosen][52]] <= 1'b1;
             end
         end
     end
@@ -141,7 +145,6 @@ module soft_buffer (
     logic       start_stream;
     logic       start_parity;
     logic [1:0] ready_to_stream;
-    logic [7:0] stream_address;
     logic       stream_any;
     logic       stream_issue;
 
@@ -156,24 +159,28 @@ module soft_buffer (
         start_parity = !ready_to_stream[0];
     end
 
-    // Lowest written address of the streaming parity. The lowest set bit is
-    // isolated with an add instead of a priority chain, to keep the loop
-    // through the clear inside one cycle.
-    logic [255:0] stream_bits;
-    logic [255:0] lowest_bit;
-    logic [255:0] remaining_bits;
+    // Lowest written address of each parity. The lowest set bit is isolated
+    // with an add instead of a priority chain, to keep the loop through the
+    // clear inside one cycle. Both parities are searched so that the stream's
+    // parity selects only the results.
+    logic [255:0] lowest_bit [2];
+    logic [255:0] remaining_bits [2];
+    logic [7:0]   lowest_address [2];
+    logic [1:0]   written_any;
 
     always_comb begin
-        stream_bits = written[stream_parity];
-        stream_any = |stream_bits;
-        lowest_bit = stream_bits & (~stream_bits + 256'd1);
-        remaining_bits = stream_bits & (stream_bits - 256'd1);
-        stream_address = '0;
-        for (int address = 0; address < 256; address++) begin
-            if (lowest_bit[address]) begin
-                stream_address = stream_address | 8'(address);
+        for (int parity = 0; parity < 2; parity++) begin
+            written_any[parity] = |written[parity];
+            lowest_bit[parity] = written[parity] & (~written[parity] + 256'd1);
+            remaining_bits[parity] = written[parity] & (written[parity] - 256'd1);
+            lowest_address[parity] = '0;
+            for (int address = 0; address < 256; address++) begin
+                if (lowest_bit[parity][address]) begin
+                    lowest_address[parity] = lowest_address[parity] | 8'(address);
+                end
             end
         end
+        stream_any = written_any[stream_parity];
     end
 
     assign stream_issue = streaming[stream_parity] && stream_any;
@@ -290,11 +297,13 @@ module soft_buffer (
             end
 
             // written flags: set by a record, cleared as the stream reads it
-            if (write_valid) begin
-                written[write_parity][write_address] <= 1'b1;
-            end
-            if (stream_issue) begin
-                written[stream_parity] <= remaining_bits;
+            for (int parity = 0; parity < 2; parity++) begin
+                if (write_valid && (write_parity == 1'(parity))) begin
+                    written[parity][write_address] <= 1'b1;
+                end
+                if (stream_issue && (stream_parity == 1'(parity))) begin
+                    written[parity] <= remaining_bits[parity];
+                end
             end
         end
     end
@@ -309,7 +318,7 @@ module soft_buffer (
 
         assign write_here = write_valid && (write_parity == 1'(parity));
         assign read_here = stream_issue && (stream_parity == 1'(parity));
-        assign address = write_here ? write_address : stream_address;
+        assign address = write_here ? write_address : lowest_address[parity];
 
         sram_256x64 u_buffer (
             .clk   (clk),
@@ -323,28 +332,37 @@ module soft_buffer (
 
     // Output stage, three cycles behind the read. A record is the last when
     // no read follows it in the next cycle, because reads are back to back.
-    logic [1:0] read_valid;
-    logic       read_last;
-    logic [1:0] read_parity;
+    logic [1:0]  read_valid;
+    logic        read_last;
+    logic [1:0]  read_parity;
+    logic        soft_valid_n;
+    logic        soft_last_n;
+    logic [63:0] soft_data_n;
 
+    // Hold the east-edge outputs inverted. The library's flops have an
+    // inverting output only, which then drives each port with no gate after it.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_valid <= '0;
             read_last <= 1'b0;
-            soft_valid <= 1'b0;
-            soft_last <= 1'b0;
+            soft_valid_n <= 1'b1;
+            soft_last_n <= 1'b1;
         end else begin
             read_valid <= {read_valid[0], stream_issue};
             read_last <= read_valid[0] && !stream_issue;
-            soft_valid <= read_valid[1];
-            soft_last <= read_last;
+            soft_valid_n <= !read_valid[1];
+            soft_last_n <= !read_last;
         end
     end
 
     always_ff @(posedge clk) begin
         read_parity <= {read_parity[0], stream_parity};
-        soft_data <= buffer_rdata[read_parity[1]];
+        soft_data_n <= ~buffer_rdata[read_parity[1]];
     end
+
+    assign soft_valid = !soft_valid_n;
+    assign soft_last = !soft_last_n;
+    assign soft_data = ~soft_data_n;
 
     assign stream_active = streaming != 2'b00;
 
