@@ -10,6 +10,13 @@ gds = "build/pucch_carrier/final/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# the top's memories, for the testbench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pucch_carrier.func.sdc"]

@@ -50,6 +50,7 @@ module pucch_rx_tb;
         logic [3:0]       missing;
         logic [3:0]       flagged;
         logic [3:0]       clamped;
+        logic [3:0]       skipped;
         logic [15:0]      record_start;
         logic [15:0]      record_count;
         logic [3:0][15:0] delay;
@@ -138,7 +139,7 @@ module pucch_rx_tb;
     // case data
     string        test_name = "workload";
     logic [271:0] grid_memory [GRID_WORDS];
-    logic [263:0] slot_memory [SLOT_LINES];
+    logic [267:0] slot_memory [SLOT_LINES];
     logic [63:0]  record_memory [RECORD_WORDS];
     logic [31:0]  table_memory [TABLE_WORDS];
     logic [15:0]  config_memory [4];
@@ -709,6 +710,7 @@ module pucch_rx_tb;
             expected |= 32'(slots[slot].overflow) << OVERFLOW;
             expected |= 32'(slots[slot].flagged) << FLAGGED;
             expected |= 32'(|slots[slot].clamped) << CLAMPED;
+            expected |= 32'(slots[slot].skipped) << SKIPPED;
         end
         apb_read(REG_IRQ_STATUS, status);
         if ((status & care) !== (expected & care)) begin

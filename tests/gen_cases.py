@@ -291,7 +291,7 @@ class Run:
 
         entry = {"ns": ns, "flags": flags, "rewrite": 0, "delay": list(delay),
                  "start": [], "count": [], "rec_start": len(self.records), "rec_count": 0,
-                 "overflow": 0, "missing": 0, "flagged": 0, "clamped": 0}
+                 "overflow": 0, "missing": 0, "flagged": 0, "clamped": 0, "skipped": 0}
         for elements in streams:
             entry["start"].append(len(self.grid))
             entry["count"].append(len(elements))
@@ -302,7 +302,7 @@ class Run:
             check_records(records, ns)
             self.records.extend(record for _, record in records)
             entry["rec_count"] = len(records)
-            for key in ("overflow", "missing", "flagged", "clamped"):
+            for key in ("overflow", "missing", "flagged", "clamped", "skipped"):
                 entry[key] = status_mask(status, key)
         self.slots.append(entry)
         print(f"  {self.name}: slot {ns}, {sum(entry['count'])} elements, {entry['rec_count']} records")
@@ -340,14 +340,14 @@ def slot_line(entry):
     value = entry["ns"]
     value = (value << 8) | entry["flags"]
     value = (value << 8) | entry["rewrite"]
-    for key in ("overflow", "missing", "flagged", "clamped"):
+    for key in ("overflow", "missing", "flagged", "clamped", "skipped"):
         value = (value << 4) | entry[key]
     value = (value << 16) | entry["rec_start"]
     value = (value << 16) | entry["rec_count"]
     for key in ("delay", "start", "count"):
         for carrier in (3, 2, 1, 0):
             value = (value << 16) | entry[key][carrier]
-    return f"{value:066x}"
+    return f"{value:067x}"
 
 
 def write_run(run, folder):
@@ -360,7 +360,7 @@ def write_run(run, folder):
     write_lines(os.path.join(path, "table.hex"), [f"{w:08x}" for t in run.tables for w in t])
     write_lines(os.path.join(path, "grid.hex"), [f"{(tag << 256) | data:068x}" for tag, data in run.grid])
     end = {"ns": END_OF_SLOTS, "flags": 0, "rewrite": 0, "delay": [0] * 4, "start": [0] * 4, "count": [0] * 4,
-           "rec_start": 0, "rec_count": 0, "overflow": 0, "missing": 0, "flagged": 0, "clamped": 0}
+           "rec_start": 0, "rec_count": 0, "overflow": 0, "missing": 0, "flagged": 0, "clamped": 0, "skipped": 0}
     write_lines(os.path.join(path, "slots.hex"), [slot_line(e) for e in run.slots + [end]])
     write_lines(os.path.join(path, "expect.hex"), [f"{r:016x}" for r in run.records] or ["0" * 16])
 
