@@ -18,7 +18,8 @@ proc read_views {} {
     foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
         if {$lef ne ""} { read_lef $lef }
     }
-    foreach lib [concat $tech(SLOW_LIBS) $tech(MACRO_LIBS)] {
+    set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SLOW"}]
+    foreach lib [concat $tech(${corner}_LIBS) $tech(MACRO_LIBS)] {
         read_liberty $lib
     }
     foreach lib [split [string trim $::env(BLOCK_LIBS)]] {

@@ -29,7 +29,7 @@ block_libs_pucch_rx := build/pucch_carrier/views/pucch_carrier_ss.lib
 define layout_run
 	@mkdir -p $(call layout_dir,$(1))/logs
 	@echo "layout: $(1) $(3)"
-	@(LEVEL=$(1) BUILD_DIR=$(LAYOUT_BUILD)/$(1) TECH_DIR=$(TECH_DIR) THREADS=$(LAYOUT_THREADS) \
+	@($(4) LEVEL=$(1) BUILD_DIR=$(LAYOUT_BUILD)/$(1) TECH_DIR=$(TECH_DIR) THREADS=$(LAYOUT_THREADS) \
 	NETLIST=$(call layout_netlist,$(1)) SDC_FILE=$(call layout_sdc,$(1)) \
 	BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS="$(block_libs_$(1))" \
 	$(PNR_RUN) flow/$(2).tcl 2>&1 && echo 0 > $(call layout_dir,$(1))/logs/$(3).status || echo $$$$? > $(call layout_dir,$(1))/logs/$(3).status) \
@@ -76,13 +76,20 @@ $(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.o
 	$(call layout_run,$(1),abstract_lef,8_abstract_lef)
 
 $(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
-	$(call layout_run,$(1),abstract_timing,8_abstract_timing)
+	$(call layout_run,$(1),abstract_timing,8_abstract_timing_ss,VIEW_CORNER=SLOW)
+
+$(LAYOUT_BUILD)/$(1)/views/$(1)_tt.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
+	$(call layout_run,$(1),abstract_timing,8_abstract_timing_tt,VIEW_CORNER=TYPICAL)
+
+$(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
+	$(call layout_run,$(1),abstract_timing,8_abstract_timing_ff,VIEW_CORNER=FAST)
 
 check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb scripts/check_floorplan.tcl
 	$(call layout_check,$(1),$(LAYOUT_BUILD)/$(1)/place/6_detail_place.def,check_floorplan)
 
 place-$(1): $(LAYOUT_BUILD)/$(1)/place/reports/timing.rpt check-floorplan-$(1)
-views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).lef $(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib
+views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).lef $(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib \
+	$(LAYOUT_BUILD)/$(1)/views/$(1)_tt.lib $(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib
 .PHONY: place-$(1) views-$(1) check-floorplan-$(1)
 endef
 
@@ -113,7 +120,7 @@ IMAGE_FILE := doc/images/pucch_rx_placed.png
 layout-image: $(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.odb flow/image.tcl
 	@mkdir -p $(dir $(IMAGE_FILE))
 	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_LEFS="$(block_lefs_pucch_rx)" \
-	IMAGE_DEF=$(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.def IMAGE_RESOLUTION=0.46 IMAGE_FILE=$(IMAGE_FILE) \
+	IMAGE_DEF=$(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.def IMAGE_RESOLUTION=0.56 IMAGE_FILE=$(IMAGE_FILE) \
 	$(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
 
 .PHONY: check-floorplan-bad layout-image
