@@ -116,18 +116,18 @@ $(PLACED_CARRIER).v: $(PLACED_CARRIER).odb scripts/check_stage.tcl constraints/$
 check-stage-carrier: $(PLACED_CARRIER).v
 .PHONY: check-stage-carrier
 
-# sign-off of sources, benches and early constraints
+# sign-off of sources, benches, mutants and early constraints
 signoff-design-carrier:
-	signoff run signoff/$(CARRIER).toml --only lock,design,bench
+	signoff run signoff/$(CARRIER).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(CARRIER).design
 
 signoff-design-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).design
 
 early-carrier: $(PLACED_CARRIER).odb
-	signoff run signoff/$(CARRIER).toml --early $(PLACED_CARRIER).def
+	signoff run signoff/$(CARRIER).toml --early $(PLACED_CARRIER).def --out $(BUILD)/signoff/$(CARRIER).early
 
 early-top: $(BUILD)/$(TOP)/synth/synth.v
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth/synth.v
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth/synth.v --out $(BUILD)/signoff/$(TOP).early
 .PHONY: signoff-design-carrier signoff-design-top early-carrier early-top
 
 # floorplan and scan targets of the placed partition
@@ -135,13 +135,28 @@ floorplan-check-carrier: $(PLACED_CARRIER).odb
 	$(MAKE) check-floorplan-$(CARRIER) check-floorplan-bad
 .PHONY: floorplan-check-carrier
 
-# continuous integration
-ci:
-	@echo "ci: sources and benches"
-	$(MAKE) signoff-design-carrier signoff-design-top
-	@echo "ci: synthesis and early constraints of the top"
-	$(MAKE) synth-top
-	$(MAKE) early-top
+# unit testbenches and the committed cases
+unit:
+	BUILD_DIR=$(BUILD)/unit/grid_ingest FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_grid_ingest.sh
+	BUILD_DIR=$(BUILD)/unit/shift_transform FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_shift_transform.sh
+	BUILD_DIR=$(BUILD)/unit/covariance_accum FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_covariance.sh
+	BUILD_DIR=$(BUILD)/unit/combine FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_combine.sh
+	BUILD_DIR=$(BUILD)/unit/carrier FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_carrier.sh
+	BUILD_DIR=$(BUILD)/unit/engine FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_engine.sh
+
+cases-check:
+	python3 tests/gen_cases.py --check
+.PHONY: unit cases-check
+
+# continuous integration: the sources and the layout in two streams
+ci-sources:
+	@echo "ci: sources, benches and mutants"
+	$(MAKE) cases-check
+	$(MAKE) signoff-design-carrier
+	$(MAKE) signoff-design-top
+	$(MAKE) unit
+
+ci-layout:
 	@echo "ci: partition through placement"
 	$(MAKE) synth-carrier
 	$(MAKE) $(PLACED_CARRIER).odb
@@ -151,8 +166,15 @@ ci:
 	@echo "ci: equivalence of the placed partition"
 	$(MAKE) equiv-carrier EQUIV_NETLIST=$(PLACED_CARRIER).v \
 		EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_placed
+	@echo "ci: partition views, then the top's synthesis and early constraints"
+	$(MAKE) views-$(CARRIER)
+	$(MAKE) synth-top
+	$(MAKE) early-top
+
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-sources ci-layout
 	@echo "ci: done"
-.PHONY: ci
+.PHONY: ci ci-sources ci-layout
 
 clean:
 	rm -rf $(BUILD)/$(CARRIER) $(BUILD)/$(TOP) $(TECH_DIR)

@@ -29,10 +29,10 @@ for run in "spacing=1" "spacing=2 gaps=30 stalls=30" "spacing=2 stalls=70" \
 done
 
 echo "running spaced slots in the four-state simulator"
-poppy sim -f tests/unit/pucch_carrier.f --top pucch_carrier_tb --seed 7 +spacing=2 \
-    > "$build_dir/poppy.log" 2>&1 || true
-grep "BENCH" "$build_dir/poppy.log" | sed 's/^/  /'
-grep -q "^BENCH PASS" "$build_dir/poppy.log" || failed=1
+${FOUR_STATE_SIM:?the four-state simulator command} -f tests/unit/pucch_carrier.f --top pucch_carrier_tb --seed 7 +spacing=2 \
+    > "$build_dir/four_state.log" 2>&1 || true
+grep "BENCH" "$build_dir/four_state.log" | sed 's/^/  /'
+grep -q "^BENCH PASS" "$build_dir/four_state.log" || failed=1
 
 if [ $failed -ne 0 ]; then
     echo "partition run failed"

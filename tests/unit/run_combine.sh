@@ -34,8 +34,8 @@ for lanes in 1 2 3 4; do
 done
 
 echo "running in the four-state simulator"
-poppy sim -f tests/unit/combine.f --top combine_tb --seed 7 +stalls=30 +staggered=1 \
-    > "$build_dir/poppy.log" 2>&1 || { tail -5 "$build_dir/poppy.log"; exit 1; }
-grep "BENCH" "$build_dir/poppy.log"
-grep -q "^BENCH PASS" "$build_dir/poppy.log"
+${FOUR_STATE_SIM:?the four-state simulator command} -f tests/unit/combine.f --top combine_tb --seed 7 +stalls=30 +staggered=1 \
+    > "$build_dir/four_state.log" 2>&1 || { tail -5 "$build_dir/four_state.log"; exit 1; }
+grep "BENCH" "$build_dir/four_state.log"
+grep -q "^BENCH PASS" "$build_dir/four_state.log"
 echo "lane unit run passed"

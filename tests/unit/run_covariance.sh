@@ -23,8 +23,8 @@ for run in "0 0" "30 0" "0 40" "50 50"; do
 done
 
 echo "running in the four-state simulator"
-poppy sim -f tests/unit/covariance_accum.f --top covariance_accum_tb --seed 7 +gaps=20 +stalls=20 \
-    > "$build_dir/poppy.log" 2>&1 || { tail -5 "$build_dir/poppy.log"; exit 1; }
-grep "BENCH" "$build_dir/poppy.log"
-grep -q "^BENCH PASS" "$build_dir/poppy.log"
+${FOUR_STATE_SIM:?the four-state simulator command} -f tests/unit/covariance_accum.f --top covariance_accum_tb --seed 7 +gaps=20 +stalls=20 \
+    > "$build_dir/four_state.log" 2>&1 || { tail -5 "$build_dir/four_state.log"; exit 1; }
+grep "BENCH" "$build_dir/four_state.log"
+grep -q "^BENCH PASS" "$build_dir/four_state.log"
 echo "covariance unit run passed"

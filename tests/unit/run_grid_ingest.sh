@@ -21,4 +21,9 @@ for setting in "+gaps=0" "+gaps=30 +seed=1" "+gaps=70 +seed=2"; do
     grep -v "^-" "$build_dir/run_$name.log" | grep -v "words checked"
     grep -q "^BENCH PASS" "$build_dir/run_$name.log"
 done
+echo "running in the four-state simulator"
+${FOUR_STATE_SIM:?the four-state simulator command} -f tests/unit/grid_ingest.f --top grid_ingest_tb --seed 1 +gaps=30 \
+    > "$build_dir/four_state.log" 2>&1 || { tail -5 "$build_dir/four_state.log"; exit 1; }
+grep "BENCH" "$build_dir/four_state.log"
+grep -q "^BENCH PASS" "$build_dir/four_state.log"
 echo "ingest unit run passed"

@@ -22,4 +22,9 @@ for setting in "+gnt=100 +ready=100" "+gnt=70 +ready=60 +seed=1" "+gnt=20 +ready
     grep -v "^-" "$build_dir/run_$name.log"
     grep -q "^BENCH PASS" "$build_dir/run_$name.log"
 done
+echo "running in the four-state simulator"
+${FOUR_STATE_SIM:?the four-state simulator command} -f tests/unit/shift_transform.f --top shift_transform_tb --seed 7 +gnt=20 +ready=15 \
+    > "$build_dir/four_state.log" 2>&1 || { tail -5 "$build_dir/four_state.log"; exit 1; }
+grep "BENCH" "$build_dir/four_state.log"
+grep -q "^BENCH PASS" "$build_dir/four_state.log"
 echo "transform unit run passed"
