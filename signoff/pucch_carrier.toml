@@ -64,3 +64,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# The accumulator's gated registers load from one another on the same edge. Read flat by the
+# mutation front end, the compiled simulator then orders two of those gated clocks the wrong way
+# round and a register misses its load; the four-state simulator runs the same netlist correctly.
+[[mutants.keep]]
+module = "covariance_accum"
+reason = "the flattened accumulator races between gated clocks in the compiled simulator only"
