@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with the commit of the sources it
+used. Placement figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
+5% derates, 30 ps of setup uncertainty, ideal clocks and wires estimated from placement. Hold,
+global-route overflow and DRC are not measured before the clock tree and routing, so those columns
+are empty at this stage. Cell counts exclude the SRAM macros and the partition instances.
+
+==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
+run                 commit    level                stage reached   WNS ps    TNS ps    hold  overflow  DRC   cells           area um2
+==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
+carrier-synth-1     941648f   pucch_carrier        synthesis       +14 [1]                                   62,058 (L=2)    20,597
+carrier-place-1     941648f   pucch_carrier        scan stitch                                               47,740 (L=1)    18,783
+top-place-1         941648f   pucch_rx             detail place    -167.8                                    32,008
+carrier-place-2     [2]       pucch_carrier        detail place    -21.2     -38.6                           48,964          18,979
+carrier-place-3     2cf1e23   pucch_carrier        detail place    -28.4     -81.0                           61,821 placed   21,247
+top-place-2         2cf1e23   pucch_rx             detail place    -21.8                                     31,673
+top-place-3         d5ff92e   pucch_rx             detail place    -31.7     -145.6                          47,974 placed   158,716
+mutants-1           d5ff92e   pucch_carrier        mutants                                                   
+==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
+
+[1] The synthesis estimate of the layout, not a placement.
+[2] A working tree between e31f4da and 2cf1e23: the ingest and transform of e31f4da, the partition
+control of 941648f at one lane, and the square floorplan of 2cf1e23.
+
+Each run has its record in this folder: "First synthesis of the carrier partition",
+"Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top" and
+"First mutation run".
