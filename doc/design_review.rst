@@ -1,0 +1,182 @@
+PUCCH receiver design review
+============================
+
+The plan was reviewed against the requirements alone before design work
+began. Concrete cases were worked through it step by step: area and pin
+counts against the floorplan, timing budgets across the levels and corners,
+the clock and power plans, and the design's own hazards. Every fault that
+could be shown with a failing case is listed below, with its severity, the
+change that the plan received or the reason for none, and the test or run
+that must show the fix. The PUCCH receiver plan and the PUCCH receiver
+interface contain every change listed here. Later work that
+changes the architecture is reviewed the same way and added to this table.
+
+The last column names the test or run that covers each finding. A row is
+closed only when that run passes on the RTL and layout that are signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - change, or reason for none
+     - covering test or run
+   * - R1
+     - A slot of 36 users kept in flops needs 36 x 256 bits of despread
+       data, 48 x 256 bits of open data bins and three whitening matrices of
+       1,152 bits, about 25,000 scan flops in all. At 0.3645 um2 each that
+       is about 9,100 um2 against the 3,500 um2 planned for every cell of a
+       partition, so the partition lands near 90% utilization instead of
+       56%.
+     - high
+     - The transform builds one set of bins at a time by reading the grid
+       pair again. Despread data goes to estimate-store words 432 to 467 and
+       the whitening matrices to words 468 to 485. The lanes hold one matrix
+       at a time. The first synthesis reports flops per unit against the
+       plan.
+     - Synthesis of ``pucch_carrier`` at the chosen ``LANES``, with flops
+       and cells per unit. The workload run (``+test=workload``) matches the
+       reference model bit for bit.
+   * - R2
+     - A carrier that is disabled, or that has no users in a slot, never
+       finishes that slot. The top waits for all four carriers before it
+       streams a parity, so every other carrier's records miss the
+       80,000-cycle deadline, and the next slot of that parity overwrites
+       the buffer before it is sent.
+     - high
+     - The user list begins with a count header, so an empty list is one
+       beat. A disabled carrier, or one whose list is empty, counts as
+       finished at its fetch. At the deadline the top streams what has
+       arrived and flags the missing carriers in status and on ``irq``.
+     - Bench run ``+test=idle_carriers``: carrier 3 disabled and carrier 1
+       empty in one slot of four, every record checked, each slot within
+       80,000 cycles. Bench run ``+test=deadline``: one carrier's last
+       element withheld, the slot streamed at the deadline with that
+       carrier's missed bit, and the next slot matches the model.
+   * - R3
+     - ``rst_n`` is held low for 200 cycles during an APB write. The
+       ``pclk`` side cannot see the ``clk`` reset, so ``pready`` stays low
+       for the whole reset, or for ever with ``clk`` stopped. After the
+       reset the ``clk`` side performs the stale request and answers with
+       ``pslverr`` 0. ``irq`` is driven from ``clk``-domain status through
+       a crossing that is not listed.
+     - high
+     - The ``pclk`` side synchronizes the raw ``rst_n`` and ends new and
+       pending accesses with ``pslverr`` 1 while it is set. The ``clk`` side
+       takes a request only after it has seen the request low since its own
+       reset. ``irq`` comes from ``pclk`` flops fed by synchronized status.
+       The list of crossings names all of these.
+     - Bench run ``+test=reset_clk``: ``rst_n`` alone asserted during a
+       write, a second access during the reset and a third in the first
+       cycle after it ends, with the expected ``pslverr`` and the table
+       unchanged. The sign-off crossing check finds no unlisted crossing.
+   * - R4
+     - Format 1 resources move between the two slots of a subframe, so
+       software must rewrite up to 144 table entries between slots, and a
+       partition that fetches 20,000 cycles late reads a half-rewritten
+       list. With 48 valid entries, users 42 to 47 run past the 512 words
+       of the estimate store and silently overwrite users 0 to 5.
+     - medium
+     - Each table entry holds the PRB, shift and cover for both slots. Each
+       carrier has a list-fetched status bit and interrupt, and software
+       rewrites a carrier's entries only after it. A carrier with more than
+       36 valid entries is processed for its first 36 and flagged.
+     - Bench run ``+test=table_rewrite``: the table rewritten on each
+       list-fetched interrupt with one carrier 20,000 cycles late, a burst
+       of APB writes that spans a fetch, and carriers with 37 and 48 valid
+       entries, in which the first 36 match the model and overflow is
+       flagged.
+   * - R5
+     - Slot n+1 can end 252 cycles after slot n. The ingest's sequence
+       generator then moves on while slot n is still being despread, and
+       slot n+2 can overwrite the pair that the transform still reads. A
+       reset released at symbol 3 makes a partial slot look whole, and
+       elements offered while the reset passes its synchronizer are lost
+       with no rule saying so.
+     - medium
+     - Ingest removes the base sequence as it writes and latches each
+       slot's cell-specific shifts with its pair, holds ``grid_ready`` low
+       while the target pair is still unprocessed, and after a reset starts
+       at a slot's first element and reports the partial slot as skipped.
+       The PUCCH receiver interface states the reset entry latency.
+     - Bench run ``+test=back_to_back``: three slots back to back at full
+       rate with group hopping on, all matching the model, then a reset in
+       mid-slot with the stream resumed at symbol 3 (no records for that
+       slot, skipped reported, the next slot matches). Four-state
+       simulation with no unknown control output after reset.
+   * - R6
+     - With a 40 um band, the top's SRAMs, 42 um tall when upright, cut
+       into the partitions. Rotated, they depend on pin access and macro
+       grids that nothing has shown to work.
+     - high
+     - The band is 50 um, with the three top macros upright and 2 um halos,
+       and the die becomes about 368 x 358 um. Wires cross the macros on M5
+       to M7.
+     - Floorplan check in CI (macro legality, orientation, overlaps).
+       Global route of the top with no overflow in the band.
+   * - R7
+     - The ready and soft-symbol outputs were budgeted as if the clock's
+       insertion delay came out of the port budget, and the partition
+       budgets did not say how they follow from the die's.
+     - medium
+     - Port budgets count from the mean clock arrival at the level's
+       registers, so insertion delay cancels. Registers on port paths sit
+       within 30 ps of that mean. A partition's budget is the die budget
+       plus the top's wiring plus the offset of the top's clock at the
+       partition pin. Input hold buffers are counted in the cell budget.
+     - Post-clock-tree timing with propagated clocks, at both levels, of
+       ``grid*_ready`` and ``soft_*`` at the slow corner and of
+       ``grid*_data`` hold at the fast corner. The sign-off constraint and
+       clock checks.
+   * - R8
+     - A logic budget of 760 ps left 69 ps of the period for
+       clock-to-output and setup, once the 30 ps uncertainty and the 5%
+       derate were taken off. An SDFH flop needs 100 to 150 ps for the two
+       at the slow corner, so stages filled to the plan would place at -50
+       to -85 ps.
+     - medium
+     - The logic budget is about 690 ps a stage, derived in the plan from
+       the kit's slow-corner flop figures.
+     - Placed slow-corner timing of the trial netlist against the -45 ps
+       placement target.
+   * - R9
+     - The 64-bit record held no user index, so a record that leaves the
+       lanes out of list order is written at the wrong soft-buffer address.
+     - low
+     - The record carries the carrier, the user index and the slot, and the
+       top writes each record by its index.
+     - Bench run ``+test=workload``, with PRBs interleaved in the list. The
+       testbench checks each east-edge record against its user.
+   * - R10
+     - The kit's don't-use list holds SDF* and ICG*, which was read as a
+       ban on scan flops and clock gates.
+     - none
+     - No change to the design. Don't-use only keeps synthesis and repair
+       from choosing a cell. The scan step swaps flops to SDFH by name,
+       ``clock_gate`` instantiates the ICG by name, and the generated list
+       still only removes or tightens. The plan now says so.
+     - Scan shift simulation through every chain. The settings check in CI
+       shows that the don't-use list holds SDF* and ICG*.
+   * - R11
+     - The top's IR analysis was thought to see only the top's own 14 mW,
+       and not the partitions' current.
+     - none
+     - No change. Sign-off draws each hardened partition's power from the
+       partition's own run, at its pins, so the top's drop includes the
+       partitions' current. The plan now says so.
+     - The top's IR report lists each partition's power, and the
+       partition's worst drop plus the top's is at most 3%.
+   * - R12
+     - A PRB whose 36 reference bins all carry users has no unused
+       reference bin, and a covariance built from few bins is singular, so a
+       pivot of zero reaches the reciprocal square root.
+     - medium
+     - Such a PRB is flagged and gets the identity scaled to its bins' mean
+       power. A pivot at or below zero is clamped and flagged, so the engine
+       always answers.
+     - Bench run ``+test=full_prb``: a PRB with every reference bin used
+       and a rank-one covariance, each answered and matching the model,
+       with the flagged and clamped status as the model gives and the
+       round-trip register at most 280.

@@ -1,0 +1,707 @@
+PUCCH receiver plan
+===================
+
+The receiver demodulates LTE PUCCH formats 1, 1a and 1b with the normal cyclic
+prefix for four 20 MHz carriers and eight receive antennas, and rejects
+interference by whitening each PRB with its own noise covariance. It runs on
+one core clock of 1105.92 MHz (36 times the 30.72 MHz sample rate) in the
+ASAP7 PDK. The top level, ``pucch_rx``, holds four placements of one hardened
+partition, ``pucch_carrier``, one for each carrier, and the logic that the
+carriers share.
+
+Every figure in this plan is derived by arithmetic from the planned sizes,
+from the kit's LEF and Liberty, and from the specification's limits, unless
+the paragraph names the run that gave it. The plan gives no clock-tree,
+routing or sign-off figure yet. As runs are made, the run
+that gives each figure is named beside it.
+
+Processing of a slot
+--------------------
+
+A slot carries up to three PUCCH PRBs and up to 36 users on each carrier. You
+can follow one slot through a partition as follows.
+
+#. Grid ingest takes one resource element a cycle from the west edge. It
+   removes the base sequence of the slot's sequence group and writes the
+   element into the grid pair of the slot's parity. It derives the sequence
+   group and the cell-specific cyclic shift of each symbol from the cell
+   identity and the slot number (3GPP TS 36.211, sections 5.4 and 5.5), and
+   latches the shifts beside the pair for the transform.
+#. Once the slot's last element is written and the previous slot has left
+   the estimate store, the carrier controller fetches the carrier's user
+   list from the top and starts the transform on the pair. The other pair
+   keeps taking the next slot.
+#. The transform takes the 12-point DFT across subcarriers after removing each
+   symbol's cell-specific shift, and despreads the reference symbols with the
+   length-3 cover and the data symbols with the length-4 Walsh cover. It
+   writes a channel estimate per subcarrier and the despread data of each user
+   to the estimate store, and sends every unused bin to the covariance
+   accumulator.
+#. The covariance accumulator sums the outer products of each PRB's unused
+   bins into an 8x8 Hermitian matrix, scales it to a shared exponent and sends
+   it to the top.
+#. The top's Cholesky engine factors the matrix, inverts the triangular
+   factor and returns the whitening matrix, which the partition stores.
+#. The combining lanes take one PRB at a time, as soon as the transform has
+   written that PRB's users and its whitening matrix is stored. They whiten
+   each user's estimates and data and reduce them to one soft symbol and one
+   quality figure, sent to the top as a 64-bit record.
+#. The top writes each record into the soft buffer of the slot's parity and,
+   once every enabled carrier has finished the slot (or at the deadline),
+   streams the buffer out on the east edge.
+
+The formats, the fixed-point steps and the ordering rules are given in the
+PUCCH receiver interface.
+
+Units and sizes
+---------------
+
+``LANES`` (planned 2, accepted 1 to 4) is the sizing parameter. It lives in
+``pucch_pkg``, and the top never overrides it. The plan sets it once, after
+the first synthesis, to bring the placed total nearest 126,000 cells. It is
+now 1 (see Slot).
+
+========= ======================== ==================================== =========
+level     unit                     memories                             cells
+========= ======================== ==================================== =========
+partition ``grid_ingest``          grid store, 4 x 256x128              2,500
+partition ``shift_transform``      estimate store, 4 x 256x128          8,000
+partition ``covariance_accum``                                          5,000
+partition ``combine_lane``,                                             7,500
+          ``combine_ctrl``
+partition ``carrier_ctrl``,                                             4,000
+          ``carrier_link``,
+          wrappers
+top       ``cholesky_engine``                                           10,000
+top       ``link_arbiter``,        user table, 1 x 256x32               2,500
+          ``user_sched``
+top       ``soft_buffer``          soft buffers, 2 x 256x64             2,000
+top       ``apb_regs``                                                  2,500
+top       ``frame_timing``,                                             1,000
+          ``reset_sync``
+========= ======================== ==================================== =========
+
+The partition sums to 27,000 cells and the top's own logic to 18,000, so the
+unique logic is 45,000 cells and the placed total is 4 x 27,000 + 18,000 =
+126,000 cells. The design holds 4 x 8 + 3 = 35 SRAM macros. The sign-off
+ceiling is twice the plan at each level (54,000 and 36,000 cells).
+
+The design is much larger than this table. The run record Sizing and the
+number of lanes gives these figures at ``LANES`` = 1, from a synthesis that
+keeps each module.
+
+======================================= ============== ======================
+unit                                    plan (cells)   synthesis (cells)
+======================================= ============== ======================
+covariance accumulator                  5,000          13,394
+lane and lane control                   7,500 at 2     12,030 at 1
+transform                               8,000          14,974
+ingest and grid store                   2,500          7,097
+store, link and control                 4,000          2,971
+partition, with the logic between units 27,000         51,526 (16,310 flops)
+Cholesky engine                         10,000         21,974
+soft buffer                             2,000          6,204
+top's own logic                         18,000         31,687 (5,747 flops)
+======================================= ============== ======================
+
+The flops explain most of the difference. Every register is a QN flop with
+an inverter behind it, because the kit's only flop with a Q output has no scan
+twin, so each register bit costs two cells before any logic. About 7,900 of
+the partition's flops are port registers, control and the pipelining that the
+904.2 ps period needs, which the plan did not count. The engine needs two
+18-bit complex multiply-subtract lanes to meet the round trip, where the plan
+held one. Placed, the partition holds 61,821 cells and the top's own logic
+47,974, so the whole design places about 295,000 cells against the 126,000 of
+the plan.
+
+The flops that a partition may hold are one set of bins, the covariance
+accumulators (about 2,000) and one whitening matrix for the lanes (64 values
+of 18 bits, 1,152 flops). Everything that a slot keeps per user lives in the
+SRAMs. The first synthesis reports flops and cells per unit, and you compare
+them with this table.
+
+Hold buffers are not in the unit figures. Each SRAM input needs 50 ps of hold
+(the macro's Liberty), and a flop's clock-to-output at the fast corner is about
+40 ps (SDFHx1, fast-corner Liberty), so with 10 ps of hold uncertainty each of
+the 8 x 138 = 1,104 macro inputs of a partition is about 20 ps short. The hold
+buffers are RVT BUFx2 to BUFx4, at about 17 ps each at the fast corner, so
+expect one or two a pin, up to 2,200 extra cells in each partition after the
+clock tree, and count them in the placed total that sets ``LANES``.
+
+Clocks, resets and modes
+------------------------
+
+========= ================================== ==================================================
+clock     frequency                          domain
+========= ================================== ==================================================
+``clk``   1105.92 MHz (period 904.2 ps)      datapath, user table, soft buffers, register file
+``pclk``  100 MHz, asynchronous to ``clk``   APB slave and its side of the bridge, top only
+========= ================================== ==================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+and ``scan_en`` is 1. Scan is full, with muxed scan flops (SDFH), and every
+chain stays in one clock domain, so no lockup latch is needed. No chain is
+longer than 1,000 flops. A partition has 20 chains, so it can hold 20,000
+flops, which covers its 16,310 flops with 18% to spare (chains of 815 or 816
+flops in run carrier-place-3). The top has eleven ``clk`` chains and one
+``pclk`` chain of its own and passes the partitions' chains through, which
+gives 4 x 20 + 12 = 92 scan inputs and outputs. The partition's chains start
+and end at its band edge, and the top's at the north edge. Clock gates are
+the kit's ICG cells behind ``clock_gate``, with the test enable tied to
+``scan_en``.
+
+The don't-use list keeps SDF* and ICG* cells away from synthesis and repair.
+This does not ban scan flops or clock gates, because the scan step swaps flops
+to SDFH by name and ``clock_gate`` instantiates the ICG by name.
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each is
+synchronized in its own domain at the top by a two-flop synchronizer, whose
+output is the synchronous reset of that domain, because the kit's scan flops
+have no asynchronous reset. One more register stage at the top drives each
+partition's ``rst_n``, and the partition registers it again at its pin like
+every other input, so that its reset tree has a whole cycle. The ``pclk`` side
+also synchronizes the raw ``rst_n``, so it sees the ``clk`` reset even when
+``clk`` is stopped.
+
+This chain fixes the reset entry latency of ``grid*_ready``. The first rising
+edge of ``clk`` after ``rst_n`` falls loads the synchronizer's first stage, the
+second loads its output, the third loads the top's copy register, the fourth
+loads the partition's pin register, and the fifth clears the partition's
+ready flop. ``grid*_ready`` is therefore 0 from the fifth rising edge on. The exact rule, including an assertion that lands
+inside a flop's setup window, is in the PUCCH receiver interface, section
+Entry latency.
+
+The crossings are the APB bridge (synchronized request and acknowledge, with
+address and data held), ``rst_n`` into ``pclk``, the status bits behind
+``irq`` into ``pclk``, and the two reset inputs. Each is bounded by one ``clk``
+period (904.2 ps) with its clock latency ignored, and has no hold check. No
+other path crosses between the clocks, and every partition link is on
+``clk``.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's eight 256x128 macros stand upright in one row along the edge
+away from the band, as four mirrored pairs whose pins face a shared channel.
+From west to east they are grid pair 0, grid pair 1, estimate pair 0 and
+estimate pair 1. In each pair the west macro is mirrored (MY) so that its pins
+face east. The core is square, with the area that 56% utilization gives, but
+never narrower than the macro row and never lower than the macros plus a
+60 um logic band. The four pairs share the width evenly, each centred in its
+share. Widths snap to the 0.054 um site and heights to the 0.27 um row.
+
+================================= ========================================= ===============
+quantity                          arithmetic                                result
+================================= ========================================= ===============
+macro area                        8 x 16.72 x 84                            11,236 um2
+standard-cell area (plan)         27,000 cells at 0.13 um2                  3,500 um2
+core area at 56%                  (11,236 + 3,500) / 0.56                   26,314 um2
+square side                       sqrt(26,314)                              162.2 um
+east macro offset in a pair       16.72 + 10, snapped up                    26.73 um
+pair span                         26.73 + 16.72, snapped up                 43.47 um
+macro row                         4 x 43.47                                 173.88 um
+core width                        larger of 162.2 and 173.88                173.88 um
+core height                       26,314 / 173.88 = 151.33, snapped up to   151.47 um
+                                  561 rows
+die                               core + 2 x 0.54 margin                    174.96 x 152.55 um
+utilization                       14,736 / (173.88 x 151.47)                56.0%
+logic band                        151.47 - 84 - 2 (halo)                    65.5 um
+================================= ========================================= ===============
+
+At the planned area the macro row sets the width, so the outline is a little
+wider than high. The logic band runs along the link edge, with the units in
+data-flow order from west to east: ingest, transform, covariance, lanes. The
+scan swap makes every flop 0.27 um wider (SDFHx1 against DFFHQNx1), so add
+0.0729 um2 a flop to the synthesized area before you derive the outline.
+
+The cell area is the weakest number in this table. The flops that the plan
+allows (about 7,000) take about 2,500 um2 as SDFHx1 cells of 0.3645 um2, which
+would leave an average of 0.05 um2, an inverter's area, for the other 20,000
+cells. Derive the outline again from every synthesis. With the synthesized
+area of the partition the square is wider than the macro row, so the pairs
+are spread over the width with wider gaps between them, while each pair
+keeps its 10 um channel. The run record Placement of the carrier partition
+gives a die of 194.40 x 194.67 um at 55.9% utilization for the 51,526
+synthesized cells (run carrier-place-3).
+
+Die outline
+~~~~~~~~~~~
+
+The partitions stand in two rows and two columns around a horizontal band of
+top logic. P0 (carrier 0) and P1 form the north row in R0, and P2 and P3 the
+south row, mirrored about the x axis (MX), so that every partition's link edge
+faces the band. The die has no core margin, and its 4 um ring holds rows for
+the port buffers.
+
+======================= ============================================= ==============
+quantity                arithmetic                                    result
+======================= ============================================= ==============
+band height             42 (upright top macros) + 2 x 2 (halos),      49.95 um
+                        planned 50, snapped down to rows
+centre channel          at most 10, snapped down to sites             9.99 um
+die width               4.05 + 174.96 + 9.99 + 174.96 + 4             368.0 um
+die height              4.05 + 152.55 + 49.95 + 152.55 + 4            363.1 um
+die area                368.0 x 363.1                                 133,600 um2
+band area               (368.0 - 8) x 49.95                           17,980 um2
+top macro area          2 x 16.72 x 42 + 8.36 x 42                    1,756 um2
+top cell area (plan)    18,000 cells at 0.13 um2                      2,340 um2
+band utilization        (1,756 + 2,340) / 17,980                      23%
+======================= ============================================= ==============
+
+At the planned area the die is 5 um higher than the 358 um first estimated,
+because the partition outline carries its core margin and its height is
+rounded up to whole rows. At the synthesized area the run record Placement of
+the top gives a die of 406.89 x 447.39 um, with a 9.99 um channel and a
+49.95 um band (run top-place-3).
+
+The band is set by the height of its macros, not by its area, so its low
+utilization leaves room for the stream repeaters, the hold buffers and the
+link registers. The macros are centred in the band height, which leaves about
+2 um of rows between each halo and the partition edge.
+
+Inside the band, the Cholesky engine and the link arbiter sit at the centre,
+with the user table 20 um east of it and the APB logic beside it. The two soft
+buffers form a mirrored pair near the east end, with their pins facing a
+shared channel, and leave the last 24 um for the output registers. The
+repeaters of the carrier 1 and 3 streams sit at the west end. The west half of
+the band holds no macro, so that the two streams can run east on M1 to M4 as
+well as above.
+
+Channels
+~~~~~~~~
+
+The centre channel is 9.99 um wide, within the specification's 10 um, and
+each macro pair channel is 10.01 um. The table counts the wires that must
+cross each channel against its tracks.
+
+============================= =========================================== ============= =====
+channel                       tracks                                      wires         use
+============================= =========================================== ============= =====
+centre channel, one half      10 / 0.036 (M3) + 10 / 0.048 (M5)           273           43%
+                              + 10 / 0.064 (M7) = 641 vertical
+macro pair channel            10 / 0.036 (M3) + 10 / 0.048 (M5) = 485,    about 530     45%
+                              plus M5 over the pair's two macros
+                              (33.44 / 0.048 = 696): 1,181 vertical
+============================= =========================================== ============= =====
+
+In the centre channel, carrier 1 turns north out of the band into the west
+edge of P1 and carrier 3 turns south into P3, so each half carries one stream
+of 273 wires (``valid``, ``ready``, 256 data bits, 15 tag bits) beside the
+``clk`` and ``pclk`` trunks. In a macro pair channel, the pair's register
+slices take the two 128-bit halves of the read and write data and the pair's
+address and controls down to the logic band. The macros block M1 to M4, so
+wires cross them on M5 and M6.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Partition pins lie on two edges only. West-edge pins use M4 (pitch 0.048 um)
+and band-edge pins use M5 (pitch 0.048 um). The partition is drawn in R0 with
+its band edge to the south, and the grid pins lie between 1 um and 60 um
+above the core's lower edge, inside the logic band.
+
+========== ==================================================== ====== =============== ==========
+edge       ports                                                pins   span, tracks    use
+========== ==================================================== ====== =============== ==========
+west       ``grid_*``                                           273    59 um, 1,229    22%
+band edge  user list 35, covariance 75, whitening 74,           325    194.40 um,      8%
+           results 66, configuration 15, status 17,                    4,050
+           ``clk``, ``rst_n``, ``scan_en``, scan 40
+others     none                                                 0
+========== ==================================================== ====== =============== ==========
+
+On the band edge the groups run from west to east as configuration, status,
+user list, covariance, scan inputs and ``rst_n``, then ``clk`` at the exact
+centre, then whitening, results and scan outputs.
+
+At the die, each grid stream enters next to the logic band of its partition.
+Carrier 0 uses the lowest 60 um of P0's west edge and carrier 2 the highest
+60 um of P2's. Carrier 1 uses the upper half of the band and carrier 3 the
+lower half. Vertical edges use M4 and M6 (36.5 tracks a micron), and the north
+edge uses M5 and M7 (36.5 tracks a micron as well).
+
+======= =================================================== ====== =============== =====
+edge    ports                                               pins   span, tracks    use
+======= =================================================== ====== =============== =====
+west    carriers 0 and 2                                    546    2 x 60 um,      12%
+                                                                   2 x 2,188
+west    carriers 1 and 3                                    546    2 x 25 um,      30%
+                                                                   2 x 911
+east    ``soft_valid``, ``soft_last``, ``soft_data``        66     50 um, 1,823    4%
+north   APB 86, ``frame_strobe``, ``scan_en``, scan 184,    276    406.9 um,       2%
+                                                                   14,835
+        ``clk``, ``pclk``, ``rst_n``, ``presetn``
+south   none                                                0
+======= =================================================== ====== =============== =====
+
+The north signals reach the band on M7 over the north partitions. ``clk`` and
+``pclk`` enter above the centre channel, 2 um apart, and their trunks come down
+the channel.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6, with M1 left to the cells' pins and
+rails, and have their supply pins on M6. The top routes signals on M2 to M7.
+Clocks route from M4 up at both levels.
+
+=========== ============================================================= ================
+layer       partition                                                     top
+=========== ============================================================= ================
+M1, M2      followpins, 0.018 um wide, 0.54 um pitch                      the same
+M5          straps 0.12 um wide, 5.4 um pitch                             the same, outside
+                                                                          the partitions
+M6          straps 0.288 um wide, 5.4 um pitch, which are the supply      the same, outside
+            pins                                                          the partitions
+M7                                                                        straps 0.544 um
+                                                                          wide, 10.8 um
+                                                                          pitch, joined to
+                                                                          the partition pins
+M8, M9                                                                    straps 1.6 um
+                                                                          wide, each rail
+                                                                          every 25 um
+=========== ============================================================= ================
+
+The top's supplies are fed at M9 points on a 50 um grid for each rail, which
+stands for the SoC's connections. The via arrays between M6 and M7 and between
+M8 and M9 use wider cut pitches than the grid generator's default, to keep the
+via spacing rules.
+
+Budgets
+-------
+
+Logic per stage
+~~~~~~~~~~~~~~~
+
+Every register-to-register stage must fit the period at the slow corner
+(SS, 0.63 V, 100 C) with a 5% late derate on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 904.2
+   * - setup uncertainty
+     - -30
+   * - SDFHx1 setup (slow corner, 20 ps slews)
+     - -32
+   * - clock-to-output and logic, derated by 5% (842.2 / 1.05)
+     - 802.1
+   * - SDFHx1 clock-to-output (20 ps clock slew, 5.8 fF load)
+     - -118
+   * - logic between flops
+     - 684
+
+The flop figures are read from the kit's slow-corner Liberty. With a 2.9 fF
+load the clock-to-output is 97 ps and the logic may take 705 ps, so the plan
+budgets about 690 ps for a flop with a typical load of about 4 fF. The budget
+assumes that the clock paths of launching and capturing flops share their
+tree down to a common buffer, so that the derate's pessimism on the shared
+part is removed. Each picosecond of clock path that the two flops do not share
+costs 0.1 ps more. At about 30 ps a cell level at SS, 690 ps is 20 to 25 cell
+levels. By this budget a 16x16 multiply takes two stages and an 18-bit complex
+multiply-subtract three. The lanes and the covariance accumulator spend three
+stages on their multiplies, and the engine four on its multiply-subtract, to
+keep a margin against the wire load that synthesis cannot see.
+
+The SRAMs have a typical view only and get a 10% derate, so their 218 ps
+clock-to-output counts as 240 ps. The read data goes straight into the
+wrapper's flop, which leaves 904.2 - 30 - 32 - 240 = 602 ps for the wire, and
+the flop can sit anywhere in the pair's channel. The macro needs 50 ps of
+setup, so a stage that ends at an SRAM input has 904.2 - 30 - 50 -
+1.05 x 118 = 700 ps of derated path, and should hold little logic ahead of
+the macro.
+
+The trial netlist must place at a slow-corner slack of at least -45 ps (5% of
+the period), with scan flops, clock gates, derates and uncertainty in place.
+The partition placed at -28.4 ps (run carrier-place-3) and the top at
+-31.7 ps (run top-place-3), both on scan output paths.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the level's own registers,
+so the clock's insertion delay cancels. Registers on port paths must sit
+within 30 ps of that mean. A partition's budget is the die budget plus the
+top's wiring between the die pin and the partition pin, plus the offset of
+the top's clock at the partition's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - die budget (ps)
+     - top wiring (ps)
+     - partition budget (ps)
+     - partition's own share (ps)
+   * - ``grid*_valid``, ``grid*_data``, ``grid*_tag``
+     - input 360
+     - 200
+     - input 560
+     - 904.2 - 560 = 344.2
+   * - ``grid*_ready``
+     - output 450
+     - 200
+     - output 650
+     - 904.2 - 650 = 254.2
+   * - ``soft_*``
+     - output 450
+     -
+     -
+     -
+   * - APB
+     - 4,500 on ``pclk``
+     -
+     -
+     -
+   * - ``frame_strobe``
+     - input 400
+     -
+     -
+     -
+   * - links, configuration, status, ``rst_n``
+     -
+     -
+     - 450 each way
+     - 904.2 - 450 = 454.2
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - input 360, output 450
+     -
+     - input 650, output 700
+     - 254.2 and 204.2
+   * - every port in ``shift``
+     - 4,000
+     -
+     - 4,000
+     -
+
+Each budget chain adds up to the period. A grid input spends 360 ps outside,
+200 ps in the top's input buffer and repeated wire (up to about 250 um for
+carriers 1 and 3), and 344.2 ps inside the partition, where the pin-to-flop
+path has no logic. Of that share, 30 ps of uncertainty and 32 ps of setup leave
+about 280 ps of margin. ``grid*_ready`` spends 254.2 ps inside the partition,
+200 ps at the top and 450 ps outside. Inside the partition, 30 ps of
+uncertainty and 1.05 x 118 = 124 ps of clock-to-output leave about 100 ps for
+the output buffer and the wire to the pin. This is the tightest port path of
+the partition, so the ready flop is placed at the pin and drives nothing but
+the port, while a second flop with the same input drives the ingest's logic.
+Scan stitching must not add a load to it either, so the ready flop ends its
+chain.
+
+A link spends 454.2 ps in the sending level and 450 ps in the receiving one.
+It carries no logic, so it can absorb the derate on the clock paths that the
+two levels do not share (about 40 ps for 400 ps of unshared latency on each
+side).
+
+The partition's scan ports still carry the first and last flop of each chain
+in ``func``, and the top runs them across the band to its north edge. Their
+partition budgets give most of the period to that wire and leave the
+partition about 254 ps in and 204 ps out, so the chains must start and end at
+flops next to their pins.
+
+The plan holds the clock offset at the partition pin to zero by balancing the
+top's tree to the latency that the partition's timing view gives. Whatever
+offset remains, at most 30 ps, comes out of the margins above.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's clock pin is at the centre of its band edge, so on the placed
+outline its farthest register is about 97 + 195 = 292 um away. The
+partition's tree needs about four levels of BUFx12 to reach its registers. At
+the slow corner a BUFx12 driving 46 fF from a 40 ps slew takes about 60 ps
+(slow-corner Liberty), and 292 um of clock wire, buffered every 60 um, adds
+about 60 ps at the clock wire's 51 ohm/um and 0.14 fF/um. That gives
+4 x 60 + 60 = 300 ps, which is the target. The top's clock root is at the centre of the band, and its
+trunks come down the centre channel.
+
+============================================= ========================================
+target                                        value
+============================================= ========================================
+partition insertion, clock pin to registers   at most 300 ps at SS
+partition skew                                at most 40 ps
+top insertion to its own registers            partition pin arrival + partition
+                                              insertion, within 30 ps
+registers on port paths                       within 30 ps of the level's mean
+clock-pin slew                                at most 60 ps at typical
+============================================= ========================================
+
+The logic budget has no term for skew, so any skew between a launching and a
+capturing register shows directly as slack after the clock tree. The 40 ps
+skew target is kept below the 45 ps placement margin so that a stage placed at
+the margin can still close with a little useful skew. It is a target, not a
+result. Hold at the fast corner bounds skew from the other side, because a
+flop there has only about 40 ps of clock-to-output against 10 ps of hold
+uncertainty.
+
+Whitening round trip
+~~~~~~~~~~~~~~~~~~~~
+
+The round trip runs from a partition's first covariance beat at its port to
+its last whitening beat at its port, for a request that finds the engine idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - covariance beats out
+     - 16
+   * - link crossing into the top
+     - 3
+   * - arbitration
+     - 2
+   * - factorization (8 columns of reciprocal square root, multiply and multiply-subtract)
+     - 130
+   * - triangular inverse
+     - 70
+   * - whitening beats back, with the crossing
+     - 19
+   * - total
+     - 240
+
+The limit is 280 cycles, so the plan keeps 40 cycles (14%) of margin. The
+recurrence of the reciprocal square root and the multiply-subtract lies on
+this path, so pipelining cannot shorten it.
+
+The design spends its cycles differently. Both sides register the link ports,
+so the partition learns that beat 0 was taken one cycle late, and the top
+leaves one idle cycle after beat 0 before it takes beats 1 to 15 on
+consecutive cycles. The engine has two multiply-subtract lanes of four stages
+each, and each of its 15 changes between scaling and updating waits for that
+pipeline to drain. It takes 254 cycles from its first covariance beat to its
+last whitening beat when the beats arrive back to back. The round trip is then
+254 + 1 (the idle cycle) + 2 (one link register each way) = 257 cycles, which
+leaves 23 cycles (8%) of margin. The workload run of the top-level testbench
+(``+test=workload``) reads 257 from the round-trip register. Every further
+pipeline stage in the multiply-subtract costs about 15 cycles of round trip,
+so the margin allows one more at most. One engine lane would save about 4,300
+cells but would exceed the limit, so the engine keeps two.
+
+Slot
+~~~~
+
+A slot's deadline is 80,000 cycles after its last element.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - 36 users at two lanes, list fetch to last record
+     - 30,000
+   * - engine contention, 4 carriers x 3 PRBs waiting one request each
+     - 12 x 240 = 2,880
+   * - east-edge output, 4 x 36 records at one a cycle
+     - 144
+   * - total
+     - 33,024
+
+The plan uses 41% of the deadline. The workload run prints the measured
+figure as ``FIGURE slot_cycles``, counted from the last carrier's last element
+of the slot to that slot's ``soft_last``.
+
+The design's own figures come from three testbenches. The transform alone
+takes 13,851, 15,563 or 17,305 cycles for a slot of three PRBs and 36 users at
+a window of 1, 2 or 3, when the estimate store and the bin stream never stall
+(the transform's unit testbench). It also waits for the covariance
+accumulator, which takes one bin every 32 cycles. The lanes start on a PRB as
+soon as the transform has written that PRB's words and its whitening is
+stored, so only PRB 0 of the transform and its round trip lie ahead of them.
+In the partition's unit testbench, with each covariance answered 180 cycles
+after its last beat, a slot of 36 users in three PRBs takes these cycles from
+its last element to ``stat_done``:
+
+====== ============ ================= ======================
+LANES  lanes alone  isolated slot     behind another slot
+====== ============ ================= ======================
+1      21,833       29,703            48,155
+2      11,628       24,937            40,076
+3      8,029        23,139            37,665
+4      6,230        22,535            36,463
+====== ============ ================= ======================
+
+At one lane the lanes take about 7,300 cycles a PRB and hide the rest of the
+transform. From three lanes on the transform is the limit again, so more
+lanes buy little.
+
+The estimate store is single-buffered, so a slot that ends while the
+previous slot is still in its lanes waits for them, which is the last column.
+Real slots are 552,960 cycles apart, so only a test that sends slots back to
+back meets this case, but the workload run of the top-level testbench is such
+a test. With its slots 6 and 7 back to back on every carrier, it printed
+``FIGURE slot_cycles 57747`` at ``LANES`` = 1 (run record Sizing and the
+number of lanes). That is 72% of the deadline, against the 41% planned for an
+isolated slot.
+
+``LANES`` is set to 1, because a second lane costs about 7,300 cells and the
+partition is already at its ceiling with one, while one lane meets the
+deadline with 28% to spare in the back-to-back case.
+
+The top's deadline counter starts at the first carrier's end of the slot and
+is reset to 79,800 cycles. A full stream of 144 records then ends within
+79,800 + 1 + 148 = 79,949 cycles, inside the 80,000 allowed.
+
+For scale, a slot lasts 0.5 ms, which is 552,960 cycles, and a slot of three
+PRBs is 3 x 84 = 252 elements, so the grid input is busy for less than 0.1% of
+the time. Slots can still arrive back to back in a test, and ingest then
+holds ``grid_ready`` low until the target pair is free.
+
+IR drop
+~~~~~~~
+
+The limit is a static drop of 3% per rail. A cell in a partition sees the
+drop of the partition's own grid on top of the drop that the top's grid gives
+at the partition's supply pins, so the limit is shared between the levels.
+
+==================== ================================== =============== ============
+level                power                              current at      share
+                                                        0.70 V
+==================== ================================== =============== ============
+partition            8 x 2.5 mW macros + about 15 mW    50 mA           1.0%, 7 mV
+                     logic = 35 mW
+top                  4 x 35 mW + 2 x 1.5 + 0.8 mW       220 mA          2.0%, 14 mV
+                     macros + about 10 mW logic
+                     = 154 mW
+==================== ================================== =============== ============
+
+The top takes the larger share because its grid carries 4.4 times the
+partition's current. As a lumped figure the partition's grid may have
+7 mV / 50 mA = 0.14 ohm and the top's 14 mV / 220 mA = 0.064 ohm. The drop is
+judged at the typical corner (0.70 V) with the activity of the workload run.
+The top's analysis draws each partition's power from the partition's own run,
+at its pins.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers are RVT, logic is LVT, and SLVT is allowed only on
+paths that miss. SLVT cells may be at most 28% of the cells at each level,
+which is 7,560 cells in a partition and 5,040 in the top's own logic at the
+planned sizes. RVT flops keep the clock-to-output of the logic budget above
+and the clock tree's insertion stable across corners. After placement the
+partition held 11.7% SLVT cells and the top 15.8% (runs carrier-place-3 and
+top-place-3).
+
+How the plan is checked
+-----------------------
+
+=============================== ==============================================
+figure or rule                  check
+=============================== ==============================================
+cells and flops per unit        first synthesis of each level
+placement slack of -45 ps       placed slow-corner timing of the trial netlist
+outline, pins, macros, chains   floorplan check on the placed design
+port budgets and skew           post-clock-tree timing at both levels
+slot and round-trip figures     workload run of the top-level testbench
+IR drop                         sign-off on each level's routed database
+=============================== ==============================================
+
+The syntheses, placements and testbench runs named above were made on RTL
+that was still changing, and their figures will move. No result of the
+clock-tree, routing or sign-off checks is given here yet.
