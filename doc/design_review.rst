@@ -11,6 +11,12 @@ that must show the fix. The PUCCH receiver plan and the PUCCH receiver
 interface contain every change listed here. Later work that
 changes the architecture is reviewed the same way and added to this table.
 
+Rows R13 and R14 come from the review of the changes made while the trial
+netlist was built: lanes that start per PRB, one lane, the partition's reset
+registered at its pin, 20 and 12 scan chains, the square partition outline,
+abandoning an unfinished slot, the start of the deadline count and the deeper
+engine pipeline. The other six changes held up against the cases tried.
+
 The last column names the test or run that covers each finding. A row is
 closed only when that run passes on the RTL and layout that are signed off.
 
@@ -180,3 +186,32 @@ closed only when that run passes on the RTL and layout that are signed off.
        and a rank-one covariance, each answered and matching the model,
        with the flagged and clamped status as the model gives and the
        round-trip register at most 280.
+   * - R13
+     - With one lane, two slots of 36 users come back to back and every
+       user of both slots sits in PRB 2 of 3. The lanes cannot start before
+       the transform has finished PRB 2, and the next slot's transform
+       waits for every lane read of the first, so the second slot ends
+       85,945 cycles after its last element at window 2 in the partition
+       testbench alone, past the 80,000-cycle deadline. Starting the lanes
+       per PRB helps only when the early PRBs hold users.
+     - high
+     - ``LANES`` is 2, the fewest lanes that meet the deadline for every
+       placement of users in the list. The same slots then end 32,320 and
+       64,344 cycles after their last elements in the partition testbench.
+     - A top-level run with two back-to-back slots of 36 users on every
+       carrier, all in the last PRB, with ``FIGURE slot_cycles`` at most
+       80,000.
+   * - R14
+     - Carrier 1 ends slot 6 70,000 cycles after carrier 0. The deadline
+       count started at carrier 0's slot end, so the parity streamed about
+       79,800 cycles later without carrier 1, and its 36 records, ready long
+       before 80,000 cycles after the slot's last symbol, were dropped.
+       With a skew above 79,950 cycles the late slot end opened the parity
+       again and the slot was streamed twice.
+     - medium
+     - The count restarts at each enabled carrier's slot end, so it runs
+       from the slot's last symbol seen. A slot end of a slot that its
+       parity has already streamed opens nothing, and that carrier's records
+       are dropped and flagged.
+     - Top-level runs with two carriers of one slot 70,000 and 90,000
+       cycles apart.

@@ -3,7 +3,7 @@
 package pucch_pkg;
 
     // combining lanes per partition
-    parameter int LANES = 1;
+    parameter int LANES = 2;
 
     // users per carrier and slot
     parameter int MAX_USERS = 36;
