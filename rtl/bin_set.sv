@@ -10,7 +10,7 @@ module bin_set (
     output logic [287:0] read_data
 );
 
-    logic [287:0] bank [12];
+    logic [287:0] bank [16];
 
     for (genvar n = 0; n < 12; n++) begin : g_bin
         logic         bin_clk;
@@ -28,6 +28,12 @@ module bin_set (
         end
 
         assign bank[n] = stored;
+    end
+
+    // Entries 12 to 15 read zero. No write reaches them, but every read
+    // index must give a defined value.
+    for (genvar n = 12; n < 16; n++) begin : g_pad
+        assign bank[n] = '0;
     end
 
     assign read_data = bank[read_index];

@@ -125,6 +125,21 @@ module combine_ctrl
     logic [2:0] next_index;
     logic [3:0] next_vector;
     logic [8:0] next_addr;
+    logic [5:0] next_position;
+    logic [8:0] next_estimates;
+
+    // The index passes the group after its last read. It then selects lane
+    // 0, to keep the unused address defined.
+    always_comb begin
+        next_position = lane_position[0];
+        next_estimates = lane_estimates[0];
+        for (int lane = 1; lane < LANES; lane++) begin
+            if (next_index == 3'(lane)) begin
+                next_position = lane_position[lane];
+                next_estimates = lane_estimates[lane];
+            end
+        end
+    end
 
     always_comb begin
         next_kind = load_start ? load_start_kind : load_kind;
@@ -135,9 +150,9 @@ module combine_ctrl
             LOAD_MATRIX: next_addr = WHITEN_BASE + 9'(prb) * 9'd6 + 9'(next_index);
             default: begin
                 if (next_vector == 4'd12) begin
-                    next_addr = DATA_BASE + 9'(lane_position[next_index[LANE_BITS-1:0]]);
+                    next_addr = DATA_BASE + 9'(next_position);
                 end else begin
-                    next_addr = lane_estimates[next_index[LANE_BITS-1:0]] + 9'(next_vector);
+                    next_addr = next_estimates + 9'(next_vector);
                 end
             end
         endcase
@@ -314,7 +329,7 @@ module combine_ctrl
     logic [1:0]           lane_format [LANES];
     logic                 lane_void [LANES];
     logic [10:0]          scan_fields;
-    logic [439:0]         fields_all;
+    logic [703:0]         fields_all;
     logic [5:0]           assigned;
     logic [3:0]           drain_count;
     logic                 prb_flag_now;
@@ -322,7 +337,8 @@ module combine_ctrl
     logic [5:0]           prb_shift_now;
     logic                 group_full;
 
-    assign fields_all = {fields_word[4], fields_word[3], fields_word[2], fields_word[1], fields_word[0]};
+    // Scan positions 40 to 63 read zero, to keep the field read defined
+    assign fields_all = {264'd0, fields_word[4], fields_word[3], fields_word[2], fields_word[1], fields_word[0]};
     assign scan_fields = fields_all[11 * scan +: 11];
     assign group_full = group_size == 3'(LANES) || scan == slot_count;
 
@@ -433,11 +449,15 @@ module combine_ctrl
                         end
                     end else begin
                         if (scan_fields[1:0] == prb) begin
-                            lane_position[group_size[LANE_BITS-1:0]] <= scan;
-                            lane_estimates[group_size[LANE_BITS-1:0]] <= 9'(scan) * 9'd12;
-                            lane_user[group_size[LANE_BITS-1:0]] <= scan_fields[10:5];
-                            lane_format[group_size[LANE_BITS-1:0]] <= scan_fields[4:3];
-                            lane_void[group_size[LANE_BITS-1:0]] <= scan_fields[2];
+                            for (int lane = 0; lane < LANES; lane++) begin
+                                if (group_size == 3'(lane)) begin
+                                    lane_position[lane] <= scan;
+                                    lane_estimates[lane] <= 9'(scan) * 9'd12;
+                                    lane_user[lane] <= scan_fields[10:5];
+                                    lane_format[lane] <= scan_fields[4:3];
+                                    lane_void[lane] <= scan_fields[2];
+                                end
+                            end
                             group_size <= group_size + 3'd1;
                             assigned <= assigned + 6'd1;
                         end
@@ -593,9 +613,31 @@ module combine_ctrl
         end
     end
 
+    // The send lane passes the group after its last record. It then selects
+    // lane 0, to keep the idle record defined.
+    logic [1:0]  record_format;
+    logic [5:0]  record_user;
+    logic        record_void;
+    logic [43:0] record_result;
+
+    always_comb begin
+        record_format = send_format[0];
+        record_user = send_user[0];
+        record_void = send_void[0];
+        record_result = lane_result[43:0];
+        for (int lane = 1; lane < LANES; lane++) begin
+            if (send_lane == LANE_BITS'(lane)) begin
+                record_format = send_format[lane];
+                record_user = send_user[lane];
+                record_void = send_void[lane];
+                record_result = lane_result[44 * lane +: 44];
+            end
+        end
+    end
+
     assign record_valid = send_active;
-    assign record_data = {send_exponent, send_flag, send_format[send_lane], slot_ns, cfg_carrier,
-                          send_user[send_lane], send_void[send_lane] ? 44'd0 : lane_result[44 * send_lane +: 44]};
+    assign record_data = {send_exponent, send_flag, record_format, slot_ns, cfg_carrier,
+                          record_user, record_void ? 44'd0 : record_result};
 
     always_ff @(posedge clk) begin
         if (!rst_n || (state == IDLE && start)) begin

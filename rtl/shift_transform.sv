@@ -84,6 +84,7 @@ module shift_transform (
 
     // user list: PRB, shift and cover of the slot parity
     logic [7:0] entries [36];
+    logic [7:0] entry_table [64];
     logic [5:0] position;
     logic [7:0] entry;
     logic [1:0] entry_prb;
@@ -92,7 +93,17 @@ module shift_transform (
     logic       entry_placed;
     logic       entry_match;
 
-    assign entry = entries[position];
+    // Positions 36 to 63 read as an entry placed in no bin. The list never
+    // reaches them, but the read must be defined for every position.
+    for (genvar n = 0; n < 64; n++) begin : g_entry
+        if (n < 36) begin : g_list
+            assign entry_table[n] = entries[n];
+        end else begin : g_past
+            assign entry_table[n] = '1;
+        end
+    end
+
+    assign entry = entry_table[position];
     assign entry_prb = entry[1:0];
     assign entry_shift = entry[5:2];
     assign entry_cover = entry[7:6];
@@ -349,10 +360,23 @@ module shift_transform (
     );
 
     // bin stream
-    logic used [3][12];
-    logic bin_unused;
+    logic        used [3][12];
+    logic [15:0] cover_used;
+    logic        bin_unused;
 
-    assign bin_unused = set_cover == 2'd3 || !used[set_cover][send_count];
+    // bins taken in the set's cover (cover 3 and bins 12 to 15 hold none)
+    always_comb begin
+        cover_used = '0;
+        for (int c = 0; c < 3; c++) begin
+            for (int n = 0; n < 12; n++) begin
+                if (set_cover == 2'(c)) begin
+                    cover_used[n] = used[c][n];
+                end
+            end
+        end
+    end
+
+    assign bin_unused = !cover_used[send_count];
     assign send_step = phase == SEND && send_count < 4'd12 && (!bin_valid || bin_ready);
     assign send_bin = bin_unused;
 
