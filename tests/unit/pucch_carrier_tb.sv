@@ -139,6 +139,15 @@ module pucch_carrier_tb;
     endfunction
 
     // A slot that a reset hits while it streams in never ends.
+    function automatic bit early_empty(int s, logic [4:0] ns);
+        for (int later = s + 1; later < slot_count; later++) begin
+            if (field(later, 0, 5) == ns && field(later, 15, 6) == 0) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     function automatic bit never_ends(int s);
         return s == reset_slot && reset_phase == 0;
     endfunction
@@ -333,6 +342,7 @@ module pucch_carrier_tb;
         int records;
         int s;
         bit found;
+        bit done_early [32];
         wait (cfg_enable);
         for (s = 0; s < slot_count; s++) begin
             checking = s;
@@ -346,8 +356,18 @@ module pucch_carrier_tb;
                 slots_done++;
                 continue;
             end
+            // An empty list is done at its fetch, which can come before the last record of
+            // the slot ahead of it has left the result port.
+            if (done_early[field(s, 0, 5)]) begin
+                slots_done++;
+                continue;
+            end
             @(posedge clk);
-            while (!stat_done) begin
+            while (!stat_done || (stat_done_slot !== 5'(field(s, 0, 5)) && early_empty(s, stat_done_slot))) begin
+                if (stat_done) begin
+                    done_early[stat_done_slot] = 1'b1;
+                    $display("slot %0d, with an empty list, done ahead of slot %0d", stat_done_slot, field(s, 0, 5));
+                end
                 @(posedge clk);
             end
             records = field(s, 15, 6);
