@@ -79,7 +79,9 @@
       "+test=deadline",
       "+test=table_rewrite",
       "+test=back_to_back",
-      "+test=full_prb"
+      "+test=full_prb",
+      "+test=wide_windows",
+      "+test=held_results"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,6 +37,7 @@ module pucch_rx_tb;
     localparam int  APB_TIMEOUT    = 200;
     localparam int  RESET_FLAG_CYCLES = 8;
     localparam int  DEADLINE_SHORT = 15000;
+    localparam int  DEADLINE_RESET = 79800;
     localparam int  SLOT_LIMIT     = 80000;
     localparam int  ROUND_TRIP_LIMIT = 280;
     localparam int  FRAME_STROBES  = 3;
@@ -166,6 +167,8 @@ module pucch_rx_tb;
     int      ready_low_cycles = 0;
     logic [31:0] table_shadow [256];
     logic [31:0] random_state = 32'h1234_5678;
+    logic    apb_chain = 1'b0;
+    logic    apb_linked = 1'b0;
 
     // Reporting
 
@@ -208,7 +211,8 @@ module pucch_rx_tb;
 
     // APB master
 
-    // Drive and sample at the falling edge of pclk, away from the slave's own edge.
+    // Drive and sample at the falling edge of pclk, away from the slave's own edge. While apb_chain
+    // is set, psel stays high and the next setup phase follows the completed access at once.
     task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic error, output logic aborted);
         int waited = 0;
@@ -217,7 +221,9 @@ module pucch_rx_tb;
         rdata = '0;
 
         // setup phase
-        @(negedge pclk);
+        if (!apb_linked) begin
+            @(negedge pclk);
+        end
         psel = 1'b1;
         penable = 1'b0;
         pwrite = write;
@@ -246,8 +252,9 @@ module pucch_rx_tb;
             end
             @(negedge pclk);
         end
-        psel = 1'b0;
+        psel = apb_chain;
         penable = 1'b0;
+        apb_linked = apb_chain;
     endtask
 
     task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
@@ -357,6 +364,34 @@ module pucch_rx_tb;
             end
         end
         apb_write(REG_IRQ_ENABLE, 32'd0);
+    endtask
+
+    task automatic expect_read(input logic [11:0] address, input logic [31:0] expected);
+        logic [31:0] value;
+        apb_read(address, value);
+        if (value !== expected) begin
+            fail($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+        end
+    endtask
+
+    // Alternate writes and reads with psel held high from one access to the next, and read every write back.
+    task automatic back_to_back_accesses();
+        int word = 2 * 64 + 60;
+        $display("[%0t] accesses back to back", $realtime);
+        apb_chain = 1'b1;
+        table_write(word, 32'h0013_5700);
+        expect_read(table_address(word), 32'h0013_5700);
+        apb_write(REG_DEADLINE, 32'd65432);
+        expect_read(REG_DEADLINE, 32'd65432);
+        table_write(word + 1, 32'h0024_6800);
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            expect_read(REG_CARRIER + 12'(carrier * 4), carrier_word(carrier, config_memory[carrier][15]));
+        end
+        apb_write(REG_DEADLINE, DEADLINE_RESET);
+        expect_read(table_address(word + 1), 32'h0024_6800);
+        expect_read(table_address(word), 32'h0013_5700);
+        apb_chain = 1'b0;
+        expect_read(REG_DEADLINE, DEADLINE_RESET);
     endtask
 
     // Grid feeders
@@ -799,6 +834,9 @@ module pucch_rx_tb;
         apb_write(REG_IRQ_STATUS, 32'hffff_ffff);
         if (test_name == "deadline") begin
             apb_write(REG_DEADLINE, DEADLINE_SHORT);
+        end
+        if (test_name == "held_results") begin
+            back_to_back_accesses();
         end
         checking = 1'b1;
 

@@ -119,14 +119,21 @@ def decode_word(word):
     }
 
 
-def allocate(rng, count, nprb, window, interleave=True):
+def allocate(rng, count, nprb, window, interleave=True, layout=None):
     """Distinct (prb, shift, cover) resources whose delay windows never overlap."""
-    per_prb = [[(s * window, oc) for oc in range(3) for s in range(12 // window)] for _ in range(nprb)]
+    span = max(window, 1)
+    per_prb = [[(s * span, oc) for oc in range(3) for s in range(12 // span)] for _ in range(nprb)]
     for slots in per_prb:
         rng.shuffle(slots)
+
+    # a layout gives the number of users of each PRB, in list order
+    order = [prb for prb, users in enumerate(layout) for _ in range(users)] if layout else None
     resources = []
     for j in range(count):
-        prb = j % nprb if interleave else rng.randrange(nprb)
+        if order:
+            prb = order[j]
+        else:
+            prb = j % nprb if interleave else rng.randrange(nprb)
         while not per_prb[prb]:
             prb = (prb + 1) % nprb
         shift, cover = per_prb[prb].pop()
@@ -134,13 +141,15 @@ def allocate(rng, count, nprb, window, interleave=True):
     return resources
 
 
-def user_table(rng, carrier, count, nprb, window, formats=(0, 1, 2), positions=None, reserved=False):
+def user_table(rng, carrier, count, nprb, window, formats=(0, 1, 2), positions=None, reserved=False, layout=None):
     """Words for one carrier: count users at the given table positions, the rest invalid."""
     words = [0] * 64
+    if layout:
+        count = sum(layout)
     if positions is None:
         positions = list(range(count))
-    even = allocate(rng, count, nprb, window)
-    odd = allocate(rng, count, nprb, window)
+    even = allocate(rng, count, nprb, window, layout=layout)
+    odd = allocate(rng, count, nprb, window, layout=layout)
     for j, u in enumerate(positions):
         fmt = rng.choice(formats)
         spare = rng.randrange(1 << 13) if reserved else 0
@@ -450,7 +459,10 @@ def deadline():
     run.load(words)
     run.slot(12, 1)
     run.slot(13, 1, flags=FLAG_WAIT_EAST, withhold=2)
-    run.slot(14, 1, flags=FLAG_WAIT_EAST)
+
+    # each parity has its own timer, so let an even slot expire too
+    run.slot(14, 1, flags=FLAG_WAIT_EAST, withhold=1)
+    run.slot(15, 1, flags=FLAG_WAIT_EAST)
     return run
 
 
@@ -523,7 +535,57 @@ def full_prb():
     return run
 
 
-RUNS = [workload, reset_clk, reset_apb, stalls, idle_carriers, deadline, table_rewrite, back_to_back, full_prb]
+def wide_windows():
+    run = Run("wide_windows", 14)
+
+    # Crowd PRB 0, so that the lanes still read its users when the next PRB's whitening arrives
+    layouts = [(12, 12, 4), (16, 10, 4), (12, 12, 4), (16, 10, 4)]
+    words = []
+    for carrier in range(4):
+        window = 3 - carrier % 2
+        run.configure(carrier, 1, 140 + 7 * carrier, carrier >> 1, window)
+        words += user_table(run.rng, carrier, 0, 3, window, layout=layouts[carrier])
+    run.load(words)
+    run.slot(2, 3)
+    run.slot(3, 3)
+    return run
+
+
+def held_results():
+    run = Run("held_results", 11)
+
+    # carrier 0 at window 0 (taken as 1), carrier 2 disabled but with users in the table
+    settings = [(1, 0), (1, 1), (0, 2), (1, 2)]
+    words = []
+    for carrier, (enable, window) in enumerate(settings):
+        run.configure(carrier, enable, 260 + 3 * carrier, 0, window)
+        words += user_table(run.rng, carrier, 4, 2, window)
+    run.load(words)
+
+    # Carrier 3 starts late, so slot 4 stays open and the records of slot 6 wait at their partitions
+    run.slot(4, 2, delay=(0, 0, 0, 20000))
+    run.slot(6, 2)
+    return run
+
+
+def crowded_prb():
+    run = Run("crowded_prb", 14)
+
+    # 30 users of carriers 1 and 3 on PRB 0 at window 1, three on each other PRB
+    layouts = [(12, 12, 4), (30, 3, 3), (12, 12, 4), (30, 3, 3)]
+    words = []
+    for carrier in range(4):
+        window = 3 - 2 * (carrier % 2)
+        run.configure(carrier, 1, 140 + 7 * carrier, carrier >> 1, window)
+        words += user_table(run.rng, carrier, 0, 3, window, layout=layouts[carrier])
+    run.load(words)
+    run.slot(2, 3)
+    run.slot(3, 3)
+    return run
+
+
+RUNS = [workload, reset_clk, reset_apb, stalls, idle_carriers, deadline, table_rewrite, back_to_back, full_prb,
+        wide_windows, held_results, crowded_prb]
 
 
 def generate(folder):
