@@ -263,19 +263,21 @@ module rsqrt18 (
     end
 
     // Form y1 = y0 + round(y0 * residual / 2^25) as one sum, rounded down
-    // after adding y0 * 2^25 and the half.
-    logic signed [42:0] update_full;
-    logic signed [17:0] y1;
+    // after adding y0 * 2^25 and the half. The sum and y1 carry one bit more
+    // than the mantissa needs, because at x = 0.25 the step gives exactly
+    // 2^17, which must saturate rather than wrap negative.
+    logic signed [43:0] update_full;
+    logic signed [18:0] y1;
     logic [16:0]        mantissa10;
     logic [5:0]         exponent_select10;
     logic               clamped10;
 
-    assign update_full = ($signed({1'b0, y0_9, 1'b1, 24'd0})) + (43'(correction_top9) <<< 12) +
-                         (43'(correction_mid9) <<< 6) + 43'(correction_low9);
-    assign y1 = 18'(update_full >>> 25);
+    assign update_full = ($signed({2'b00, y0_9, 1'b1, 24'd0})) + (44'(correction_top9) <<< 12) +
+                         (44'(correction_mid9) <<< 6) + 44'(correction_low9);
+    assign y1 = 19'(update_full >>> 25);
 
     always_ff @(posedge clk) begin
-        if (y1 > 18'sd131071) begin
+        if (y1 > 19'sd131071) begin
             mantissa10 <= 17'd131071;
         end else begin
             mantissa10 <= y1[16:0];
