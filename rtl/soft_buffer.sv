@@ -37,6 +37,7 @@ module soft_buffer (
     logic [3:0]  done [2];
     logic [1:0]  closed_valid;
     logic [4:0]  closed_ns [2];
+    logic [1:0]  late_window;
     logic [1:0]  pending;
     logic [4:0]  pending_ns [2];
     logic [3:0]  pending_done [2];
@@ -191,6 +192,7 @@ module soft_buffer (
             open <= '0;
             streaming <= '0;
             closed_valid <= '0;
+            late_window <= '0;
             pending <= '0;
             expired <= '0;
             stream_parity <= 1'b0;
@@ -210,10 +212,14 @@ module soft_buffer (
             logic [4:0] pending_ns_next [2];
             logic [3:0] pending_done_next [2];
             logic [1:0] start_next;
+            logic [1:0] window_next;
+            logic [3:0] missed_next;
 
             open_next = open;
             pending_next = pending;
             start_next = '0;
+            window_next = '0;
+            missed_next = '0;
             for (int parity = 0; parity < 2; parity++) begin
                 slot_next[parity] = slot_ns[parity];
                 done_next[parity] = done[parity];
@@ -221,7 +227,6 @@ module soft_buffer (
                 pending_done_next[parity] = pending_done[parity];
             end
             timer_stop <= '0;
-            deadline_missed <= '0;
 
             // start a stream, report the carriers that missed the deadline
             if (start_stream) begin
@@ -231,7 +236,7 @@ module soft_buffer (
                 timer_stop[start_parity] <= 1'b1;
                 expired[start_parity] <= 1'b0;
                 if (expired[start_parity]) begin
-                    deadline_missed <= cfg_enable & ~done[start_parity];
+                    missed_next = cfg_enable & ~done[start_parity];
                 end
             end
 
@@ -240,6 +245,8 @@ module soft_buffer (
                 streaming[stream_parity] <= 1'b0;
                 closed_valid[stream_parity] <= 1'b1;
                 closed_ns[stream_parity] <= slot_ns[stream_parity];
+                late_window[stream_parity] <= 1'b1;
+                window_next[stream_parity] = 1'b1;
                 if (pending[stream_parity]) begin
                     open_next[stream_parity] = 1'b1;
                     slot_next[stream_parity] = pending_ns[stream_parity];
@@ -249,17 +256,35 @@ module soft_buffer (
                 end
             end
 
-            // slot ends and carriers done
+            // Slot ends. A carrier ending the open slot restarts its count, so that
+            // the deadline runs from the slot's last end seen. An end for the slot
+            // that the parity streams or has streamed is late: the carrier alone is
+            // reported, and the parity stays shut for that slot.
             for (int c = 0; c < 4; c++) begin
                 if (stat_slot_end[c]) begin
-                    logic       parity;
+                    logic parity;
+                    logic sending;
+                    logic ending;
+                    logic busy;
+                    logic shut;
                     parity = stat_slot[c][0];
-                    if (!open_next[parity] && !streaming[parity] && !start_next[parity]) begin
+                    sending = streaming[parity] || (start_stream && (start_parity == parity));
+                    ending = streaming[parity] && !stream_any;
+                    busy = open_next[parity] || start_next[parity] || (sending && !ending);
+                    shut = sending && (slot_ns[parity] == stat_slot[c]);
+                    if (shut) begin
+                        missed_next[c] = 1'b1;
+                    end else if ((open_next[parity] || start_next[parity]) && (slot_next[parity] == stat_slot[c])) begin
+                        start_next[parity] = 1'b1;
+                    end else if (closed_valid[parity] && (closed_ns[parity] == stat_slot[c]) &&
+                                 (late_window[parity] || busy)) begin
+                        missed_next[c] = 1'b1;
+                    end else if (!busy) begin
                         open_next[parity] = 1'b1;
                         slot_next[parity] = stat_slot[c];
                         done_next[parity] = '0;
                         start_next[parity] = 1'b1;
-                    end else if (slot_next[parity] != stat_slot[c]) begin
+                    end else begin
                         if (!pending_next[parity] || (pending_ns_next[parity] != stat_slot[c])) begin
                             pending_done_next[parity] = '0;
                         end
@@ -268,6 +293,8 @@ module soft_buffer (
                     end
                 end
             end
+
+            // carriers done
             for (int c = 0; c < 4; c++) begin
                 if (stat_done[c]) begin
                     logic parity;
@@ -282,14 +309,23 @@ module soft_buffer (
 
             open <= open_next;
             pending <= pending_next;
-            timer_start <= start_next;
+            timer_start <= start_next | window_next;
+            deadline_missed <= missed_next;
+
+            // An expiry that meets a restart of the same timer is stale and is
+            // ignored. Once a stream has ended, the timer measures the window in
+            // which a slot end for the streamed slot still counts as late.
             for (int parity = 0; parity < 2; parity++) begin
                 slot_ns[parity] <= slot_next[parity];
                 done[parity] <= done_next[parity];
                 pending_ns[parity] <= pending_ns_next[parity];
                 pending_done[parity] <= pending_done_next[parity];
-                if (timer_expired[parity] && open[parity]) begin
-                    expired[parity] <= 1'b1;
+                if (timer_expired[parity] && !timer_start[parity]) begin
+                    if (open[parity]) begin
+                        expired[parity] <= 1'b1;
+                    end else if (!streaming[parity]) begin
+                        late_window[parity] <= 1'b0;
+                    end
                 end
                 if (start_next[parity]) begin
                     expired[parity] <= 1'b0;
