@@ -27,8 +27,8 @@ the pairs over the width. Result: die 191.4 x 192.0 um at 55.9%, worst slack -21
 carrier-place-3 (commit 2cf1e23)
 --------------------------------
 
-This is the partition of the trial netlist, with per-PRB lane start, deeper multiplier pipelines and
-the reset registered at its pin.
+This is the partition at one lane, with per-PRB lane start, deeper multiplier pipelines and the reset
+registered at its pin.
 
 ====================  ===================
 figure                value
@@ -52,3 +52,29 @@ That flop also drives the ``stat_slot_end`` port. A chain that ends on a flop wi
 is the fix to try once the clock tree is built. The floorplan check passed every item.
 
 Not checked at this stage: hold, clock skew and latency, routing congestion.
+
+carrier-place-4 (commit 0b767c1, two lanes)
+-------------------------------------------
+
+This is the partition of the trial netlist. Two lanes (review finding R13) and well-defined array reads
+at every index came after carrier-place-3.
+
+====================  ===================
+figure                value
+====================  ===================
+synthesized cells     61,742 (18,506 flops)
+placed cells          72,870
+die                   201.96 x 202.23 um
+utilization           56.0% at the floorplan, 56.8% placed
+scan chains           20, of 925 or 926 flops
+worst slack           -18.2 ps (target -45)
+total negative slack  -36.6 ps
+SLVT share            12.3% (limit 28%)
+====================  ===================
+
+The worst endpoint is again a scan output::
+
+    scan_out  scan_out[0]  u_link.window[1]  output_delay  clk  -18.2
+
+The 20 chains now hold 925 or 926 flops against the limit of 1,000, so another 1,500 flops would need
+more chains.

@@ -64,7 +64,32 @@ The worst paths after repair::
     u_rsqrt.residual_mid7[21]     from u_rsqrt.normal6[8]              -4.2
 
 The scan output of the south-east partition crosses the north-east partition on M7 without a buffer,
-because no cell can stand inside a partition. The picture of this placement is in the README.
+because no cell can stand inside a partition.
 
 Not checked at this stage: hold, the clock tree (the top's tree must match the latency that the
 partition's views give), routing congestion over the partitions and in the centre channel.
+
+top-place-4 (commit 0b767c1, two lanes)
+---------------------------------------
+
+The top of the trial netlist, on the two-lane partition's views, with the widened reciprocal square
+root and the soft buffer's new deadline rule.
+
+====================  =====================
+figure                value
+====================  =====================
+synthesized cells     31,999 (5,749 flops)
+placed cells          48,913
+die                   422.01 x 462.51 um
+channel, band         9.99 um, 49.95 um
+top's own chains      11 of 514 or 515 flops on clk, 1 of 93 on pclk
+worst slack           -30.9 ps (target -45)
+total negative slack  -131.2 ps
+SLVT share            17.7% (limit 28%)
+====================  =====================
+
+The worst endpoint is the same scan output of the south-east partition::
+
+    scan_out[60]    from u_carrier3/clk    -30.9
+
+The picture of this placement is in the README.

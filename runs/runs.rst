@@ -5,7 +5,8 @@ Every run that decided something is listed here, failed ones too, with the commi
 used. Placement figures are at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with
 5% derates, 30 ps of setup uncertainty, ideal clocks and wires estimated from placement. Hold,
 global-route overflow and DRC are not measured before the clock tree and routing, so those columns
-are empty at this stage. Cell counts exclude the SRAM macros and the partition instances.
+are empty at this stage. Cell counts exclude the SRAM macros and the partition instances. Runs carrier-place-1 to
+carrier-place-3 and top-place-1 to top-place-3 are at one lane, the later ones at two.
 
 ==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
 run                 commit    level                stage reached   WNS ps    TNS ps    hold  overflow  DRC   cells           area um2
@@ -17,7 +18,9 @@ carrier-place-2     [2]       pucch_carrier        detail place    -21.2     -38
 carrier-place-3     2cf1e23   pucch_carrier        detail place    -28.4     -81.0                           61,821 placed   21,247
 top-place-2         2cf1e23   pucch_rx             detail place    -21.8                                     31,673
 top-place-3         d5ff92e   pucch_rx             detail place    -31.7     -145.6                          47,974 placed   158,716
-mutants-1           d5ff92e   pucch_carrier        mutants                                                   
+mutants-1           d5ff92e   both                 mutants
+carrier-place-4     0b767c1   pucch_carrier        detail place    -18.2     -36.6                           72,870 placed   22,953
+top-place-4         0b767c1   pucch_rx             detail place    -30.9     -131.2                          48,913 placed   170,762
 ==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -25,5 +28,5 @@ mutants-1           d5ff92e   pucch_carrier        mutants
 control of 941648f at one lane, and the square floorplan of 2cf1e23.
 
 Each run has its record in this folder: "First synthesis of the carrier partition",
-"Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top" and
-"First mutation run".
+"Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
+"First mutation run" and "Reciprocal square root overflow".
