@@ -7,7 +7,7 @@ source $flow_dir/$level.cfg
 
 # Targets of the plan for each level
 set targets {
-    pucch_carrier {top_layer M6 utilization {50 66} floorplan_utilization 56 chains 20}
+    pucch_carrier {top_layer M6 utilization {50 66} floorplan_utilization 56 chains 20 aspect 1.1}
     pucch_rx      {top_layer M7 chains 12}
 }
 set target [dict get $targets $level]
@@ -78,6 +78,15 @@ if {[dict exists $target utilization]} {
         "floorplan sized at $CORE_UTILIZATION%, plan [dict get $target floorplan_utilization]%"
 } else {
     puts [format "note utilization: %.1f%% of %.0f um2, no target at this level" $utilization $core_area]
+}
+
+# Check the outline is about square
+if {[dict exists $target aspect]} {
+    set width [um [$die_box dx]]
+    set height [um [$die_box dy]]
+    set aspect [expr {max($width, $height) / min($width, $height)}]
+    result outline_square [expr {$aspect <= [dict get $target aspect]}] \
+        [format "%.2f x %.2f um, sides %.3f to 1, at most %s" $width $height $aspect [dict get $target aspect]]
 }
 
 # Check every cell is placed
