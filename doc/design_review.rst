@@ -15,7 +15,9 @@ Rows R13 and R14 come from the review of the changes made while the trial
 netlist was built: lanes that start per PRB, one lane, the partition's reset
 registered at its pin, 20 and 12 scan chains, the square partition outline,
 abandoning an unfinished slot, the start of the deadline count and the deeper
-engine pipeline. The other six changes held up against the cases tried.
+engine pipeline. R13 concerns the per-PRB start and the single lane, and R14
+the deadline count. The estimate-store sharing that the per-PRB start brings
+and the other five changes held up against the cases tried.
 
 The last column names the test or run that covers each finding. A row is
 closed only when that run passes on the RTL and layout that are signed off.
@@ -118,8 +120,8 @@ closed only when that run passes on the RTL and layout that are signed off.
        grids that nothing has shown to work.
      - high
      - The band is 50 um, with the three top macros upright and 2 um halos,
-       and the die becomes about 368 x 358 um. Wires cross the macros on M5
-       to M7.
+       which makes the die 10 um higher. Wires cross the macros on M5 to
+       M7.
      - Floorplan check in CI (macro legality, orientation, overlaps).
        Global route of the top with no overflow in the band.
    * - R7
@@ -211,7 +213,10 @@ closed only when that run passes on the RTL and layout that are signed off.
      - medium
      - The count restarts at each enabled carrier's slot end, so it runs
        from the slot's last symbol seen. A slot end of a slot that its
-       parity has already streamed opens nothing, and that carrier's records
-       are dropped and flagged.
+       parity is streaming, is about to stream or streamed last opens
+       nothing, until DEADLINE + 1 cycles after that stream ends. That
+       carrier's records are taken and dropped, and only its
+       deadline-missed bit is set. After that time the same slot number
+       opens the parity as a new slot.
      - Top-level runs with two carriers of one slot 70,000 and 90,000
        cycles apart.

@@ -252,9 +252,9 @@ record at every edge where ``soft_valid`` is 1.
 
 Each parity (ns[0]) has its own soft buffer, which holds one open slot at a
 time. A parity opens for slot ns at the first ``stat_slot_end`` of any carrier
-for that slot, and its deadline timer starts there. Each record is written at
-address ``carrier*64 + u`` of its parity's buffer. A second record to the same
-address in the same slot overwrites the first.
+for that slot. Each record is written at address ``carrier*64 + u`` of its
+parity's buffer. A second record to the same address in the same slot
+overwrites the first.
 
 A carrier has finished the slot when it reports ``stat_done`` for it. A
 disabled carrier counts as finished, and a carrier whose list for the slot is
@@ -267,21 +267,36 @@ whatever order the lanes produced them in. A slot that received no record
 produces no stream and no ``soft_last``. Only one parity streams at a time,
 and when both are ready in the same cycle, parity 0 goes first.
 
-The DEADLINE register sets the deadline, and its reset value is 79,800
-cycles. The timer expires DEADLINE + 1 cycles after the parity opens. At expiry the parity is
+The deadline count of a parity starts at the first ``stat_slot_end`` of its
+open slot and restarts at every later ``stat_slot_end`` of that slot, so it
+runs from the slot's last symbol seen. Only enabled carriers report slot ends,
+so every slot end counts. The DEADLINE register holds the number of cycles
+from the last restart to the stream, and its reset value is 79,800. The count
+expires DEADLINE + 1 cycles after the last restart. At expiry the parity is
 streamed with what has arrived, and the deadline-missed status bit of every
 enabled carrier that had not finished is set. A full stream of 144 records
 then takes at most 148 cycles, so with the reset value the last record leaves
-before 80,000 cycles after the slot's first ``stat_slot_end``. Note that this
-counts from the first carrier to end the slot, not the last.
+within 79,949 cycles of the slot's last ``stat_slot_end``. A carrier that never
+ends the slot, because its last element never came, does not hold the parity
+open.
 
-A record of a slot that its parity has already streamed (a late carrier) is
-taken and dropped. When a slot ends on a parity that is still open or
-streaming for another slot, the new slot is remembered, with the ``stat_done``
-pulses that arrive for it, and the parity opens for it as soon as the current
-stream ends. Its deadline timer starts only then. Records of that slot wait at
-their partitions until the parity opens. One slot can be remembered per
-parity.
+A slot end of the slot that its parity is streaming, starts to stream in that
+cycle or streamed last is late, and opens nothing. That carrier's records of
+the slot are taken and dropped, and only its own deadline-missed bit is set,
+in the cycle after the slot end. A slot end of the slot that the parity
+streamed last stays late while the parity is busy with another slot, and for
+DEADLINE + 1 cycles after that stream ends. After that, a slot end with the
+same slot number opens the parity as a new slot (the same ns one frame
+later). A slot end of slot ns + 2 (mod 20) opens the parity as usual.
+
+When a slot ends on a parity that is still open or streaming for another slot,
+the new slot is remembered, with the ``stat_done`` pulses that arrive for it,
+and the parity opens for it as soon as the current stream ends. Its deadline
+count starts then, and every later slot end of that slot restarts it. With
+no slot remembered, a slot end of another slot that arrives in the cycle in
+which the stream ends opens the parity at once. Records of a remembered slot
+wait at their partitions until the parity opens. One slot can be remembered
+per parity.
 
 APB and registers
 -----------------
@@ -324,7 +339,7 @@ Addresses are byte addresses, and ``paddr[1:0]`` is ignored.
      - [16:0] cycles
      - 79,800
      - read, write
-     - deadline after a parity opens
+     - cycles from a slot's last slot end to its stream
    * - 0x014
      - IRQ_STATUS
      - [21:0], see the next table
@@ -371,7 +386,8 @@ Addresses are byte addresses, and ``paddr[1:0]`` is ignored.
    * - [3:0]
      - the carrier's user list was fetched
    * - [7:4]
-     - the carrier had not finished when its slot's deadline expired
+     - the carrier had not finished when its slot's deadline expired, or it
+       ended a slot that its parity had already streamed
    * - [11:8]
      - the carrier had more than 36 valid table entries at a fetch
    * - [15:12]
@@ -601,10 +617,13 @@ nothing.
      - level, 1 while a slot is queued, fetched, transformed or combined, or
        its done pulse is pending
 
-``stat_slot`` and ``stat_done_slot`` reset to 0. When the done pulses of an
-empty list and of the lanes fall in the same cycle, the lanes' pulse goes
-first and the empty list's follows one cycle later, each with its own slot
-number.
+``stat_slot`` and ``stat_done_slot`` reset to 0. An empty list is done at its
+fetch, so the ``stat_done`` of an empty slot can come before the previous
+slot's last record has left the result port. The done pulses are then not in
+slot order, and you must match them to slots by ``stat_done_slot``. When the
+done pulses of an empty list and of the lanes fall in the same cycle, the
+lanes' pulse goes first and the empty list's follows one cycle later, each
+with its own slot number.
 
 All top outputs to the partitions come from flops. ``user_data`` and
 ``whiten_data`` are buses shared by the four partitions, and each partition
@@ -810,12 +829,12 @@ sections 5.4 and 5.5, with the Gold sequence c(n) of section 7.2 (Nc = 1600).
 * The base sequence of length 12 has the phases phi(n) in {-3, -1, 1, 3} of
   3GPP TS 36.211, section 5.5.1.2, for group u.
 
-Note that the design's table of phases was typed from the standard and
-compared with a second, independent transcription, but not yet with the
-standard's text. The two transcriptions first differed in rows u = 18 and
-u = 19, which now read -3 3 1 1 -3 1 -3 -3 -1 -1 1 -3 and
--1 3 1 3 1 -1 -1 3 -3 -1 -3 -1. The reference model and the hardware hold the
-same table.
+Note that the design's table of phases was typed from knowledge of
+3GPP TS 36.211, table 5.5.1.2-1, and compared only with a second, independent
+transcription, not with the standard's text. The two transcriptions first
+differed in rows u = 18 and u = 19, which now read
+-3 3 1 1 -3 1 -3 -3 -1 -1 1 -3 and -1 3 1 3 1 -1 -1 3 -3 -1 -3 -1. The
+reference model and the hardware hold the same table.
 
 Each sample (I, Q) is multiplied by the conjugate of the base sequence,
 represented as c_re + j c_im with c_re = +1 for phi = 1 or -1 and -1
@@ -956,6 +975,8 @@ For each column j from 0 to 7:
    (BASE at 2^-16, SLOPE at 2^-12) that the reference model holds. Then one
    Newton step: q = round(y0^2 / 2^12), g = round((2^37 - m q) / 2^13),
    y1 = y0 + round(y0 g / 2^25), and the mantissa is min(y1, 2^17 - 1).
+   Note that y1 reaches 2^17 when m is exactly 2^15 (pivots 128, 512,
+   2,048, 8,192 and 32,768), and saturates there to 2^17 - 1.
    r11 is the mantissa when e = 5 and round(mantissa / 2^(5 - e))
    otherwise. For every pivot from 64 to 2^17 - 1 the mantissa lies within
    one unit (2^-16) of the exact value.
@@ -995,7 +1016,8 @@ The whitened noise then has about the same size in every PRB, and the soft
 symbol and the quality scale with the signal-to-noise ratio. The extra bit o
 removes the factor of two that an odd s leaves in every product.
 
-``LANES`` lanes work on different users of one PRB at the same time.
+``LANES`` lanes (two in this design) work on different users of one PRB at
+the same time.
 
 Where requests meet
 -------------------

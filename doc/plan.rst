@@ -56,10 +56,13 @@ PUCCH receiver interface.
 Units and sizes
 ---------------
 
-``LANES`` (planned 2, accepted 1 to 4) is the sizing parameter. It lives in
-``pucch_pkg``, and the top never overrides it. The plan sets it once, after
-the first synthesis, to bring the placed total nearest 126,000 cells. It is
-now 1 (see Slot).
+``LANES`` (accepted 1 to 4) sets the number of combining lanes. It lives in
+``pucch_pkg``, and the top never overrides it. The plan first sized it to bring
+the placed total nearest 126,000 cells, which at the synthesized sizes gives one
+lane. The 80,000-cycle deadline is a requirement and overrides that rule, so
+``LANES`` is the fewest lanes that meet the deadline for every placement of
+users in the list. That is 2 (finding R13 of the PUCCH receiver design
+review, and Slot below).
 
 ========= ======================== ==================================== =========
 level     unit                     memories                             cells
@@ -86,33 +89,46 @@ unique logic is 45,000 cells and the placed total is 4 x 27,000 + 18,000 =
 126,000 cells. The design holds 4 x 8 + 3 = 35 SRAM macros. The sign-off
 ceiling is twice the plan at each level (54,000 and 36,000 cells).
 
-The design is much larger than this table. The run record Sizing and the
-number of lanes gives these figures at ``LANES`` = 1, from a synthesis that
-keeps each module.
+The design is much larger than this table. These figures come from the
+report-only synthesis that keeps each module, at two lanes and commit 0b767c1,
+for runs carrier-place-4 and top-place-4 (run record Sizing and the number of
+lanes). Cells include each unit's own registers.
 
-======================================= ============== ======================
-unit                                    plan (cells)   synthesis (cells)
-======================================= ============== ======================
-covariance accumulator                  5,000          13,394
-lane and lane control                   7,500 at 2     12,030 at 1
-transform                               8,000          14,974
-ingest and grid store                   2,500          7,097
-store, link and control                 4,000          2,971
-partition, with the logic between units 27,000         51,526 (16,310 flops)
-Cholesky engine                         10,000         21,974
-soft buffer                             2,000          6,204
-top's own logic                         18,000         31,687 (5,747 flops)
-======================================= ============== ======================
+======================================= ============== =====================
+unit                                    plan (cells)   synthesis (cells,
+                                                       flops)
+======================================= ============== =====================
+covariance accumulator                  5,000          13,427 / 3,788
+lanes and lane control                  7,500          21,456 / 6,087
+transform                               8,000          15,104 / 5,923
+ingest and grid store                   2,500          7,600 / 1,326
+store, link and control                 4,000          2,983 / 1,381
+logic between units                                    1,172 / 1
+partition                               27,000         61,742 / 18,506
+Cholesky engine                         10,000         22,358 / 4,002
+soft buffer                             2,000          6,167 / 862
+APB registers and bridge                2,500          1,515 / 448
+link arbiter and user scheduler         2,500          1,181 / 353
+frame timing and reset                  1,000          405 / 84
+top's own logic                         18,000         31,999 / 5,749
+======================================= ============== =====================
+
+The top's units sum to 31,626 cells, so 373 cells of the top lie between its
+units. The partition is above its 54,000-cell ceiling, and the top is within
+its own.
 
 The flops explain most of the difference. Every register is a QN flop with
 an inverter behind it, because the kit's only flop with a Q output has no scan
-twin, so each register bit costs two cells before any logic. About 7,900 of
-the partition's flops are port registers, control and the pipelining that the
+twin, so each register bit costs two cells before any logic. Apart from the
+bin set (3,456 flops), the covariance accumulator (3,788) and the lanes'
+whitening matrix (1,152), about 10,100 of the partition's flops are port
+registers, control, the second lane's operands and the pipelining that the
 904.2 ps period needs, which the plan did not count. The engine needs two
 18-bit complex multiply-subtract lanes to meet the round trip, where the plan
-held one. Placed, the partition holds 61,821 cells and the top's own logic
-47,974, so the whole design places about 295,000 cells against the 126,000 of
-the plan.
+held one. Placed, the partition holds 72,870 cells (run carrier-place-4) and
+the top's own logic 48,913 (run top-place-4), so the whole design places
+4 x 72,870 + 48,913 = 340,393 cells, about 340,000 against the 126,000 of the
+plan.
 
 The flops that a partition may hold are one set of bins, the covariance
 accumulators (about 2,000) and one whitening matrix for the lanes (64 values
@@ -126,7 +142,7 @@ Hold buffers are not in the unit figures. Each SRAM input needs 50 ps of hold
 the 8 x 138 = 1,104 macro inputs of a partition is about 20 ps short. The hold
 buffers are RVT BUFx2 to BUFx4, at about 17 ps each at the fast corner, so
 expect one or two a pin, up to 2,200 extra cells in each partition after the
-clock tree, and count them in the placed total that sets ``LANES``.
+clock tree, and count them in the placed total.
 
 Clocks, resets and modes
 ------------------------
@@ -142,9 +158,10 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
 and ``scan_en`` is 1. Scan is full, with muxed scan flops (SDFH), and every
 chain stays in one clock domain, so no lockup latch is needed. No chain is
 longer than 1,000 flops. A partition has 20 chains, so it can hold 20,000
-flops, which covers its 16,310 flops with 18% to spare (chains of 815 or 816
-flops in run carrier-place-3). The top has eleven ``clk`` chains and one
-``pclk`` chain of its own and passes the partitions' chains through, which
+flops, which covers its 18,506 flops with 8% to spare (chains of 925 or 926
+flops in run carrier-place-4). The top has eleven ``clk`` chains and one
+``pclk`` chain of its own (chains of 514 or 515 flops on ``clk`` and 93 on
+``pclk`` in run top-place-4) and passes the partitions' chains through, which
 gives 4 x 20 + 12 = 92 scan inputs and outputs. The partition's chains start
 and end at its band edge, and the top's at the north edge. Clock gates are
 the kit's ICG cells behind ``clock_gate``, with the test enable tied to
@@ -223,9 +240,9 @@ would leave an average of 0.05 um2, an inverter's area, for the other 20,000
 cells. Derive the outline again from every synthesis. With the synthesized
 area of the partition the square is wider than the macro row, so the pairs
 are spread over the width with wider gaps between them, while each pair
-keeps its 10 um channel. The run record Placement of the carrier partition
-gives a die of 194.40 x 194.67 um at 55.9% utilization for the 51,526
-synthesized cells (run carrier-place-3).
+keeps its 10 um channel. Run carrier-place-4 gives a die of
+201.96 x 202.23 um for the 61,742 synthesized cells, at 56.0% utilization at
+the floorplan and 56.8% once placed.
 
 Die outline
 ~~~~~~~~~~~
@@ -253,9 +270,10 @@ band utilization        (1,756 + 2,340) / 17,980                      23%
 
 At the planned area the die is 5 um higher than the 358 um first estimated,
 because the partition outline carries its core margin and its height is
-rounded up to whole rows. At the synthesized area the run record Placement of
-the top gives a die of 406.89 x 447.39 um, with a 9.99 um channel and a
-49.95 um band (run top-place-3).
+rounded up to whole rows. At the synthesized area run top-place-4 gives a die
+of 4.05 + 201.96 + 9.99 + 201.96 + 4.05 = 422.01 um by
+4.05 + 202.23 + 49.95 + 202.23 + 4.05 = 462.51 um, with a 9.99 um channel and
+a 49.95 um band.
 
 The band is set by the height of its macros, not by its area, so its low
 utilization leaves room for the stream repeaters, the hold buffers and the
@@ -307,8 +325,8 @@ above the core's lower edge, inside the logic band.
 edge       ports                                                pins   span, tracks    use
 ========== ==================================================== ====== =============== ==========
 west       ``grid_*``                                           273    59 um, 1,229    22%
-band edge  user list 35, covariance 75, whitening 74,           325    194.40 um,      8%
-           results 66, configuration 15, status 17,                    4,050
+band edge  user list 35, covariance 75, whitening 74,           325    201.96 um,      8%
+           results 66, configuration 15, status 17,                    4,207
            ``clk``, ``rst_n``, ``scan_en``, scan 40
 others     none                                                 0
 ========== ==================================================== ====== =============== ==========
@@ -331,8 +349,8 @@ west    carriers 0 and 2                                    546    2 x 60 um,   
 west    carriers 1 and 3                                    546    2 x 25 um,      30%
                                                                    2 x 911
 east    ``soft_valid``, ``soft_last``, ``soft_data``        66     50 um, 1,823    4%
-north   APB 86, ``frame_strobe``, ``scan_en``, scan 184,    276    406.9 um,       2%
-                                                                   14,835
+north   APB 86, ``frame_strobe``, ``scan_en``, scan 184,    276    422.0 um,       2%
+                                                                   15,386
         ``clk``, ``pclk``, ``rst_n``, ``presetn``
 south   none                                                0
 ======= =================================================== ====== =============== =====
@@ -419,8 +437,9 @@ the macro.
 
 The trial netlist must place at a slow-corner slack of at least -45 ps (5% of
 the period), with scan flops, clock gates, derates and uncertainty in place.
-The partition placed at -28.4 ps (run carrier-place-3) and the top at
--31.7 ps (run top-place-3), both on scan output paths.
+The partition placed at -18.2 ps (run carrier-place-4, total negative slack
+-36.6 ps) and the top at -30.9 ps (run top-place-4, -131.2 ps), both on scan
+output paths.
 
 Ports
 ~~~~~
@@ -511,14 +530,14 @@ offset remains, at most 30 ps, comes out of the margins above.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's clock pin is at the centre of its band edge, so on the placed
-outline its farthest register is about 97 + 195 = 292 um away. The
-partition's tree needs about four levels of BUFx12 to reach its registers. At
+The partition's clock pin is at the centre of its band edge, so on the
+outline of run carrier-place-4 its farthest register is about
+101 + 202 = 303 um away. The partition's tree needs about four levels of BUFx12 to reach its registers. At
 the slow corner a BUFx12 driving 46 fF from a 40 ps slew takes about 60 ps
-(slow-corner Liberty), and 292 um of clock wire, buffered every 60 um, adds
+(slow-corner Liberty), and 303 um of clock wire, buffered every 60 um, adds
 about 60 ps at the clock wire's 51 ohm/um and 0.14 fF/um. That gives
-4 x 60 + 60 = 300 ps, which is the target. The top's clock root is at the centre of the band, and its
-trunks come down the centre channel.
+4 x 60 + 60 = 300 ps, which is the target. The top's clock root is at the
+centre of the band, and its trunks come down the centre channel.
 
 ============================================= ========================================
 target                                        value
@@ -578,33 +597,52 @@ pipeline to drain. It takes 254 cycles from its first covariance beat to its
 last whitening beat when the beats arrive back to back. The round trip is then
 254 + 1 (the idle cycle) + 2 (one link register each way) = 257 cycles, which
 leaves 23 cycles (8%) of margin. The workload run of the top-level testbench
-(``+test=workload``) reads 257 from the round-trip register. Every further
-pipeline stage in the multiply-subtract costs about 15 cycles of round trip,
-so the margin allows one more at most. One engine lane would save about 4,300
+(``+test=workload``) read 257 from the round-trip register at commit 0b767c1
+(``FIGURE whiten_round_trip 257``). Every further pipeline stage in the
+multiply-subtract costs about 15 cycles of round trip, so the margin allows
+one more at most. One engine lane would save about 4,300
 cells but would exceed the limit, so the engine keeps two.
 
 Slot
 ~~~~
 
-A slot's deadline is 80,000 cycles after its last element.
+A slot's deadline is 80,000 cycles after its last element. The budget below
+is for the worst placement of users at two lanes, which finding R13 of the
+PUCCH receiver design review describes: two slots of 36 users back to back on
+every carrier, with every user in PRB 2 of 3. The first row was measured in
+the partition's unit testbench at window 2 (run record Sizing and the number
+of lanes), and the other rows are upper bounds derived by arithmetic.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - 36 users at two lanes, list fetch to last record
-     - 30,000
-   * - engine contention, 4 carriers x 3 PRBs waiting one request each
-     - 12 x 240 = 2,880
-   * - east-edge output, 4 x 36 records at one a cycle
-     - 144
+   * - second slot, last element to ``stat_done``, partition testbench
+     - 64,344
+   * - engine, for each of the six PRBs of the two slots, three engine runs
+       of waiting and the part of the round trip that the testbench does not
+       model, 6 x (3 x 257 + 44)
+     - 4,890
+   * - east-edge output, 144 records and the stream latency
+     - 148
    * - total
-     - 33,024
+     - 69,382
 
-The plan uses 41% of the deadline. The workload run prints the measured
-figure as ``FIGURE slot_cycles``, counted from the last carrier's last element
-of the slot to that slot's ``soft_last``.
+The testbench answers each covariance about 213 cycles after its first beat
+(17 cycles of covariance beats, 180 cycles of wait and 16 whitening beats),
+which is 44 cycles short of the 257-cycle round trip. The budget uses 87% of
+the deadline. Note that the testbench figure is at window 2. At one lane,
+window 3 added 3,453 cycles to the second slot in the same testbench, and the
+two-lane figure at window 3 has not been measured.
+
+The workload run of the top-level testbench prints the measured figure as
+``FIGURE slot_cycles``, counted from the last carrier's last element of the
+slot to that slot's ``soft_last``. With slots 6 and 7 back to back on every
+carrier and the users spread over the PRBs, it printed
+``FIGURE slot_cycles 47066`` at commit 0b767c1, which is 59% of the deadline.
+The top-level run that finding R13 asks for, with every user in the last PRB,
+checks the budget above.
 
 The design's own figures come from three testbenches. The transform alone
 takes 13,851, 15,563 or 17,305 cycles for a slot of three PRBs and 36 users at
@@ -612,40 +650,52 @@ a window of 1, 2 or 3, when the estimate store and the bin stream never stall
 (the transform's unit testbench). It also waits for the covariance
 accumulator, which takes one bin every 32 cycles. The lanes start on a PRB as
 soon as the transform has written that PRB's words and its whitening is
-stored, so only PRB 0 of the transform and its round trip lie ahead of them.
-In the partition's unit testbench, with each covariance answered 180 cycles
-after its last beat, a slot of 36 users in three PRBs takes these cycles from
-its last element to ``stat_done``:
+stored. The lanes alone take the cycles of the first column below for 36 users
+in three PRBs with every PRB ready (the lanes' unit testbench). In the
+partition's unit testbench, with each covariance answered as above, a slot of
+36 users in three PRBs takes the other figures from its last element to
+``stat_done``. The spread figures were measured at commit 4ae6a04, and the
+PRB 2 figures at window 2 on the RTL of commit 7715d16, with ``LANES`` set to each value.
 
-====== ============ ================= ======================
-LANES  lanes alone  isolated slot     behind another slot
-====== ============ ================= ======================
-1      21,833       29,703            48,155
-2      11,628       24,937            40,076
-3      8,029        23,139            37,665
-4      6,230        22,535            36,463
-====== ============ ================= ======================
+.. list-table::
+   :header-rows: 1
 
-At one lane the lanes take about 7,300 cycles a PRB and hide the rest of the
-transform. From three lanes on the transform is the limit again, so more
-lanes buy little.
+   * - ``LANES``
+     - lanes alone
+     - users spread, one slot
+     - every user in PRB 2, first of two back-to-back slots
+     - every user in PRB 2, second slot
+   * - 1
+     - 21,833
+     - 29,703
+     - 43,118
+     - 85,945
+   * - 2
+     - 11,628
+     - 24,937
+     - 32,320
+     - 64,344
 
-The estimate store is single-buffered, so a slot that ends while the
-previous slot is still in its lanes waits for them, which is the last column.
+With the users spread, only PRB 0 of the transform and its round trip lie
+ahead of the lanes, and at one lane the lanes take about 7,300 cycles a PRB
+and hide the rest of the transform. With every user in the last PRB, the
+lanes cannot start before the transform has finished all three PRBs. The
+estimate store is single-buffered, so the second slot's transform also waits
+for every lane read of the first. At one lane that slot ends 85,945 cycles
+after its last element in the partition testbench alone, past the deadline,
+so ``LANES`` is 2. More lanes would shorten a slot with spread users little,
+because from three lanes on the transform is the limit again (23,139 and
+22,535 cycles in the same testbench at three and four lanes).
+
 Real slots are 552,960 cycles apart, so only a test that sends slots back to
-back meets this case, but the workload run of the top-level testbench is such
-a test. With its slots 6 and 7 back to back on every carrier, it printed
-``FIGURE slot_cycles 57747`` at ``LANES`` = 1 (run record Sizing and the
-number of lanes). That is 72% of the deadline, against the 41% planned for an
-isolated slot.
+back meets the second-slot case, but the workload run is such a test.
 
-``LANES`` is set to 1, because a second lane costs about 7,300 cells and the
-partition is already at its ceiling with one, while one lane meets the
-deadline with 28% to spare in the back-to-back case.
-
-The top's deadline counter starts at the first carrier's end of the slot and
-is reset to 79,800 cycles. A full stream of 144 records then ends within
-79,800 + 1 + 148 = 79,949 cycles, inside the 80,000 allowed.
+The top's deadline count restarts at every enabled carrier's slot end, so it
+runs from the slot's last symbol seen at the top (finding R14 of the PUCCH
+receiver design review), and DEADLINE resets to 79,800 cycles. A full stream
+of 144 records then ends within 79,800 + 1 + 148 = 79,949 cycles of the last
+slot end. The slot end reaches the top a few cycles after the last element,
+well within the 51 cycles that remain.
 
 For scale, a slot lasts 0.5 ms, which is 552,960 cycles, and a slot of three
 PRBs is 3 x 84 = 252 elements, so the grid input is busy for less than 0.1% of
@@ -685,8 +735,8 @@ paths that miss. SLVT cells may be at most 28% of the cells at each level,
 which is 7,560 cells in a partition and 5,040 in the top's own logic at the
 planned sizes. RVT flops keep the clock-to-output of the logic budget above
 and the clock tree's insertion stable across corners. After placement the
-partition held 11.7% SLVT cells and the top 15.8% (runs carrier-place-3 and
-top-place-3).
+partition held 12.3% SLVT cells and the top 17.7% (runs carrier-place-4 and
+top-place-4).
 
 How the plan is checked
 -----------------------
@@ -699,8 +749,15 @@ placement slack of -45 ps       placed slow-corner timing of the trial netlist
 outline, pins, macros, chains   floorplan check on the placed design
 port budgets and skew           post-clock-tree timing at both levels
 slot and round-trip figures     workload run of the top-level testbench
+strength of the testbenches     mutation check of the sign-off at each level
 IR drop                         sign-off on each level's routed database
 =============================== ==============================================
+
+During the mutation check the covariance accumulator is simulated as written,
+so no mutant is drawn inside it. Its gated registers load from one another on
+the same edge, and once the module is flat the compiled simulator evaluates
+two of their derived clocks in the wrong order (run record First mutation
+run).
 
 The syntheses, placements and testbench runs named above were made on RTL
 that was still changing, and their figures will move. No result of the
