@@ -70,7 +70,8 @@
       "+test=back_to_back",
       "+test=full_prb",
       "+test=wide_windows",
-      "+test=held_results"
+      "+test=held_results",
+      "+test=crowded_prb"
     ]
   },
   "spec": "doc/plan.rst",

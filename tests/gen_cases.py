@@ -63,6 +63,10 @@ FLAG_COLLIDE = 16
 
 END_OF_SLOTS = 0xFF
 
+# carrier skews in the deadline run, against the 10,000 cycles that its testbench programs
+LATE_INSIDE = 8000
+LATE_OUTSIDE = 13000
+
 
 # Sequence generation
 
@@ -119,9 +123,9 @@ def decode_word(word):
     }
 
 
-def allocate(rng, count, nprb, window, interleave=True, layout=None):
-    """Distinct (prb, shift, cover) resources whose delay windows never overlap."""
-    span = max(window, 1)
+def allocate(rng, count, nprb, window, interleave=True, layout=None, overlap=False):
+    """Distinct (prb, shift, cover) resources whose delay windows never overlap, unless allowed to."""
+    span = 1 if overlap else max(window, 1)
     per_prb = [[(s * span, oc) for oc in range(3) for s in range(12 // span)] for _ in range(nprb)]
     for slots in per_prb:
         rng.shuffle(slots)
@@ -141,15 +145,16 @@ def allocate(rng, count, nprb, window, interleave=True, layout=None):
     return resources
 
 
-def user_table(rng, carrier, count, nprb, window, formats=(0, 1, 2), positions=None, reserved=False, layout=None):
+def user_table(rng, carrier, count, nprb, window, formats=(0, 1, 2), positions=None, reserved=False, layout=None,
+               overlap=False):
     """Words for one carrier: count users at the given table positions, the rest invalid."""
     words = [0] * 64
     if layout:
         count = sum(layout)
     if positions is None:
         positions = list(range(count))
-    even = allocate(rng, count, nprb, window, layout=layout)
-    odd = allocate(rng, count, nprb, window, layout=layout)
+    even = allocate(rng, count, nprb, window, layout=layout, overlap=overlap)
+    odd = allocate(rng, count, nprb, window, layout=layout, overlap=overlap)
     for j, u in enumerate(positions):
         fmt = rng.choice(formats)
         spare = rng.randrange(1 << 13) if reserved else 0
@@ -284,8 +289,12 @@ class Run:
         for address, word in enumerate(self.table):
             self.rx.write_table(address, word)
 
-    def slot(self, ns, nprb, scenes=None, flags=0, delay=(0, 0, 0, 0), withhold=None, expect=True):
-        """Stream one slot on every carrier; withhold drops a carrier's last element."""
+    def slot(self, ns, nprb, scenes=None, flags=0, delay=(0, 0, 0, 0), withhold=None, late=None, expect=True):
+        """Stream one slot on every carrier.
+
+        withhold drops a carrier's last element. A late carrier is streamed in full, but the model
+        sees it as missing, because its slot ends after the slot has been streamed.
+        """
         if isinstance(nprb, int):
             nprb = [nprb] * 4
         streams = []
@@ -307,7 +316,8 @@ class Run:
             self.grid.extend(elements)
 
         if expect:
-            records, status = self.rx.run_slot(ns, streams)
+            seen = [None if carrier == late else elements for carrier, elements in enumerate(streams)]
+            records, status = self.rx.run_slot(ns, seen)
             check_records(records, ns)
             self.records.extend(record for _, record in records)
             entry["rec_count"] = len(records)
@@ -379,10 +389,13 @@ def write_run(run, folder):
 def workload():
     run = Run("workload", 1)
     settings = [(17, 0, 1), (251, 1, 2), (480, 1, 1), (3, 0, 2)]
+
+    # Place every user in the last PRB, where the lanes start latest, so that the second slot is the slowest case
     words = []
     for carrier, (cell_id, hop, window) in enumerate(settings):
         run.configure(carrier, 1, cell_id, hop, window)
-        words += user_table(run.rng, carrier, 36, 3, window, formats=(0, 1, 2, 3), reserved=True)
+        words += user_table(run.rng, carrier, 0, 3, window, formats=(0, 1, 2, 3), reserved=True,
+                            layout=(0, 0, 36), overlap=True)
     run.load(words)
     run.slot(6, 3)
     run.slot(7, 3)
@@ -446,7 +459,6 @@ def idle_carriers():
     run.slot(9, 2)
     run.rewrite(words)
     run.slot(10, 2)
-    run.slot(11, 2)
     return run
 
 
@@ -457,12 +469,17 @@ def deadline():
         run.configure(carrier, 1, 77 + carrier, 0, 1)
         words += user_table(run.rng, carrier, 2, 1, 1)
     run.load(words)
-    run.slot(12, 1)
-    run.slot(13, 1, flags=FLAG_WAIT_EAST, withhold=2)
+    run.slot(13, 1, withhold=2)
 
     # each parity has its own timer, so let an even slot expire too
     run.slot(14, 1, flags=FLAG_WAIT_EAST, withhold=1)
-    run.slot(15, 1, flags=FLAG_WAIT_EAST)
+
+    # carrier 1 ends inside the deadline and finishes after the first count would have run out
+    run.slot(15, 1, flags=FLAG_WAIT_EAST, delay=(0, LATE_INSIDE, 0, 0))
+
+    # carrier 3 ends after the slot has been streamed, then the next odd slot
+    run.slot(17, 1, flags=FLAG_WAIT_EAST, delay=(0, 0, 0, LATE_OUTSIDE), late=3)
+    run.slot(19, 1, flags=FLAG_WAIT_EAST)
     return run
 
 

@@ -1,0 +1,386 @@
+// Soft buffer deadline testbench
+
+`timescale 1ns / 1ps
+
+module soft_buffer_tb;
+
+    localparam int DEADLINE = 100;
+    localparam int STREAM_LATENCY = 10;
+    localparam int READY_TIMEOUT = 50;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic [3:0]  result_valid = '0;
+    logic [3:0]  result_ready;
+    logic [63:0] result_data [4];
+    logic [3:0]  cfg_enable = 4'b0011;
+    logic [3:0]  stat_slot_end = '0;
+    logic [4:0]  stat_slot [4];
+    logic [3:0]  stat_done = '0;
+    logic [4:0]  stat_done_slot [4];
+    logic [1:0]  timer_start;
+    logic [1:0]  timer_stop;
+    logic [1:0]  timer_expired;
+    logic        soft_valid;
+    logic        soft_last;
+    logic [63:0] soft_data;
+    logic [3:0]  deadline_missed;
+    logic        stream_active;
+    logic        frame_pulse;
+    logic [31:0] frame_count;
+
+    always #0.5 clk = ~clk;
+
+    soft_buffer dut (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .result_valid    (result_valid),
+        .result_ready    (result_ready),
+        .result_data     (result_data),
+        .cfg_enable      (cfg_enable),
+        .stat_slot_end   (stat_slot_end),
+        .stat_slot       (stat_slot),
+        .stat_done       (stat_done),
+        .stat_done_slot  (stat_done_slot),
+        .timer_start     (timer_start),
+        .timer_stop      (timer_stop),
+        .timer_expired   (timer_expired),
+        .soft_valid      (soft_valid),
+        .soft_last       (soft_last),
+        .soft_data       (soft_data),
+        .deadline_missed (deadline_missed),
+        .stream_active   (stream_active)
+    );
+
+    frame_timing u_timing (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .frame_strobe  (1'b0),
+        .deadline      (17'(DEADLINE)),
+        .timer_start   (timer_start),
+        .timer_stop    (timer_stop),
+        .timer_expired (timer_expired),
+        .frame_pulse   (frame_pulse),
+        .frame_count   (frame_count)
+    );
+
+    int          errors = 0;
+    int          cycle = 0;
+    logic [63:0] streamed [$];
+    int          lasts = 0;
+    int          first_valid = -1;
+    logic [3:0]  missed_seen = '0;
+    logic        in_stream = 1'b0;
+    logic [7:0]  last_address;
+
+    // Reporting
+
+    task automatic fail(input string message);
+        errors++;
+        $display("FAIL %s", message);
+    endtask
+
+    task automatic expect_value(input string what, input int got, input int expected);
+        if (got != expected) begin
+            fail($sformatf("%s: got %0d, expected %0d", what, got, expected));
+        end else begin
+            $display("ok   %s: %0d", what, got);
+        end
+    endtask
+
+    // East edge monitor
+
+    // Check the stream format as it goes: no gap, increasing addresses, soft_last on the last record.
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > 500000) begin
+            fail("watchdog");
+            $display("BENCH FAIL");
+            $finish;
+        end
+        missed_seen |= deadline_missed;
+        if (rst_n && soft_valid) begin
+            if (first_valid < 0) begin
+                first_valid = cycle;
+            end
+            if (in_stream && soft_data[51:44] <= last_address) begin
+                fail($sformatf("stream address %0d after %0d", soft_data[51:44], last_address));
+            end
+            streamed.push_back(soft_data);
+            last_address = soft_data[51:44];
+            in_stream = !soft_last;
+            if (soft_last) begin
+                lasts++;
+            end
+        end else if (in_stream) begin
+            fail("gap in a stream before soft_last");
+            in_stream = 1'b0;
+        end
+        if (rst_n && soft_last && !soft_valid) begin
+            fail("soft_last without soft_valid");
+        end
+    end
+
+    // Stimulus
+
+    task automatic tick(input int count = 1);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic slot_end(input int carrier, input int ns);
+        stat_slot_end[carrier] = 1'b1;
+        stat_slot[carrier] = 5'(ns);
+        tick();
+        stat_slot_end[carrier] = 1'b0;
+    endtask
+
+    task automatic slot_done(input int carrier, input int ns);
+        stat_done[carrier] = 1'b1;
+        stat_done_slot[carrier] = 5'(ns);
+        tick();
+        stat_done[carrier] = 1'b0;
+    endtask
+
+    // Offer one record and hold it until the buffer takes it.
+    task automatic offer(input int carrier, input int ns, input int user);
+        int waited = 0;
+        result_data[carrier] = (64'(ns) << 52) | (64'(carrier) << 50) | (64'(user) << 44) | 64'(cycle);
+        result_valid[carrier] = 1'b1;
+        tick();
+        while (result_ready[carrier] !== 1'b1) begin
+            waited++;
+            if (waited > READY_TIMEOUT) begin
+                fail($sformatf("carrier %0d slot %0d user %0d not taken", carrier, ns, user));
+                break;
+            end
+            tick();
+        end
+        tick();
+        result_valid[carrier] = 1'b0;
+    endtask
+
+    task automatic clear_seen();
+        streamed.delete();
+        lasts = 0;
+        first_valid = -1;
+        missed_seen = '0;
+    endtask
+
+    task automatic wait_idle();
+        tick(3);
+        while (stream_active || soft_valid) begin
+            tick();
+        end
+        tick(5);
+    endtask
+
+    task automatic wait_stream();
+        int waited = 0;
+        while (first_valid < 0 && waited < 4 * DEADLINE) begin
+            tick();
+            waited++;
+        end
+        wait_idle();
+    endtask
+
+    // Check that the stream started within a few cycles after the deadline counted from a given cycle.
+    task automatic expect_deadline_from(input string what, input int from);
+        if (first_valid <= from + DEADLINE || first_valid > from + DEADLINE + STREAM_LATENCY) begin
+            fail($sformatf("%s: stream %0d cycles after the count started, expected %0d to %0d", what,
+                           first_valid - from, DEADLINE + 1, DEADLINE + STREAM_LATENCY));
+        end else begin
+            $display("ok   %s: stream %0d cycles after the count started", what, first_valid - from);
+        end
+    endtask
+
+    // Runs
+
+    initial begin
+        int first_end;
+        int second_end;
+        int ns;
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            result_data[carrier] = '0;
+            stat_slot[carrier] = '0;
+            stat_done_slot[carrier] = '0;
+        end
+        tick(3);
+        rst_n = 1'b1;
+        tick(3);
+
+        // late carrier inside the deadline, done after the first count would have run out
+        $display("-- carrier 1 ends 70 cycles late and finishes 160 cycles after carrier 0");
+        clear_seen();
+        slot_end(0, 6);
+        first_end = cycle;
+        offer(0, 6, 1);
+        slot_done(0, 6);
+        tick(first_end + 70 - cycle);
+        slot_end(1, 6);
+        offer(1, 6, 2);
+        tick(first_end + 160 - cycle);
+        slot_done(1, 6);
+        wait_stream();
+        expect_value("records of slot 6", streamed.size(), 2);
+        if (streamed.size() == 2) begin
+            expect_value("second record's carrier", int'(streamed[1][51:50]), 1);
+        end
+        expect_value("soft_last pulses", lasts, 1);
+        expect_value("missed bits", missed_seen, 0);
+
+        // late carrier that never finishes: the count runs from its slot end
+        $display("-- carrier 1 ends 60 cycles late and never finishes");
+        clear_seen();
+        slot_end(0, 8);
+        offer(0, 8, 3);
+        slot_done(0, 8);
+        tick(58);
+        slot_end(1, 8);
+        second_end = cycle;
+        wait_stream();
+        expect_deadline_from("deadline from the last slot end", second_end);
+        expect_value("records of slot 8", streamed.size(), 1);
+        expect_value("missed bits", missed_seen, 4'b0010);
+
+        // late carrier beyond the deadline: streamed without it, once
+        $display("-- carrier 1 ends 150 cycles late");
+        clear_seen();
+        slot_end(0, 10);
+        first_end = cycle;
+        offer(0, 10, 4);
+        slot_done(0, 10);
+        wait_stream();
+        expect_deadline_from("deadline from the first slot end", first_end);
+        expect_value("missed bits at the deadline", missed_seen, 4'b0010);
+        missed_seen = '0;
+        tick(first_end + 150 - cycle);
+        slot_end(1, 10);
+        offer(1, 10, 5);
+        slot_done(1, 10);
+        tick(3 * DEADLINE);
+        expect_value("missed bits at the late slot end", missed_seen, 4'b0010);
+        expect_value("records of slot 10", streamed.size(), 1);
+        expect_value("soft_last pulses", lasts, 1);
+        expect_value("stream active", stream_active, 0);
+
+        // next slot of the parity
+        $display("-- slot 12 after the late carrier");
+        clear_seen();
+        slot_end(1, 12);
+        slot_end(0, 12);
+        offer(1, 12, 6);
+        offer(0, 12, 7);
+        slot_done(0, 12);
+        slot_done(1, 12);
+        wait_stream();
+        expect_value("records of slot 12", streamed.size(), 2);
+        expect_value("missed bits", missed_seen, 0);
+
+        // second slot end around the expiry of the first count
+        $display("-- second slot end 95 to 110 cycles after the first");
+        for (int offset = 95; offset <= 110; offset++) begin
+            ns = 2 * (offset % 10);
+            clear_seen();
+            slot_end(0, ns);
+            first_end = cycle;
+            offer(0, ns, 8);
+            slot_done(0, ns);
+            tick(first_end + offset - cycle);
+            slot_end(1, ns);
+            second_end = cycle;
+            tick(2 * DEADLINE);
+            wait_idle();
+            if (streamed.size() != 1 || lasts != 1 || missed_seen != 4'b0010) begin
+                fail($sformatf("offset %0d: %0d records, %0d soft_last, missed %b", offset, streamed.size(), lasts,
+                               missed_seen));
+            end
+            if (first_valid <= first_end + DEADLINE) begin
+                fail($sformatf("offset %0d: stream %0d cycles after the first end", offset, first_valid - first_end));
+            end
+            if (offset < DEADLINE - 2 && first_valid <= second_end + DEADLINE) begin
+                fail($sformatf("offset %0d: count not restarted, stream %0d cycles after the second end", offset,
+                               first_valid - second_end));
+            end
+            $display("offset %0d: stream %0d cycles after the second end", offset, first_valid - second_end);
+            tick(2 * DEADLINE);
+        end
+
+        // late slot end during the stream and while idle
+        $display("-- carrier 1 ends slot 14 during its stream and after it");
+        clear_seen();
+        tick(2 * DEADLINE);
+        slot_end(0, 14);
+        offer(0, 14, 9);
+        offer(0, 14, 10);
+        slot_done(0, 14);
+        while (soft_valid !== 1'b1) begin
+            tick();
+        end
+        slot_end(1, 14);
+        wait_idle();
+        expect_value("missed bits, late during the stream", missed_seen, 4'b0010);
+        missed_seen = '0;
+        tick(20);
+        slot_end(1, 14);
+        offer(1, 14, 11);
+        slot_done(1, 14);
+        tick(50);
+        expect_value("records of slot 14", streamed.size(), 2);
+        expect_value("soft_last pulses", lasts, 1);
+        expect_value("missed bits, late while idle", missed_seen, 4'b0010);
+
+        // same slot number once the parity has been idle past the deadline
+        $display("-- slot 14 again after the deadline");
+        tick(2 * DEADLINE);
+        clear_seen();
+        slot_end(0, 14);
+        offer(0, 14, 12);
+        slot_done(0, 14);
+        slot_end(1, 14);
+        slot_done(1, 14);
+        wait_stream();
+        expect_value("records of the new slot 14", streamed.size(), 1);
+        expect_value("missed bits", missed_seen, 0);
+
+        // next slot's end around the start of a stream
+        $display("-- slot 0 ends as slot 18 starts streaming");
+        for (int offset = -5; offset <= 3; offset++) begin
+            clear_seen();
+            slot_end(0, 18);
+            slot_end(1, 18);
+            offer(0, 18, 13);
+            slot_done(0, 18);
+            slot_done(1, 18);
+            tick(3 + offset);
+            slot_end(0, 0);
+            offer(0, 0, 14);
+            slot_done(0, 0);
+            slot_end(1, 0);
+            slot_done(1, 0);
+            wait_idle();
+            tick(10);
+            expect_value($sformatf("offset %0d, soft_last pulses", offset), lasts, 2);
+            expect_value($sformatf("offset %0d, records", offset), streamed.size(), 2);
+            if (streamed.size() == 2) begin
+                expect_value("first record's slot", int'(streamed[0][56:52]), 18);
+            end
+            expect_value("missed bits", missed_seen, 0);
+            tick(3 * DEADLINE);
+            slot_end(0, 2);
+            slot_end(1, 2);
+            slot_done(0, 2);
+            slot_done(1, 2);
+            wait_idle();
+            tick(3 * DEADLINE);
+        end
+
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
