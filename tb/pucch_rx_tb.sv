@@ -36,12 +36,13 @@ module pucch_rx_tb;
 
     localparam int  APB_TIMEOUT    = 200;
     localparam int  RESET_FLAG_CYCLES = 8;
-    localparam int  DEADLINE_SHORT = 15000;
+    localparam int  DEADLINE_SHORT = 10000;
     localparam int  DEADLINE_RESET = 79800;
     localparam int  SLOT_LIMIT     = 80000;
     localparam int  ROUND_TRIP_LIMIT = 280;
     localparam int  FRAME_STROBES  = 3;
     localparam real PCLK_PERIOD    = 10.0;
+    localparam real PCLK_FAST_LOAD = 2.5;
 
     typedef struct packed {
         logic [7:0]       ns;
@@ -69,9 +70,13 @@ module pucch_rx_tb;
         forever #(clk_period / 2.0) clk = ~clk;
     end
 
+    // The user table is loaded with a faster pclk in every run but the workload, which keeps
+    // the specified 100 MHz throughout. The load is a quarter of each run's simulated time.
+    real pclk_period = PCLK_PERIOD;
+
     initial begin
         #3.3;
-        forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+        forever #(pclk_period / 2.0) pclk = ~pclk;
     end
 
     // device under test
@@ -289,9 +294,15 @@ module pucch_rx_tb;
 
     task automatic load_table();
         $display("[%0t] loading the user table", $realtime);
+        if (test_name != "workload") begin
+            @(posedge pclk);
+            pclk_period = PCLK_FAST_LOAD;
+        end
         for (int word = 0; word < 256; word++) begin
             table_write(word, table_memory[word]);
         end
+        @(posedge pclk);
+        pclk_period = PCLK_PERIOD;
     endtask
 
     task automatic verify_table(input int first, input int last);
@@ -763,11 +774,29 @@ module pucch_rx_tb;
         end
     endtask
 
+    // Check each slot's deadline-missed bits once it has streamed and every carrier has ended it, then clear them.
+    task automatic check_missing_per_slot();
+        logic [31:0] status;
+        for (int slot = 0; slot < slot_total; slot++) begin
+            while (!(east_done[slot] && slot_fed(slot))) begin
+                @(posedge clk);
+            end
+            repeat (300) @(posedge clk);
+            apb_read(REG_IRQ_STATUS, status);
+            if (status[MISSING +: 4] !== slots[slot].missing) begin
+                fail($sformatf("slot %0d: deadline missed %b, expected %b", slots[slot].ns, status[MISSING +: 4],
+                               slots[slot].missing));
+            end
+            $display("[%0t] slot %0d: deadline missed %b", $realtime, slots[slot].ns, status[MISSING +: 4]);
+            apb_write(REG_IRQ_STATUS, 32'hf << MISSING);
+        end
+    endtask
+
     task automatic wait_slots_done();
         for (int slot = 0; slot < slot_total; slot++) begin
             wait (east_done[slot]);
         end
-        repeat (2000) @(posedge clk);
+        repeat (500) @(posedge clk);
     endtask
 
     // Main sequence
@@ -853,6 +882,12 @@ module pucch_rx_tb;
             "workload": begin
                 pulse_frame_strobes();
             end
+            "deadline": begin
+                check_missing_per_slot();
+
+                // wait out one more deadline, so that a second stream of the late carrier's slot would show
+                repeat (DEADLINE_SHORT + 200) @(posedge clk);
+            end
             "reset_clk": begin
                 clk_reset_in_traffic(flagged_slot(RESET_CLK), 1'b1, 0);
             end
@@ -890,6 +925,9 @@ module pucch_rx_tb;
                 if (value[SKIPPED +: 4] != 4'hf) begin
                     fail($sformatf("skipped status %b after a partial slot", value[SKIPPED +: 4]));
                 end
+            end
+            "deadline": begin
+                check_status(0, slot_total - 1, 32'h001f_ff00);
             end
             default: begin
                 check_status(0, slot_total - 1, 32'h001f_fff0);
