@@ -638,11 +638,12 @@ two-lane figure at window 3 has not been measured.
 
 The workload run of the top-level testbench prints the measured figure as
 ``FIGURE slot_cycles``, counted from the last carrier's last element of the
-slot to that slot's ``soft_last``. With slots 6 and 7 back to back on every
-carrier and the users spread over the PRBs, it printed
-``FIGURE slot_cycles 47066`` at commit 0b767c1, which is 59% of the deadline.
-The top-level run that finding R13 asks for, with every user in the last PRB,
-checks the budget above.
+slot to that slot's ``soft_last``. It runs the case of finding R13: slots 6
+and 7 back to back on every carrier, with all 36 users of each carrier in the
+last PRB. It printed ``FIGURE slot_cycles 64996`` at commit c18762d (slot 6
+alone took 32,868), which is 81% of the deadline and within the budget above.
+With the users spread over the PRBs the same two slots took 47,066 cycles
+(commit 0b767c1).
 
 The design's own figures come from three testbenches. The transform alone
 takes 13,851, 15,563 or 17,305 cycles for a slot of three PRBs and 36 users at

@@ -27,7 +27,9 @@ The spread figures are from the partition testbench at commit 4ae6a04, the PRB 2
 testbench with the users moved, at window 2, on the RTL of commit 7715d16 with ``LANES`` set to each
 value. At the top, the workload
 run (four carriers, two slots back to back, users spread) gives ``FIGURE slot_cycles 57747`` at one
-lane (commit d5ff92e) and ``FIGURE slot_cycles 47066`` at two (commit 0b767c1).
+lane (commit d5ff92e) and ``FIGURE slot_cycles 47066`` at two (commit 0b767c1). Once the workload
+run was changed to put every user in the last PRB (commit c18762d), it gave ``FIGURE slot_cycles
+64996`` at two lanes.
 
 Cells and flops by unit
 -----------------------
