@@ -19,6 +19,7 @@ carrier-place-3     2cf1e23   pucch_carrier        detail place    -28.4     -81
 top-place-2         2cf1e23   pucch_rx             detail place    -21.8                                     31,673
 top-place-3         d5ff92e   pucch_rx             detail place    -31.7     -145.6                          47,974 placed   158,716
 mutants-1           d5ff92e   both                 mutants
+mutants-2           e9f83fb   both                 mutants
 carrier-place-4     0b767c1   pucch_carrier        detail place    -18.2     -36.6                           72,870 placed   22,953
 top-place-4         0b767c1   pucch_rx             detail place    -30.9     -131.2                          48,913 placed   170,762
 ==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
@@ -29,4 +30,4 @@ control of 941648f at one lane, and the square floorplan of 2cf1e23.
 
 Each run has its record in this folder: "First synthesis of the carrier partition",
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
-"First mutation run" and "Reciprocal square root overflow".
+"Mutation runs" and "Reciprocal square root overflow".

@@ -1,0 +1,73 @@
+Mutation runs
+=============
+
+mutants-1 ran the sign-off mutation check on both levels at commit d5ff92e, once every bench run
+passed.
+
+A race in the flattened accumulator
+-----------------------------------
+
+Before any mutant was drawn, the check's own reference run failed: with no mutant on, the workload run
+gave wrong records for the RTL as the mutation front end reads it::
+
+    slot 6 record 1: got 04601fff7fff7fff, expected 046012f50ae10a8b
+
+The cause was found by replacing one module at a time with the front end's flattened version in the
+compiled-simulator build of the testbench. Only ``covariance_accum`` failed, and in its unit testbench
+the PRB exponent came out as 0 where 28 was expected, although the value presented to the register
+(``leading_one``) was the same in both builds. The same flattened module passes the unit testbench in
+the four-state simulator. The accumulator's gated registers load from one another on the same edge,
+and the compiled simulator evaluates two of the derived clocks in the wrong order once the module is
+flat, so one register misses its load.
+
+The accumulator is therefore simulated as written during the mutation check (``[[mutants.keep]]`` in
+both configurations), so no mutant is drawn inside it. Note that the netlist simulation of the sign-off
+run uses the same compiled simulator on a flat netlist, where the same race can appear; it has not
+been run yet.
+
+Result
+------
+
+==================  ===================  ==============  =========
+level               all modules          control logic   bars
+==================  ===================  ==============  =========
+``pucch_carrier``   24 of 30 (80%)       20 of 20        85%, 70%
+``pucch_rx``        25 of 30 (83.3%)     16 of 20        85%, 70%
+==================  ===================  ==============  =========
+
+Each run took about 4 minutes. The survivors are listed in the pending list and are answered by better
+tests in the testbench, never by changes to the design.
+
+Second mutation run (mutants-2, commit e9f83fb)
+-----------------------------------------------
+
+The survivors were answered by new runs of the testbench: a wide-window run (a lane read that meets a
+whitening write now returns a different estimate), a held-results run (window 0, a disabled carrier
+whose table holds users, results held at the port, back-to-back APB accesses read back), the
+crowded-PRB run, and deadlines on both slot parities. None of them reaches inside the design.
+
+==================  ===================  ==============  =========
+level               all modules          control logic   bars
+==================  ===================  ==============  =========
+``pucch_carrier``   28 of 30 (93.3%)     20 of 20        85%, 70%
+``pucch_rx``        29 of 30 (96.7%)     15 of 20        85%, 70%
+==================  ===================  ==============  =========
+
+The remaining survivors change nothing that a port can show, by the reasoning below, and stay listed:
+
+- ``shift_transform.sv:681`` (``pipe_empty`` inverted in the logic of ``used``): it moves the clear of
+  one bit to earlier cycles of the cover-3 set, which never reads it.
+- ``shift_transform.sv:201`` (bit 5 of a part-select index): the compiled simulator drops that bit of
+  the index, so the mutant computes the design's value; a four-state simulator would give X.
+- ``twiddle_mac.sv:55`` and ``twiddle_mac.sv:161`` (the multiply-accumulate's freeze and pick load):
+  the transform's pipeline never freezes in any run, because a refused store request lasts at most two
+  cycles and estimate results come at most every four.
+- ``combine_lane.sv:93`` (row 7's data register loads on every data row): rows are written in order
+  and read only after row 7, so the extra loads are overwritten first. This rests on reasoning, not on
+  a trace of the row order.
+- ``cholesky_engine.sv:149``, ``combine_ctrl.sv:504`` and ``shift_transform.sv:531``: the other terms of
+  the mutated condition are always 0 in those states, or the register is cleared on entry to the only
+  state that reads it.
+
+The twelve runs took 34.5 s together in the compiled simulator once the user table was loaded with a
+faster pclk outside the workload run (41 s before).
