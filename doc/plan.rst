@@ -757,8 +757,7 @@ IR drop                         sign-off on each level's routed database
 During the mutation check the covariance accumulator is simulated as written,
 so no mutant is drawn inside it. Its gated registers load from one another on
 the same edge, and once the module is flat the compiled simulator evaluates
-two of their derived clocks in the wrong order (run record First mutation
-run).
+two of their derived clocks in the wrong order (run record Mutation runs).
 
 The syntheses, placements and testbench runs named above were made on RTL
 that was still changing, and their figures will move. No result of the
