@@ -173,7 +173,7 @@ ci-layout:
 	$(MAKE) early-top
 
 ci:
-	$(MAKE) -j2 --output-sync=recurse ci-sources ci-layout
+	$(MAKE) -j2 --output-sync=line ci-sources ci-layout
 	@echo "ci: done"
 .PHONY: ci ci-sources ci-layout
 
