@@ -200,9 +200,9 @@ closed only when that run passes on the RTL and layout that are signed off.
      - ``LANES`` is 2, the fewest lanes that meet the deadline for every
        placement of users in the list. The same slots then end 32,320 and
        64,344 cycles after their last elements in the partition testbench.
-     - A top-level run with two back-to-back slots of 36 users on every
-       carrier, all in the last PRB, with ``FIGURE slot_cycles`` at most
-       80,000.
+     - Bench run ``+test=workload``: slots 6 and 7 back to back with all 36
+       users of every carrier in the last PRB, every record checked,
+       ``FIGURE slot_cycles 64996`` of the 80,000 allowed.
    * - R14
      - Carrier 1 ends slot 6 70,000 cycles after carrier 0. The deadline
        count started at carrier 0's slot end, so the parity streamed about
@@ -218,5 +218,9 @@ closed only when that run passes on the RTL and layout that are signed off.
        carrier's records are taken and dropped, and only its
        deadline-missed bit is set. After that time the same slot number
        opens the parity as a new slot.
-     - Top-level runs with two carriers of one slot 70,000 and 90,000
-       cycles apart.
+     - Bench run ``+test=deadline`` with a programmed deadline of 10,000
+       cycles: one carrier fed 8,000 cycles late is streamed with its slot
+       and nothing missed, one fed 13,000 cycles late is left out with only
+       its missed bit set and no second stream. The soft buffer's unit
+       testbench checks the restart and the late slot end cycle by cycle,
+       and fails on the previous RTL.
