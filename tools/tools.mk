@@ -17,6 +17,7 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # simulation
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
+NETLIST_SIM = env SIM_RUN="$(SIM_RUN)" THREADS=$(THREADS) tools/netlist_sim.sh
 
 # equivalence
 EQUIV_TOOL := eqcheck
