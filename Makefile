@@ -12,6 +12,7 @@ CARRIER := pucch_carrier
 TOP := pucch_rx
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
 # content of its inputs and not their dates.
