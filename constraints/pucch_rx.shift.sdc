@@ -53,8 +53,9 @@ set_output_delay {*}$clk_edge -max 4000 [get_ports $clk_scan_outputs]
 set_output_delay {*}$clk_edge -min 0 [get_ports $clk_scan_outputs]
 
 # The resets are asynchronous and each enters a synchroniser of its own domain, which rst_n
-# also feeds on the pclk side. One clk period bounds them, and their hold is not checked.
-set_max_delay 904.2 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# also feeds on the pclk side. One shift period bounds them, counted from the 4 ns that the
+# outside takes, and their hold is not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # The bridge request from pclk enters a synchroniser in clk, and the address and write data
