@@ -13,6 +13,7 @@ TOP := pucch_rx
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/targets.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
 # content of its inputs and not their dates.
