@@ -19,6 +19,15 @@ engine pipeline. R13 concerns the per-PRB start and the single lane, and R14
 the deadline count. The estimate-store sharing that the per-PRB start brings
 and the other five changes held up against the cases tried.
 
+Rows R15 to R17 come from a second review of the plan against the standard
+and the interface. Its cases on the meaning of the user index, on
+``presetn`` during a table access that waits behind a list fetch, and on
+records that arrive after their slot has streamed did not hold. The
+interface already separated list position and user index, the bridge
+already withheld the answer of a withdrawn request, and the soft buffer
+already dropped records of a streamed slot. Runs ``table_rewrite``,
+``reset_apb`` and ``deadline`` now carry those three cases.
+
 The last column names the test or run that covers each finding. A row is
 closed only when that run passes on the RTL and layout that are signed off.
 
@@ -224,3 +233,52 @@ closed only when that run passes on the RTL and layout that are signed off.
        its missed bit set and no second stream. The soft buffer's unit
        testbench checks the restart and the late slot end cycle by cycle,
        and fails on the previous RTL.
+   * - R15
+     - A user at delta-shift 2 with shift 2 and cover 0 has resource index
+       n' = 1, so 3GPP TS 36.211, section 5.4.1, sends its data symbols
+       times S(ns) = j and its reference symbols without it. The lanes then
+       combine j h with h, a format 1a decision sees only noise and a
+       format 1b decision is wrong. At delta-shift 1 the same shift and
+       cover are n' = 2, so the entry could not tell the cases apart, and
+       a reference model without the rotation agreed with the RTL.
+     - high
+     - Table word bits 19 and 20 hold n'(ns) mod 2 of the even and the odd
+       slot, and the list beat carries them in bits 26:25. The transform
+       writes a rotated user's despread data times -j. The case generator
+       builds every user from its PUCCH resource n_pucch with the standard's
+       n'(ns), cover, shift and S(ns), and sends the standard's d(0).
+     - The case generator decides every format 1a and 1b bit of clean
+       windows back from the model's records and fails on a single wrong
+       bit (237 wrong when the model leaves S(ns) out). Every bench run
+       matches the model bit for bit, and run ``reset_apb`` holds resource
+       1 at delta-shift 2.
+   * - R16
+     - Software rewrote a carrier's entries for subframe 4 on the
+       list-fetched interrupt of slot 6. Slot 7 was then demodulated about
+       553,000 cycles later with the new shifts, covers and PRBs, and its
+       covariance took occupied bins as unused, with nothing flagged.
+     - high
+     - The list-fetched bit is set when the odd slot of a subframe has
+       fetched its list, or together with the skipped bit when the odd slot
+       is dropped after the even slot's fetch. Entries must stay unchanged
+       from the even slot's fetch until then.
+     - Bench runs ``table_rewrite`` and ``idle_carriers``: the table is
+       rewritten on the odd slot's interrupt, a bit that comes before the
+       odd slot has ended fails the run, and the odd slot must match the
+       table of its subframe.
+   * - R17
+     - ``rst_n`` pulsed low for 5 ns between two ``pclk`` edges while a
+       register read was pending. The ``pclk`` side never saw the reset, and
+       the ``clk`` side's request synchronizer, cleared by the reset, read
+       low in the first cycle after it and armed the bridge. The stale read
+       was then performed and answered with ``pslverr`` 0, against the rule
+       for a request found high after a reset. With that rule working and
+       no error answer, the access would never end.
+     - medium
+     - The request synchronizer is kept out of the ``clk`` reset, so the
+       ``clk`` side finds the request high and answers it with an error
+       acknowledge without performing it. ``rst_n`` needs no minimum width.
+     - Bench run ``reset_clk`` ends with the 5 ns pulse during a read, which
+       must end with ``pslverr`` 1 and data 0, after which the carrier
+       registers read their reset value. The previous RTL answers
+       ``pslverr`` 0.

@@ -283,7 +283,11 @@ open.
 A slot end of the slot that its parity is streaming, starts to stream in that
 cycle or streamed last is late, and opens nothing. That carrier's records of
 the slot are taken and dropped, and only its own deadline-missed bit is set,
-in the cycle after the slot end. A slot end of the slot that the parity
+in the cycle after the slot end. Once a slot's stream has started, every
+record that carries that slot number is taken and dropped in the same way,
+whenever it arrives, and changes neither the buffer, nor the set of written
+addresses, nor any carrier's finished state. It can therefore never be
+streamed with a later slot of the parity. A slot end of the slot that the parity
 streamed last stays late while the parity is busy with another slot, and for
 DEADLINE + 1 cycles after that stream ends. After that, a slot end with the
 same slot number opens the parity as a new slot (the same ns one frame
@@ -384,7 +388,9 @@ Addresses are byte addresses, and ``paddr[1:0]`` is ignored.
    * - bits
      - event (bit c of a group is carrier c)
    * - [3:0]
-     - the carrier's user list was fetched
+     - the carrier may rewrite its table entries: the odd slot of a subframe
+       fetched its user list, or that slot was dropped after the even slot's
+       fetch (see User table)
    * - [7:4]
      - the carrier had not finished when its slot's deadline expired, or it
        ended a slot that its parity had already streamed
@@ -452,12 +458,33 @@ The user table holds 256 words. Carrier c's user u is at table address
      - cyclic shift in odd slots
    * - [18:17]
      - orthogonal cover in odd slots
-   * - [31:19]
+   * - [19]
+     - n'(ns) mod 2 in even slots
+   * - [20]
+     - n'(ns) mod 2 in odd slots
+   * - [31:21]
      - reserved, stored and read back, otherwise ignored
 
-The table has one copy, and each list fetch reads it from one consistent
-state. Rewrite a carrier's entries after its list-fetched interrupt and
-before its next slot ends. Only the first 36 valid entries of a carrier are
+The PRB, shift and cover of a slot follow from the user's resource index
+n'(ns) of 3GPP TS 36.211, section 5.4.1, which also sets S(ns), the rotation
+of the data symbols: S(ns) is 1 when n'(ns) is even and j when it is odd. The
+reference symbols carry no S(ns). The shift and cover alone do not give
+n'(ns), because the same pair belongs to different resource indexes at
+different delta-shifts (shift 2 and cover 0 are n' = 1 at delta-shift 2 but
+n' = 2 at delta-shift 1), so you must write n'(ns) mod 2 of each slot into
+bits 19 and 20. The transform takes S(ns) off the data of users whose bit is
+set (see Transform).
+
+One table entry serves both slots of a subframe, and the table has one copy.
+Each list fetch reads it from one consistent state. A carrier's list-fetched
+bit (IRQ_STATUS bits 3:0) is set when the odd slot of a subframe has fetched
+its list, and not at the even slot's fetch. You must leave a carrier's
+entries unchanged from its even slot's fetch until that bit is set, and
+rewrite them for the next subframe after the bit is set and before the next
+even slot ends. If the partition drops its odd slot after the even slot's
+fetch (a partial or abandoned slot, see Grid streams), the bit is set with
+the skipped bit instead. If the odd slot never arrives at all, the bit is set
+only at the next odd slot's fetch. Only the first 36 valid entries of a carrier are
 processed, and more than 36 sets the carrier's overflow bit. An entry whose
 PRB lies beyond the slot's PRB count produces no record. An entry with a shift
 above 11 or a cover of 3 occupies no bin, and its record (if its PRB lies in
@@ -600,8 +627,9 @@ nothing.
      - pulse when a slot's last element was written, and its slot number,
        held until the next pulse
    * - ``stat_list_fetched``
-     - pulse when the list's last beat has arrived and the last list word
-       is written
+     - pulse when the list of an odd slot has arrived and its last list word
+       is written, or with ``stat_skipped`` when a slot is dropped after an
+       even slot's fetch and before the next fetch
    * - ``stat_done``, ``stat_done_slot``
      - pulse when every record of the slot has been taken at the result
        port, or at once for an empty list, and its slot number, held until
@@ -650,8 +678,8 @@ cycle.
        valid entries), the other bits 0
    * - 1 to count
      - one valid entry each, in increasing table order: [18:0] the table
-       word's bits 18:0 (bit 0 is 1), [24:19] the user index u, the other
-       bits 0
+       word's bits 18:0 (bit 0 is 1), [24:19] the user index u, [26:25] the
+       table word's bits 20:19, the other bits 0
 
 ``user_last`` is on the header when the count is 0. The top reads the
 carrier's 64 table words twice, once to count the valid entries and once to
@@ -663,6 +691,14 @@ fetches one list at a time.
 The partition does not use the header's count for sequencing. It counts the
 entries as they arrive, keeps the first 36, and ends the list at the beat with
 ``user_last``, which must be the last beat.
+
+An entry has two numbers. Its list position j (0 to 35) is the order of
+arrival and addresses the estimate store. Its user index u (0 to 63) is its
+table address within the carrier and goes into the record, so the record is
+written at soft-buffer address ``carrier*64 + u``, the same address as the
+entry in the table. With only entries 0 and 40 valid, for example, entry 40
+is list position 1, its estimates are at words 12 to 23, and its record
+carries u = 40.
 
 Covariance and whitening
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -880,7 +916,10 @@ oc. For list position j the transform writes:
   saturated to 16 bits, at word ``j*12 + k``, where bin_ref is the reference
   set of cover oc;
 * the despread data D_j = bin_data(s), from the data set of cover oc,
-  saturated to 16 bits, at word ``432 + j``.
+  saturated to 16 bits, at word ``432 + j``. When the entry's n'(ns) mod 2
+  bit for the slot's parity is set, the data carries S(ns) = j, and D_j is
+  bin_data(s) times -j instead, so its real part is the bin's imaginary part
+  and its imaginary part the negated real part, each saturated to 16 bits.
 
 An entry whose PRB is at or beyond the slot's PRB count, whose shift is above
 11 or whose cover is 3 occupies no bin, and its estimate and data words are
@@ -1133,6 +1172,12 @@ The ``clk`` side takes a request only after it has seen the request low since
 its own reset, so a request that is already high when the ``clk`` side leaves
 reset is not performed and ends with ``pslverr`` 1.
 
+``rst_n`` has no minimum width. A pulse that a ``clk`` edge samples low resets
+the ``clk`` domain as above, even when it is too short for the ``pclk`` side
+to see it (5 ns between two ``pclk`` edges, for example). An access that is
+pending across such a pulse still ends, with ``pslverr`` 1, because the
+``clk`` side answers the request that it finds high when it leaves reset.
+
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1148,7 +1193,12 @@ When ``presetn`` rises, the slave leaves reset two ``pclk`` edges later. An
 access whose setup phase the slave missed is taken in its access phase, so an
 access that starts in the first cycle after the reset ends is answered
 normally, although it may wait until the ``clk`` side has finished a dropped
-access. ``irq`` returns if an enabled status bit is still set.
+access. The ``clk`` side keeps the address, data and command of an access
+from the cycle in which it takes the request, and it raises no acknowledge
+for a request that fell while it was performed. A new access therefore never
+takes the answer of a dropped one, even when it starts while the ``clk`` side
+is still waiting for the user table (up to about 140 ``clk`` cycles behind a
+list fetch). ``irq`` returns if an enabled status bit is still set.
 
 Scan
 ----

@@ -30,10 +30,15 @@ can follow one slot through a partition as follows.
 #. Once the slot's last element is written and the previous slot has left
    the estimate store, the carrier controller fetches the carrier's user
    list from the top and starts the transform on the pair. The other pair
-   keeps taking the next slot.
+   keeps taking the next slot. A table entry serves both slots of a
+   subframe, so software may rewrite it only after the odd slot's fetch.
 #. The transform takes the 12-point DFT across subcarriers after removing each
    symbol's cell-specific shift, and despreads the reference symbols with the
-   length-3 cover and the data symbols with the length-4 Walsh cover. It
+   length-3 cover and the data symbols with the length-4 Walsh cover. The
+   standard rotates the data symbols, and not the reference symbols, by
+   S(ns) = j when the user's resource index n'(ns) is odd (3GPP TS 36.211,
+   section 5.4.1), so the transform turns that user's despread data back by
+   -j, as the user's entry directs. It
    writes a channel estimate per subcarrier and the despread data of each user
    to the estimate store, and sends every unused bin to the covariance
    accumulator.
@@ -194,6 +199,12 @@ address and data held), ``rst_n`` into ``pclk``, the status bits behind
 period (904.2 ps) with its clock latency ignored, and has no hold check. No
 other path crosses between the clocks, and every partition link is on
 ``clk``.
+
+The bridge's request synchronizer on the ``clk`` side is the one ``clk``
+register that ``rst_n`` does not reset. It keeps following the request
+through a ``clk`` reset, so that a request raised before a reset too short
+for the ``pclk`` side to see is still found high afterwards and answered with
+an error, instead of being performed as if it were new.
 
 Floorplan
 ---------

@@ -14,6 +14,7 @@ TABLE_WORDS = 256
 USERS_PER_CARRIER = 64
 MAX_USERS = 36
 ENTRY_FIELD_MASK = (1 << 19) - 1
+ROTATION_FIELD = 19
 
 
 def open_tail(stream):
@@ -33,7 +34,8 @@ def list_of(table, carrier):
     for user in range(USERS_PER_CARRIER):
         word = table[carrier * USERS_PER_CARRIER + user]
         if word & 1:
-            entries.append((word & ENTRY_FIELD_MASK) | (user << 19))
+            rotation = (word >> ROTATION_FIELD) & 3
+            entries.append((word & ENTRY_FIELD_MASK) | (user << 19) | (rotation << 25))
     overflow = len(entries) > MAX_USERS
     return entries[:MAX_USERS], overflow
 
@@ -108,9 +110,10 @@ class Receiver:
             flags["ended"] = True
             ended.append(carrier)
 
-            # list fetch, transform, covariance, engine and lanes
+            # list fetch, transform, covariance, engine and lanes; software may
+            # rewrite the table only once the odd slot of a subframe has fetched it
             entries, overflow = list_of(self.table, carrier)
-            flags["list_fetched"] = True
+            flags["list_fetched"] = bool(slot_ns & 1)
             flags["overflow"] = overflow
             store, bins = transform(slot["words"], slot_ns, slot["nprb"], slot["shifts"],
                                     entries, self.window[carrier])

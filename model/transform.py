@@ -63,6 +63,11 @@ def entry_fields(entry, parity):
     return (entry >> 3) & 3, (entry >> 5) & 15, (entry >> 9) & 3
 
 
+def entry_rotated(entry, parity):
+    """Whether the user's resource index n'(ns) is odd, so that its data carries S(ns) = j."""
+    return (entry >> (25 + parity)) & 1
+
+
 def window_bins(shift, window):
     return [(shift + d) % 12 for d in range(window)]
 
@@ -85,8 +90,10 @@ def estimate_words(bins, shift, window):
     return words
 
 
-def data_word(bins, shift):
-    return pack_word([(saturate(re, 16), saturate(im, 16)) for re, im in bins[shift]])
+def data_word(bins, shift, rotated=False):
+    """D = bin(s), or bin(s) times -j when the data was sent rotated by S(ns) = j."""
+    values = [(im, -re) if rotated else (re, im) for re, im in bins[shift]]
+    return pack_word([(saturate(re, 16), saturate(im, 16)) for re, im in values])
 
 
 def pack_bin(values):
@@ -158,7 +165,7 @@ def transform(grid, ns, nprb, shifts, entries, window):
                     for k, word in enumerate(estimate_words(bins, shift, window)):
                         store[ESTIMATE_BASE + 12 * j + k] = word
                 else:
-                    store[DATA_BASE + j] = data_word(bins, shift)
+                    store[DATA_BASE + j] = data_word(bins, shift, entry_rotated(entries[j], parity))
 
     for j in range(count):
         if not placed[j]:

@@ -153,11 +153,14 @@ module apb_bridge (
     logic busy;
     logic withdrawn;
 
+    // Keep the request synchronizer out of the clk reset. Cleared, it would
+    // read low in the first cycle after a reset and arm the bridge for a
+    // request that was raised before the reset and is still pending.
     sync_2ff #(
         .RESET_VALUE (1'b0)
     ) u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (request),
         .q     (request_clk)
     );

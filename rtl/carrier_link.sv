@@ -54,6 +54,7 @@ module carrier_link
 
     // user list to the estimate store
     input  logic         list_request,
+    input  logic         list_odd,
     output logic         list_end,
     output logic [5:0]   list_count,
     output logic         list_req,
@@ -374,6 +375,24 @@ module carrier_link
         .q       (result_data)
     );
 
+    // Rewrite permit. One table entry serves both slots of a subframe, so the
+    // list-fetched pulse follows the odd slot's fetch, or the loss of the odd
+    // slot after the even slot has fetched its list.
+    logic even_fetched;
+    logic rewrite_permit;
+
+    assign rewrite_permit = (list_end && list_odd) || (skipped && even_fetched);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !enable) begin
+            even_fetched <= 1'b0;
+        end else if (list_end) begin
+            even_fetched <= !list_odd;
+        end else if (skipped) begin
+            even_fetched <= 1'b0;
+        end
+    end
+
     // register the output ports
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -388,7 +407,7 @@ module carrier_link
         end else begin
             user_req <= list_request;
             stat_slot_end <= slot_end;
-            stat_list_fetched <= list_end;
+            stat_list_fetched <= rewrite_permit;
             stat_done <= done;
             stat_skipped <= skipped;
             stat_overflow <= overflow_seen;

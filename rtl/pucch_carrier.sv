@@ -237,6 +237,7 @@ module pucch_carrier
         .group_hop         (group_hop),
         .window            (window),
         .list_request      (list_request),
+        .list_odd          (xform_start_pair),
         .list_end          (list_end),
         .list_count        (list_count),
         .list_req          (list_req),

@@ -82,14 +82,15 @@ module shift_transform (
     assign last_prb = prb == nprb - 2'd1;
     assign bin_prb = prb;
 
-    // user list: PRB, shift and cover of the slot parity
-    logic [7:0] entries [36];
-    logic [7:0] entry_table [64];
+    // user list: PRB, shift, cover and data rotation of the slot parity
+    logic [8:0] entries [36];
+    logic [8:0] entry_table [64];
     logic [5:0] position;
-    logic [7:0] entry;
+    logic [8:0] entry;
     logic [1:0] entry_prb;
     logic [3:0] entry_shift;
     logic [1:0] entry_cover;
+    logic       entry_rotated;
     logic       entry_placed;
     logic       entry_match;
 
@@ -107,6 +108,7 @@ module shift_transform (
     assign entry_prb = entry[1:0];
     assign entry_shift = entry[5:2];
     assign entry_cover = entry[7:6];
+    assign entry_rotated = entry[8];
     assign entry_placed = entry_prb < nprb && entry_shift < 4'd12 && entry_cover != 2'd3;
     assign entry_match = entry_placed && entry_prb == prb && entry_cover == set_cover && !last_set;
 
@@ -273,7 +275,12 @@ module shift_transform (
             end
             USERS: begin
                 issue = entry_match && position < count && advance && pace == 2'd0;
-                issue_exponent = delay_product == 4'd0 ? 4'd0 : 4'd12 - delay_product;
+                // Data sent with S(ns) = j is turned back by T[3] = -j.
+                if (data_set) begin
+                    issue_exponent = entry_rotated ? 4'd3 : 4'd0;
+                end else begin
+                    issue_exponent = delay_product == 4'd0 ? 4'd0 : 4'd12 - delay_product;
+                end
                 issue_bin_first = user_delay == 2'd0;
                 issue_bin_last = data_set || user_delay == window - 2'd1;
                 issue_index = user_bin_sum >= 5'd12 ? 4'(user_bin_sum - 5'd12) : user_bin_sum[3:0];
@@ -517,9 +524,9 @@ module shift_transform (
                 word = est_rdata[32 * i +: 32];
                 if (8 * list_received + i < 36) begin
                     if (slot_pair) begin
-                        entries[8 * list_received + i] <= {word[18:17], word[16:13], word[12:11]};
+                        entries[8 * list_received + i] <= {word[26], word[18:17], word[16:13], word[12:11]};
                     end else begin
-                        entries[8 * list_received + i] <= {word[10:9], word[8:5], word[4:3]};
+                        entries[8 * list_received + i] <= {word[25], word[10:9], word[8:5], word[4:3]};
                     end
                 end
             end

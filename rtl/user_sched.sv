@@ -157,7 +157,7 @@ module user_sched (
                     end
                     if (read_valid[1] && memory_rdata[0] && (sent != list_count)) begin
                         user_valid[carrier] <= 1'b1;
-                        user_data <= {7'd0, read_user[1], memory_rdata[18:0]};
+                        user_data <= {5'd0, memory_rdata[20:19], read_user[1], memory_rdata[18:0]};
                         user_last[carrier] <= (sent + 6'd1) == list_count;
                         sent <= sent + 6'd1;
                     end

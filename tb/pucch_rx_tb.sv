@@ -361,6 +361,10 @@ module pucch_rx_tb;
             end
             apb_read(REG_IRQ_STATUS, status);
             for (int carrier = 0; carrier < 4; carrier++) begin
+                if (pending[carrier] && status[FETCHED + carrier] && !feed_finished[slot][carrier]) begin
+                    fail($sformatf("carrier %0d permits a rewrite before slot %0d, which ends its subframe, has ended",
+                                   carrier, slots[slot].ns));
+                end
                 if (pending[carrier] && status[FETCHED + carrier]) begin
                     $display("[%0t] carrier %0d list fetched, rewriting its entries", $realtime, carrier);
                     for (int u = 0; u < 64; u++) begin
@@ -728,6 +732,69 @@ module pucch_rx_tb;
         settle_write(62, 32'h0066_0000, 1'b0, 1'b1, "write met by the APB reset");
     endtask
 
+    // Assert presetn while a table read waits behind a list fetch, then write another word at once. The
+    // write must be performed, and must not end with the answer of the dropped read.
+    task automatic apb_reset_behind_fetch(input int slot);
+        logic [31:0] rdata;
+        logic error;
+        logic aborted;
+        realtime started;
+
+        while (!slot_fed(slot)) begin
+            @(posedge clk);
+        end
+        @(posedge pclk);
+        $display("[%0t] asserting presetn while a table read waits for the list fetches of slot %0d", $realtime,
+                 slots[slot].ns);
+        fork
+            apb_access(1'b0, table_address(61), '0, rdata, error, aborted);
+            begin
+                #(PCLK_PERIOD * 2.5);
+                presetn = 1'b0;
+            end
+        join
+        repeat (2) @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+        started = $realtime;
+        apb_access(1'b1, table_address(189), 32'h0088_0000, rdata, error, aborted);
+        $display("[%0t] write after the APB reset answered after %0.1f pclk cycles", $realtime,
+                 ($realtime - started) / PCLK_PERIOD);
+        if (aborted || error) begin
+            fail("the write after presetn was not answered without error");
+        end
+        repeat (RESET_FLAG_CYCLES) @(posedge pclk);
+        settle_write(189, 32'h0088_0000, error, aborted, "write behind a dropped table read");
+        verify_table(61, 61);
+    endtask
+
+    // Pulse rst_n for 5 ns between two pclk edges while a register read is pending. The pclk side never
+    // sees the reset, so the clk side must end the read that it finds pending when it leaves reset.
+    task automatic short_clk_reset();
+        logic [31:0] rdata;
+        logic error;
+        logic aborted;
+
+        @(posedge pclk);
+        $display("[%0t] pulsing rst_n for 5 ns during a register read", $realtime);
+        fork
+            apb_access(1'b0, REG_DEADLINE, '0, rdata, error, aborted);
+            begin
+                @(negedge pclk);
+                @(posedge pclk);
+                #0.5;
+                rst_n = 1'b0;
+                #5.0;
+                rst_n = 1'b1;
+            end
+        join
+        $display("[%0t] read pending at the pulse: pslverr %b, data %08h", $realtime, error, rdata);
+        if (error !== 1'b1 || rdata !== '0) begin
+            fail($sformatf("read pending across the rst_n pulse ended with pslverr %b and data %08h", error, rdata));
+        end
+        expect_read(REG_CARRIER, 32'd0);
+    endtask
+
     // Write words the fetch does not use, while the fetch runs, and read them back.
     task automatic collide_with_fetch(input int slot, input int carrier);
         int stop = int'(slots[slot].count[carrier]) - 4;
@@ -895,6 +962,7 @@ module pucch_rx_tb;
                 clk_reset_in_traffic(flagged_slot(RESET_CLK), 1'b0, 3);
             end
             "reset_apb": begin
+                apb_reset_behind_fetch(0);
                 apb_reset_in_traffic(flagged_slot(RESET_APB));
             end
             "idle_carriers": begin
@@ -961,6 +1029,9 @@ module pucch_rx_tb;
             end
             "back_to_back": begin
                 $display("valid waited on grid_ready for %0d cycles", ready_low_cycles);
+            end
+            "reset_clk": begin
+                short_clk_reset();
             end
             default: begin
             end

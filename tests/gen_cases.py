@@ -66,6 +66,7 @@ END_OF_SLOTS = 0xFF
 # carrier skews in the deadline run, against the 10,000 cycles that its testbench programs
 LATE_INSIDE = 8000
 LATE_OUTSIDE = 13000
+SLOT_17_DRAIN = 12000
 
 
 # Sequence generation
@@ -97,11 +98,68 @@ def cell_shifts(ns, cell_id):
     return [sum(c[8 * 7 * ns + 8 * l + i] << i for i in range(8)) % 12 for l in range(7)]
 
 
-# Resource allocation and table words
+# PUCCH format 1 resources (3GPP TS 36.211, sections 5.4.1 and 5.4.3), normal cyclic prefix.
+# The grid stream carries PUCCH PRB m as its PRB m, with N_RB(2) = 0.
+
+CP_FACTOR = 3
+MIXED_OFFSET = 2
+SUBCARRIERS = 12
+
+
+def region_size(delta_shift):
+    return CP_FACTOR * SUBCARRIERS // delta_shift
+
+
+def resource_index(n_pucch, ns, delta_shift, n_cs1=0):
+    """n'(ns) of resource n_pucch; an odd slot follows from the even slot of its subframe."""
+    mixed = CP_FACTOR * n_cs1 // delta_shift
+    if n_pucch < mixed:
+        even = n_pucch
+    else:
+        even = (n_pucch - mixed) % region_size(delta_shift)
+    if ns % 2 == 0:
+        return even
+    if n_pucch >= mixed:
+        return (CP_FACTOR * (even + 1)) % (region_size(delta_shift) + 1) - 1
+    h = (even + MIXED_OFFSET) % mixed
+    return h // CP_FACTOR + (h % CP_FACTOR) * n_cs1 // delta_shift
+
+
+def resource(n_pucch, ns, delta_shift, n_cs1=0):
+    """(PRB m, user shift, cover n_oc, n'(ns)) of resource n_pucch in slot ns."""
+    mixed = CP_FACTOR * n_cs1 // delta_shift
+    index = resource_index(n_pucch, ns, delta_shift, n_cs1)
+    width = n_cs1 if n_pucch < mixed else SUBCARRIERS
+    cover = index * delta_shift // width
+    shift = (index * delta_shift + cover % delta_shift) % width
+    if n_pucch < mixed:
+        prb = 0
+    else:
+        prb = (n_pucch - mixed) // region_size(delta_shift) + (n_cs1 + 7) // 8
+    return prb, shift, cover, index
+
+
+def check_resources():
+    """Hold the derivation to the standard's properties before any case is built."""
+    assert resource(1, 0, 2) == (0, 2, 0, 1), "delta-shift 2, shift 2, cover 0 is n' = 1"
+    assert resource(2, 0, 1) == (0, 2, 0, 2), "delta-shift 1, shift 2, cover 0 is n' = 2"
+    for delta_shift in (1, 2, 3):
+        size = region_size(delta_shift)
+        for ns in (0, 1):
+            places = {resource(n, ns, delta_shift)[1:3] for n in range(size)}
+            assert len(places) == size, "every resource of a PRB must take its own shift and cover"
+        odd = sorted(resource_index(n, 1, delta_shift) for n in range(size))
+        assert odd == list(range(size)), "the odd-slot remapping must permute the PRB's resources"
+    for n_cs1, delta_shift in ((6, 2), (4, 1)):
+        mixed = CP_FACTOR * n_cs1 // delta_shift
+        odd = sorted(resource_index(n, 1, delta_shift, n_cs1) for n in range(mixed))
+        assert odd == list(range(mixed)), "the mixed PRB's odd-slot remapping must permute its resources"
+
 
 def table_word(fmt, even, odd, reserved=0):
-    prb_e, shift_e, cover_e = even
-    prb_o, shift_o, cover_o = odd
+    """Word of one user from its even- and odd-slot (prb, shift, cover, n') resources."""
+    prb_e, shift_e, cover_e, index_e = even
+    prb_o, shift_o, cover_o, index_o = odd
     word = 1
     word |= fmt << 1
     word |= prb_e << 3
@@ -110,7 +168,9 @@ def table_word(fmt, even, odd, reserved=0):
     word |= prb_o << 11
     word |= shift_o << 13
     word |= cover_o << 17
-    word |= reserved << 19
+    word |= (index_e & 1) << 19
+    word |= (index_o & 1) << 20
+    word |= reserved << 21
     return word
 
 
@@ -120,15 +180,19 @@ def decode_word(word):
         "format": (word >> 1) & 3,
         "even": ((word >> 3) & 3, (word >> 5) & 15, (word >> 9) & 3),
         "odd": ((word >> 11) & 3, (word >> 13) & 15, (word >> 17) & 3),
+        "rotated": ((word >> 19) & 1, (word >> 20) & 1),
     }
 
 
-def allocate(rng, count, nprb, window, interleave=True, layout=None, overlap=False):
-    """Distinct (prb, shift, cover) resources whose delay windows never overlap, unless allowed to."""
-    span = 1 if overlap else max(window, 1)
-    per_prb = [[(s * span, oc) for oc in range(3) for s in range(12 // span)] for _ in range(nprb)]
-    for slots in per_prb:
-        rng.shuffle(slots)
+def allocate(rng, count, nprb, delta_shift, interleave=True, layout=None, first=None):
+    """Distinct PUCCH resources n_pucch, one for each list position."""
+    size = region_size(delta_shift)
+    per_prb = [list(range(prb * size, (prb + 1) * size)) for prb in range(nprb)]
+    for free in per_prb:
+        rng.shuffle(free)
+    if first is not None:
+        per_prb[first // size].remove(first)
+        per_prb[first // size].append(first)
 
     # a layout gives the number of users of each PRB, in list order
     order = [prb for prb, users in enumerate(layout) for _ in range(users)] if layout else None
@@ -138,28 +202,39 @@ def allocate(rng, count, nprb, window, interleave=True, layout=None, overlap=Fal
             prb = order[j]
         else:
             prb = j % nprb if interleave else rng.randrange(nprb)
+        if j == 0 and first is not None:
+            prb = first // size
         while not per_prb[prb]:
             prb = (prb + 1) % nprb
-        shift, cover = per_prb[prb].pop()
-        resources.append((prb, shift, cover))
+        resources.append(per_prb[prb].pop())
     return resources
 
 
-def user_table(rng, carrier, count, nprb, window, formats=(0, 1, 2), positions=None, reserved=False, layout=None,
-               overlap=False):
+def user_table(rng, carrier, count, nprb, delta_shift, formats=(0, 1, 2), positions=None, reserved=False,
+               layout=None, first=None):
     """Words for one carrier: count users at the given table positions, the rest invalid."""
     words = [0] * 64
     if layout:
         count = sum(layout)
     if positions is None:
         positions = list(range(count))
-    even = allocate(rng, count, nprb, window, layout=layout, overlap=overlap)
-    odd = allocate(rng, count, nprb, window, layout=layout, overlap=overlap)
+    resources = allocate(rng, count, nprb, delta_shift, layout=layout, first=first)
     for j, u in enumerate(positions):
         fmt = rng.choice(formats)
-        spare = rng.randrange(1 << 13) if reserved else 0
-        words[u] = table_word(fmt, even[j % len(even)], odd[j % len(odd)], spare)
+        spare = rng.randrange(1 << 11) if reserved else 0
+        n_pucch = resources[j % len(resources)]
+        words[u] = table_word(fmt, resource(n_pucch, 0, delta_shift), resource(n_pucch, 1, delta_shift), spare)
     return words
+
+
+def find_resource(word, delta_shift, nprb=3):
+    """n_pucch whose resources in both slots the word holds, so that n'(ns) is derived again."""
+    entry = decode_word(word)
+    for n_pucch in range(nprb * region_size(delta_shift)):
+        if (resource(n_pucch, 0, delta_shift)[:3] == entry["even"]
+                and resource(n_pucch, 1, delta_shift)[:3] == entry["odd"]):
+            return n_pucch
+    raise ValueError(f"table word {word:08x} is no PUCCH format 1 resource at delta-shift {delta_shift}")
 
 
 # Channels and signals
@@ -168,12 +243,29 @@ def gaussian(rng, std):
     return complex(rng.gauss(0.0, std), rng.gauss(0.0, std))
 
 
+# d(0) of formats 1a and 1b (3GPP TS 36.211, table 5.4.1-1)
+BPSK = {0: 1, 1: -1}
+QPSK = {0: 1, 1: -1j, 2: 1j, 3: -1}
+
+
 def data_symbol(rng, fmt):
+    """(d(0), bits) of a format; format 1 sends d(0) = 1."""
     if fmt == 0:
-        return 1.0
+        return 1, 0
     if fmt == 1:
-        return rng.choice([1.0, -1.0])
-    return complex(rng.choice([1, -1]), rng.choice([1, -1])) / math.sqrt(2.0)
+        bits = rng.randrange(2)
+        return BPSK[bits], bits
+    bits = rng.randrange(4)
+    return QPSK[bits], bits
+
+
+def decide(fmt, soft):
+    """Bits that a receiver decides from a soft symbol, or None for format 1."""
+    if fmt == 0:
+        return None
+    if fmt == 1:
+        return int(soft.real < 0)
+    return max(QPSK, key=lambda bits: (soft * QPSK[bits].conjugate()).real)
 
 
 class Scene:
@@ -187,7 +279,8 @@ class Scene:
         self.same_antennas = same_antennas
 
 
-def synthesize(scene, ns, cell_id, group_hop, window, nprb, words):
+def synthesize(scene, ns, cell_id, group_hop, window, nprb, words, delta_shift):
+    """Elements of one slot, and the (format, bits) that each table position sent."""
     rng = scene.rng
     group = sequence_group(ns, cell_id, group_hop)
     phi = PHI[group]
@@ -195,23 +288,29 @@ def synthesize(scene, ns, cell_id, group_hop, window, nprb, words):
     antennas = 1 if scene.same_antennas else 8
     grid = [[[[0j] * 8 for _ in range(12)] for _ in range(nprb)] for _ in range(7)]
 
-    # add every valid user of the slot parity
-    for word in words:
+    # add every valid user of the slot, with S(ns) = j on its data when n'(ns) is odd
+    sent = {}
+    for user, word in enumerate(words):
         entry = decode_word(word)
         if not entry["valid"]:
             continue
-        prb, shift, cover = entry["odd"] if ns & 1 else entry["even"]
+        n_pucch = find_resource(word, delta_shift)
+        prb, shift, cover, index = resource(n_pucch, ns, delta_shift)
+        assert entry["rotated"][ns & 1] == index & 1, "table word disagrees with n'(ns)"
         if prb >= nprb:
             continue
         taps = [[gaussian(rng, scene.amplitude / math.sqrt(2 * window)) for _ in range(window)]
                 for _ in range(antennas)]
-        symbol = data_symbol(rng, min(entry["format"], 2))
+        fmt = min(entry["format"], 2)
+        symbol, bits = data_symbol(rng, fmt)
+        sent[user] = (fmt, bits)
+        rotation = 1j if index & 1 else 1
         for l in range(7):
             alpha = (shift + shifts[l]) % 12
             if l in REFERENCE_SYMBOLS:
                 cover_value = cmath.exp(2j * math.pi * cover * REFERENCE_SYMBOLS.index(l) / 3)
             else:
-                cover_value = WALSH[cover][DATA_SYMBOLS.index(l)] * symbol
+                cover_value = rotation * WALSH[cover][DATA_SYMBOLS.index(l)] * symbol
             for k in range(12):
                 base = cmath.exp(1j * math.pi * phi[k] / 4) * cmath.exp(2j * math.pi * alpha * k / 12)
                 for a in range(8):
@@ -245,7 +344,7 @@ def synthesize(scene, ns, cell_id, group_hop, window, nprb, words):
                 last = int(l == 6 and p == nprb - 1 and k == 11)
                 tag = (last << 14) | (ns << 9) | (l << 6) | (p << 4) | k
                 elements.append((tag, data))
-    return elements
+    return elements, sent
 
 
 # Run description
@@ -261,6 +360,16 @@ class Run:
         self.slots = []
         self.records = []
         self.rx = Receiver()
+        self.delta_shift = [1] * 4
+        self.decisions = 0
+        self.wrong = 0
+
+    def users(self, carrier, count, nprb, window, delta_shift=None, overlap=False, **options):
+        """A carrier's table part. Delta-shift defaults to the window, so that delay windows never overlap."""
+        if delta_shift is None:
+            delta_shift = 1 if overlap else max(window, 1)
+        self.delta_shift[carrier] = delta_shift
+        return user_table(self.rng, carrier, count, nprb, delta_shift, **options)
 
     def configure(self, carrier, enable, cell_id, group_hop, window):
         self.config[carrier] = (enable, cell_id, group_hop, window)
@@ -273,7 +382,8 @@ class Run:
             self.rx.write_table(address, word)
 
     def rewrite(self, words):
-        """Next table version, written by the testbench after the last slot's list fetch."""
+        """Next table version, written by the testbench once the last slot, which ends a subframe, fetched its list."""
+        assert self.slots[-1]["ns"] % 2 == 1, "the table may change only after the odd slot of a subframe"
         self.tables.append(list(words))
         self.slots[-1]["rewrite"] = len(self.tables) - 1
         for address, word in enumerate(words):
@@ -298,14 +408,17 @@ class Run:
         if isinstance(nprb, int):
             nprb = [nprb] * 4
         streams = []
+        sent = []
         for carrier in range(4):
             enable, cell_id, group_hop, window = self.config[carrier]
             scene = scenes[carrier] if scenes else Scene(self.rng)
             words = self.table[carrier * 64:carrier * 64 + 64]
-            elements = synthesize(scene, ns, cell_id, group_hop, max(window, 1), nprb[carrier], words)
+            elements, carrier_sent = synthesize(scene, ns, cell_id, group_hop, max(window, 1), nprb[carrier], words,
+                                                self.delta_shift[carrier])
             if withhold == carrier:
                 elements = elements[:-1]
             streams.append(elements)
+            sent.append(carrier_sent)
 
         entry = {"ns": ns, "flags": flags, "rewrite": 0, "delay": list(delay),
                  "start": [], "count": [], "rec_start": len(self.records), "rec_count": 0,
@@ -319,6 +432,7 @@ class Run:
             seen = [None if carrier == late else elements for carrier, elements in enumerate(streams)]
             records, status = self.rx.run_slot(ns, seen)
             check_records(records, ns)
+            self.check_decisions(records, sent)
             self.records.extend(record for _, record in records)
             entry["rec_count"] = len(records)
             for key in ("overflow", "missing", "flagged", "clamped", "skipped"):
@@ -326,6 +440,23 @@ class Run:
         self.slots.append(entry)
         print(f"  {self.name}: slot {ns}, {sum(entry['count'])} elements, {entry['rec_count']} records")
         return entry
+
+
+    def check_decisions(self, records, sent):
+        """Count the bits that the model's soft symbols give back wrongly, for users whose window is clean."""
+        for address, record in records:
+            carrier, user = address // 64, address % 64
+            window = max(self.config[carrier][3], 1)
+            if user not in sent[carrier] or window > self.delta_shift[carrier]:
+                continue
+            fmt, bits = sent[carrier][user]
+            if fmt == 0:
+                continue
+            z_re = ((record & 0xFFFF) ^ 0x8000) - 0x8000
+            z_im = (((record >> 16) & 0xFFFF) ^ 0x8000) - 0x8000
+            self.decisions += 1
+            if decide(fmt, complex(z_re, z_im)) != bits:
+                self.wrong += 1
 
 
 def status_mask(status, key):
@@ -394,8 +525,8 @@ def workload():
     words = []
     for carrier, (cell_id, hop, window) in enumerate(settings):
         run.configure(carrier, 1, cell_id, hop, window)
-        words += user_table(run.rng, carrier, 0, 3, window, formats=(0, 1, 2, 3), reserved=True,
-                            layout=(0, 0, 36), overlap=True)
+        words += run.users(carrier, 0, 3, window, formats=(0, 1, 2, 3), reserved=True, layout=(0, 0, 36),
+                           overlap=True)
     run.load(words)
     run.slot(6, 3)
     run.slot(7, 3)
@@ -407,7 +538,7 @@ def reset_clk():
     words = []
     for carrier in range(4):
         run.configure(carrier, 1, 100 + 37 * carrier, carrier & 1, 1)
-        words += user_table(run.rng, carrier, 3, 2, 1)
+        words += run.users(carrier, 3, 2, 1)
     run.load(words)
     run.slot(1, 2)
     run.slot(2, 2, flags=FLAG_WAIT_EAST | FLAG_RESET_CLK, expect=False)
@@ -418,10 +549,12 @@ def reset_clk():
 
 def reset_apb():
     run = Run("reset_apb", 3)
+
+    # carrier 0 holds resource 1 at delta-shift 2: shift 2, cover 0 and n' = 1 in even slots
     words = []
     for carrier in range(4):
         run.configure(carrier, 1, 210 + 11 * carrier, 0, 2)
-        words += user_table(run.rng, carrier, 3, 2, 2)
+        words += run.users(carrier, 3, 2, 2, first=1 if carrier == 0 else None)
     run.load(words)
     run.slot(4, 2)
     run.slot(5, 2, flags=FLAG_RESET_APB)
@@ -433,7 +566,7 @@ def stalls():
     words = []
     for carrier in range(4):
         run.configure(carrier, 1, 300 + carrier, 1, 1 + carrier % 3)
-        words += user_table(run.rng, carrier, 4, 1 + carrier % 3, 1 + carrier % 3)
+        words += run.users(carrier, 4, 1 + carrier % 3, 1 + carrier % 3)
     run.load(words)
     nprb = [1 + carrier % 3 for carrier in range(4)]
 
@@ -447,27 +580,32 @@ def stalls():
 
 def idle_carriers():
     run = Run("idle_carriers", 5)
+
+    # delta-shift above the window on carriers 1 and 2
     words = []
     for carrier in range(4):
         run.configure(carrier, int(carrier != 3), 40 + 5 * carrier, 0, 1)
-        words += user_table(run.rng, carrier, 3, 2, 1)
+        words += run.users(carrier, 3, 2, 1, delta_shift=1 + carrier % 3)
     run.load(words)
     run.slot(8, 2)
+    run.slot(9, 2)
+
+    # carrier 1's list is empty in the next subframe
     emptied = list(words)
     emptied[64:128] = [0] * 64
     run.rewrite(emptied)
-    run.slot(9, 2)
-    run.rewrite(words)
     run.slot(10, 2)
     return run
 
 
 def deadline():
     run = Run("deadline", 6)
+
+    # carrier 3's third user sits in PRB 1, which only slot 17 carries
     words = []
     for carrier in range(4):
         run.configure(carrier, 1, 77 + carrier, 0, 1)
-        words += user_table(run.rng, carrier, 2, 1, 1)
+        words += run.users(carrier, 2, 1 + carrier // 3, 1, layout=(2, 1) if carrier == 3 else None)
     run.load(words)
     run.slot(13, 1, withhold=2)
 
@@ -477,9 +615,11 @@ def deadline():
     # carrier 1 ends inside the deadline and finishes after the first count would have run out
     run.slot(15, 1, flags=FLAG_WAIT_EAST, delay=(0, LATE_INSIDE, 0, 0))
 
-    # carrier 3 ends after the slot has been streamed, then the next odd slot
-    run.slot(17, 1, flags=FLAG_WAIT_EAST, delay=(0, 0, 0, LATE_OUTSIDE), late=3)
-    run.slot(19, 1, flags=FLAG_WAIT_EAST)
+    # Carrier 3 ends after the slot has been streamed, then the next odd slot. Its late records must leave no
+    # trace, so that its PRB 1 user, absent from slot 19, gets no record there. Slot 19 waits until carrier 3
+    # has processed slot 17, which still fits the next deadline.
+    run.slot(17, [1, 1, 1, 2], flags=FLAG_WAIT_EAST, delay=(0, 0, 0, LATE_OUTSIDE), late=3)
+    run.slot(19, 1, flags=FLAG_WAIT_EAST, delay=(SLOT_17_DRAIN,) * 4)
     return run
 
 
@@ -488,19 +628,22 @@ def table_rewrite():
     words = []
     for carrier in range(4):
         run.configure(carrier, 1, 400 + carrier, 0, 1)
-        words += user_table(run.rng, carrier, 3, 2, 1)
+        words += run.users(carrier, 3, 2, 1)
     run.load(words)
-    run.slot(0, 2, delay=(0, 0, 20000, 0), flags=FLAG_COLLIDE)
 
-    # 37 and 48 valid entries, scattered over the carrier
+    # the even slot's fetch must not permit the rewrite, which waits for the odd slot's
+    run.slot(0, 1)
+    run.slot(1, 2, delay=(0, 0, 20000, 0), flags=FLAG_COLLIDE | FLAG_WAIT_EAST)
+
+    # 37 and 48 valid entries scattered over the carrier, and carrier 3 with entries 0 and 40 alone
     rewritten = []
     positions = sorted(run.rng.sample(range(56), 37))
-    rewritten += user_table(run.rng, 0, 37, 3, 1, positions=positions)
-    rewritten += user_table(run.rng, 1, 48, 3, 1, positions=list(range(48)))
-    rewritten += user_table(run.rng, 2, 3, 2, 1, positions=[5, 9, 30])
-    rewritten += user_table(run.rng, 3, 2, 2, 1, positions=[1, 2])
+    rewritten += run.users(0, 37, 3, 1, positions=positions)
+    rewritten += run.users(1, 48, 3, 1, positions=list(range(48)))
+    rewritten += run.users(2, 3, 2, 1, positions=[5, 9, 30])
+    rewritten += run.users(3, 2, 2, 1, positions=[0, 40])
     run.rewrite(rewritten)
-    run.slot(1, [3, 3, 2, 2])
+    run.slot(2, [3, 3, 2, 2])
     return run
 
 
@@ -509,7 +652,7 @@ def back_to_back():
     words = []
     for carrier in range(4):
         run.configure(carrier, 1, 123 + 90 * carrier, 1, 1 + carrier % 2)
-        words += user_table(run.rng, carrier, 6, 2, 1 + carrier % 2)
+        words += run.users(carrier, 6, 2, 1 + carrier % 2)
     run.load(words)
     run.slot(16, 2)
     run.slot(17, 2)
@@ -529,21 +672,14 @@ def full_prb():
     run.configure(3, 1, 58, 0, 1)
 
     # carrier 0: PRB 0 has every reference bin in use
-    words += user_table(run.rng, 0, 12, 1, 3)
+    words += run.users(0, 12, 1, 3)
 
     # carrier 1: one interferer and no noise, identical on every antenna
-    words += user_table(run.rng, 1, 2, 1, 1)
+    words += run.users(1, 2, 1, 1)
 
     # carrier 2: a full PRB 0 and an identical-antenna PRB 1
-    full = user_table(run.rng, 2, 12, 1, 3)
-    extra = user_table(run.rng, 2, 2, 1, 3)
-    for u in range(2):
-        entry = decode_word(extra[u])
-        even = (1,) + entry["even"][1:]
-        odd = (1,) + entry["odd"][1:]
-        full[12 + u] = table_word(entry["format"], even, odd)
-    words += full
-    words += user_table(run.rng, 3, 2, 1, 1)
+    words += run.users(2, 0, 2, 3, layout=(12, 2))
+    words += run.users(3, 2, 1, 1)
     run.load(words)
 
     rng = run.rng
@@ -561,7 +697,7 @@ def wide_windows():
     for carrier in range(4):
         window = 3 - carrier % 2
         run.configure(carrier, 1, 140 + 7 * carrier, carrier >> 1, window)
-        words += user_table(run.rng, carrier, 0, 3, window, layout=layouts[carrier])
+        words += run.users(carrier, 0, 3, window, layout=layouts[carrier])
     run.load(words)
     run.slot(2, 3)
     run.slot(3, 3)
@@ -576,7 +712,7 @@ def held_results():
     words = []
     for carrier, (enable, window) in enumerate(settings):
         run.configure(carrier, enable, 260 + 3 * carrier, 0, window)
-        words += user_table(run.rng, carrier, 4, 2, window)
+        words += run.users(carrier, 4, 2, window)
     run.load(words)
 
     # Carrier 3 starts late, so slot 4 stays open and the records of slot 6 wait at their partitions
@@ -594,7 +730,7 @@ def crowded_prb():
     for carrier in range(4):
         window = 3 - 2 * (carrier % 2)
         run.configure(carrier, 1, 140 + 7 * carrier, carrier >> 1, window)
-        words += user_table(run.rng, carrier, 0, 3, window, layout=layouts[carrier])
+        words += run.users(carrier, 0, 3, window, layout=layouts[carrier])
     run.load(words)
     run.slot(2, 3)
     run.slot(3, 3)
@@ -606,9 +742,15 @@ RUNS = [workload, reset_clk, reset_apb, stalls, idle_carriers, deadline, table_r
 
 
 def generate(folder):
+    check_resources()
+    wrong = 0
     for build in RUNS:
         print(f"generating {build.__name__}")
-        write_run(build(), folder)
+        run = build()
+        print(f"  {run.name}: {run.wrong} of {run.decisions} decisions wrong")
+        wrong += run.wrong
+        write_run(run, folder)
+    return wrong
 
 
 def same_tree(left, right):
@@ -633,15 +775,20 @@ def main():
     args = parser.parse_args()
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:
-            generate(scratch)
+            if generate(scratch):
+                print("CHECK FAIL: the model's soft symbols give back bits that were not sent")
+                return 1
             names = [build.__name__ for build in RUNS]
             if not all(same_tree(os.path.join(scratch, n), os.path.join(args.out, n)) for n in names):
                 print("CHECK FAIL: committed cases differ from the generator's")
                 return 1
         print("CHECK PASS")
         return 0
-    generate(args.out)
+    wrong = generate(args.out)
     print(f"cases written to {args.out}")
+    if wrong:
+        print(f"FAIL: the model's soft symbols give back {wrong} bits that were not sent")
+        return 1
     return 0
 
 

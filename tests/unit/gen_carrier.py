@@ -67,7 +67,7 @@ def user_entries(rng, count, nprb, ns, full_prb=None, void=0):
         even = (prb, shift, cover) if ns % 2 == 0 else other
         odd = (prb, shift, cover) if ns % 2 else other
         entry = (1 | rng.randrange(4) << 1 | even[0] << 3 | even[1] << 5 | even[2] << 9
-                 | odd[0] << 11 | odd[1] << 13 | odd[2] << 17 | users[j] << 19)
+                 | odd[0] << 11 | odd[1] << 13 | odd[2] << 17 | users[j] << 19 | rng.randrange(4) << 25)
         entries.append(entry)
     return entries
 

@@ -20,12 +20,13 @@ STORE_WORDS = 468
 BIN_LINES = 252
 
 
-def entry_word(index, even, odd, fmt=0):
-    """List entry from (prb, shift, cover) of the even and odd slot."""
+def entry_word(index, even, odd, fmt=0, rotated=0):
+    """List entry from (prb, shift, cover) of the even and odd slot, and the data rotation of each."""
     word = 1 | (fmt << 1)
     word |= even[0] << 3 | even[1] << 5 | even[2] << 9
     word |= odd[0] << 11 | odd[1] << 13 | odd[2] << 17
     word |= index << 19
+    word |= rotated << 25
     return word
 
 
@@ -42,7 +43,7 @@ def random_entry(rng, index, nprb, odd_slot, placed_share):
         else:
             own[2] = 3
     even, odd = (other, tuple(own)) if odd_slot else (tuple(own), other)
-    return entry_word(index, even, odd, rng.randrange(4))
+    return entry_word(index, even, odd, rng.randrange(4), rng.randrange(4))
 
 
 def user_grid(rng, nprb, shifts, users, amplitude, noise):
