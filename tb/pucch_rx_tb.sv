@@ -174,6 +174,7 @@ module pucch_rx_tb;
     logic [31:0] random_state = 32'h1234_5678;
     logic    apb_chain = 1'b0;
     logic    apb_linked = 1'b0;
+    logic [3:0] apb_strobe = 4'hf;
 
     // Reporting
 
@@ -234,7 +235,7 @@ module pucch_rx_tb;
         pwrite = write;
         paddr = address;
         pwdata = wdata;
-        pstrb = 4'hf;
+        pstrb = apb_strobe;
 
         // access phase until pready
         @(negedge pclk);
@@ -799,6 +800,415 @@ module pucch_rx_tb;
         repeat (500) @(posedge clk);
     endtask
 
+    // Entries that occupy no bin
+
+    localparam int UNPLACED_ENTRIES = 3;
+    localparam int SPARE_LAST = 55;
+
+    // Kind 0 has shifts above 11 and kind 1 cover 3, both on the reference entry's PRBs, so each
+    // returns a zero record wherever the reference entry returns one. Kind 2 sits on PRB 3, which
+    // no slot has, and returns nothing.
+    function automatic logic [31:0] unplaced_word(input logic [31:0] reference, input int kind);
+        logic [31:0] word = reference & 32'h0000_1818;
+        word[0] = 1'b1;
+        case (kind)
+            0: begin
+                word[2:1] = 2'd3;
+                word[8:5] = 4'd12;
+                word[10:9] = 2'd2;
+                word[16:13] = 4'd15;
+                word[18:17] = 2'd1;
+            end
+            1: begin
+                word[2:1] = 2'd1;
+                word[8:5] = 4'd5;
+                word[10:9] = 2'd3;
+                word[16:13] = 4'd9;
+                word[18:17] = 2'd3;
+            end
+            default: begin
+                word[2:1] = 2'd2;
+                word[4:3] = 2'd3;
+                word[8:5] = 4'd4;
+                word[10:9] = 2'd1;
+                word[12:11] = 2'd3;
+                word[16:13] = 4'd7;
+                word[18:17] = 2'd2;
+                word[31:19] = 13'h15a3;
+            end
+        endcase
+        return word;
+    endfunction
+
+    // A table format of 3 is reported as 2.
+    function automatic logic [63:0] zero_record(input logic [63:0] reference, input logic [31:0] word, input int user);
+        logic [1:0] format = word[2:1] == 2'd3 ? 2'd2 : word[2:1];
+        return {reference[63:59], format, reference[56:50], 6'(user), 44'd0};
+    endfunction
+
+    // Add the three kinds to every carrier that has room for them, before the table is loaded, and
+    // put the zero records into the expected stream in address order. Only a table that no slot
+    // rewrites is supported.
+    task automatic add_unplaced_entries();
+        logic [63:0] records [RECORD_WORDS];
+        logic [63:0] slot_records [$];
+        int reference [4];
+        int spare [4][UNPLACED_ENTRIES];
+        int total = 0;
+
+        // pick a reference entry and spare addresses
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            int valid = 0;
+            int found = 0;
+            reference[carrier] = -1;
+            for (int u = 0; u < 64; u++) begin
+                if (table_memory[carrier * 64 + u][0] === 1'b1) begin
+                    valid++;
+                    if (reference[carrier] < 0) begin
+                        reference[carrier] = u;
+                    end
+                end
+            end
+            for (int u = SPARE_LAST; u > reference[carrier] && found < UNPLACED_ENTRIES; u--) begin
+                if (table_memory[carrier * 64 + u][0] !== 1'b1) begin
+                    spare[carrier][found] = u;
+                    found++;
+                end
+            end
+            if (reference[carrier] < 0 || found < UNPLACED_ENTRIES || valid + UNPLACED_ENTRIES > 36) begin
+                $display("[%0t] carrier %0d has no room for entries that occupy no bin", $realtime, carrier);
+                reference[carrier] = -1;
+            end else begin
+                for (int kind = 0; kind < UNPLACED_ENTRIES; kind++) begin
+                    table_memory[carrier * 64 + spare[carrier][kind]] =
+                        unplaced_word(table_memory[carrier * 64 + reference[carrier]], kind);
+                end
+                $display("[%0t] carrier %0d: entries %0d, %0d and %0d occupy no bin, beside entry %0d", $realtime,
+                         carrier, spare[carrier][0], spare[carrier][1], spare[carrier][2], reference[carrier]);
+            end
+        end
+
+        // rebuild the expected records slot by slot
+        for (int slot = 0; slot < slot_total; slot++) begin
+            if (slots[slot].rewrite != 0) begin
+                fail("entries that occupy no bin need a table that no slot rewrites");
+            end
+            slot_records.delete();
+            for (int index = 0; index < int'(slots[slot].record_count); index++) begin
+                logic [63:0] record = record_memory[int'(slots[slot].record_start) + index];
+                int carrier = int'(record[51:50]);
+                slot_records.push_back(record);
+                if (reference[carrier] >= 0 && int'(record[49:44]) == reference[carrier]) begin
+                    for (int kind = 0; kind < UNPLACED_ENTRIES - 1; kind++) begin
+                        slot_records.push_back(zero_record(record,
+                            table_memory[carrier * 64 + spare[carrier][kind]], spare[carrier][kind]));
+                    end
+                end
+            end
+
+            // sort by carrier and user, which is the stream order
+            for (int outer = 1; outer < slot_records.size(); outer++) begin
+                for (int inner = outer; inner > 0 && slot_records[inner - 1][51:44] > slot_records[inner][51:44];
+                     inner--) begin
+                    logic [63:0] swap = slot_records[inner];
+                    slot_records[inner] = slot_records[inner - 1];
+                    slot_records[inner - 1] = swap;
+                end
+            end
+
+            slots[slot].record_start = 16'(total);
+            slots[slot].record_count = 16'(slot_records.size());
+            foreach (slot_records[index]) begin
+                if (total >= RECORD_WORDS) begin
+                    fail("too many expected records");
+                    return;
+                end
+                records[total] = slot_records[index];
+                total++;
+            end
+        end
+        for (int index = 0; index < total; index++) begin
+            record_memory[index] = records[index];
+        end
+    endtask
+
+    // Register map
+
+    localparam logic [11:0] REG_STATUS = 12'h024;
+    localparam int IRQ_WAIT_CYCLES = 20;
+
+    task automatic strobe_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe);
+        apb_strobe = strobe;
+        apb_write(address, value);
+        apb_strobe = 4'hf;
+    endtask
+
+    task automatic expect_error(input logic write, input logic [11:0] address, input logic [3:0] strobe);
+        logic [31:0] rdata;
+        logic error;
+        logic aborted;
+        apb_strobe = strobe;
+        apb_access(write, address, 32'hffff_ffff, rdata, error, aborted);
+        apb_strobe = 4'hf;
+        if (error !== 1'b1 || rdata !== 32'd0) begin
+            fail($sformatf("%s of %03h with strobes %b: pslverr %b, prdata %08h", write ? "write" : "read",
+                           address, strobe, error, rdata));
+        end
+    endtask
+
+    task automatic wait_irq(input logic level, input string when);
+        int waited = 0;
+        while (irq !== level && waited < IRQ_WAIT_CYCLES) begin
+            @(posedge pclk);
+            waited++;
+        end
+        if (irq !== level) begin
+            fail($sformatf("irq is %b %s", irq, when));
+        end
+    endtask
+
+    // Poll STATUS while the slots run. Every enabled carrier with users, and the engine, must be seen busy.
+    task automatic watch_status();
+        logic [31:0] value;
+        logic [31:0] seen = '0;
+        logic [3:0] expected = '0;
+        logic running = 1'b1;
+        int reads = 0;
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            for (int u = 0; u < 64; u++) begin
+                if (config_memory[carrier][15] && table_memory[carrier * 64 + u][0] === 1'b1) begin
+                    expected[carrier] = 1'b1;
+                end
+            end
+        end
+        while (running) begin
+            apb_read(REG_STATUS, value);
+            seen |= value;
+            reads++;
+            running = 1'b0;
+            for (int slot = 0; slot < slot_total; slot++) begin
+                if (!east_done[slot]) begin
+                    running = 1'b1;
+                end
+            end
+        end
+        if (seen[3:0] !== expected || seen[4] !== 1'b1 || seen[31:6] !== '0) begin
+            fail($sformatf("STATUS showed %08h over %0d reads, expected carriers %b and the engine busy", seen,
+                           reads, expected));
+        end
+        $display("[%0t] STATUS showed %08h over %0d reads", $realtime, seen, reads);
+    endtask
+
+    // Run after the traffic, because WHITEN_MAX and IRQ_STATUS are cleared on the way.
+    task automatic check_register_map();
+        logic [31:0] value;
+        logic [31:0] status;
+        logic [31:0] frames;
+        logic [31:0] deadline;
+        $display("[%0t] checking the register map", $realtime);
+
+        // use the fast pclk of the table load, to keep the run short
+        @(posedge pclk);
+        pclk_period = PCLK_FAST_LOAD;
+
+        // idle, with the round trip of the run held
+        expect_read(REG_STATUS, 32'd0);
+        apb_read(REG_ROUND_TRIP, value);
+        if (value == 0 || value > ROUND_TRIP_LIMIT) begin
+            fail($sformatf("WHITEN_MAX reads %0d after the traffic", value));
+        end
+        apb_write(REG_ROUND_TRIP, 32'd0);
+        expect_read(REG_ROUND_TRIP, 32'd0);
+
+        // addresses outside the map, and paddr[1:0] ignored
+        apb_read(REG_DEADLINE, deadline);
+        expect_error(1'b0, 12'h028, 4'hf);
+        expect_error(1'b0, 12'h3fc, 4'hf);
+        expect_error(1'b1, 12'h800, 4'hf);
+        expect_error(1'b0, 12'hffc, 4'hf);
+        expect_read(REG_DEADLINE | 12'h003, deadline);
+
+        // byte strobes and unused bits
+        strobe_write(REG_DEADLINE, 32'h00ff_ff5a, 4'b0001);
+        expect_read(REG_DEADLINE, {deadline[31:8], 8'h5a});
+        strobe_write(REG_DEADLINE, 32'h0000_a500, 4'b0010);
+        expect_read(REG_DEADLINE, {deadline[31:16], 16'ha55a});
+        strobe_write(REG_DEADLINE, 32'hffff_ffff, 4'b1000);
+        expect_read(REG_DEADLINE, {deadline[31:16], 16'ha55a});
+        apb_write(REG_DEADLINE, 32'hffff_ffff);
+        expect_read(REG_DEADLINE, 32'h0001_ffff);
+        apb_write(REG_DEADLINE, deadline);
+        apb_write(REG_IRQ_ENABLE, 32'hffff_ffff);
+        expect_read(REG_IRQ_ENABLE, 32'h003f_ffff);
+        strobe_write(REG_IRQ_ENABLE, 32'h0000_0000, 4'b0100);
+        expect_read(REG_IRQ_ENABLE, 32'h0000_ffff);
+        apb_write(REG_IRQ_ENABLE, 32'd0);
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            apb_read(REG_CARRIER + 12'(carrier * 4), value);
+            apb_write(REG_CARRIER + 12'(carrier * 4), value | 32'hfe00_fff0);
+            expect_read(REG_CARRIER + 12'(carrier * 4), value);
+        end
+
+        // a table write needs every strobe
+        apb_read(table_address(63), value);
+        expect_error(1'b1, table_address(63), 4'b0111);
+        expect_read(table_address(63), value);
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            verify_table(carrier * 64 + SPARE_LAST - UNPLACED_ENTRIES + 1, carrier * 64 + SPARE_LAST);
+        end
+
+        // write 1 to clear, byte by byte
+        apb_read(REG_IRQ_STATUS, status);
+        strobe_write(REG_IRQ_STATUS, 32'hffff_ffff, 4'b0001);
+        expect_read(REG_IRQ_STATUS, status & 32'hffff_ff00);
+        strobe_write(REG_IRQ_STATUS, 32'hffff_ffff, 4'b0010);
+        expect_read(REG_IRQ_STATUS, status & 32'hffff_0000);
+        strobe_write(REG_IRQ_STATUS, 32'hffff_ffff, 4'b0100);
+        expect_read(REG_IRQ_STATUS, 32'd0);
+
+        // irq follows the enabled status
+        apb_read(REG_FRAMES, frames);
+        apb_write(REG_IRQ_ENABLE, 32'b1 << FRAME);
+        wait_irq(1'b0, "with no status set");
+        @(negedge clk);
+        frame_strobe = 1'b1;
+        @(negedge clk);
+        frame_strobe = 1'b0;
+        wait_irq(1'b1, "after an enabled frame event");
+        expect_read(REG_IRQ_STATUS, 32'b1 << FRAME);
+        expect_read(REG_FRAMES, frames + 32'd1);
+        apb_write(REG_IRQ_ENABLE, 32'b1 << CLAMPED);
+        wait_irq(1'b0, "after the frame event was masked");
+        apb_write(REG_IRQ_ENABLE, 32'b1 << FRAME);
+        wait_irq(1'b1, "after the frame event was unmasked");
+        apb_write(REG_IRQ_STATUS, 32'b1 << FRAME);
+        wait_irq(1'b0, "after the frame event was cleared");
+        expect_read(REG_IRQ_STATUS, 32'd0);
+        apb_write(REG_IRQ_ENABLE, 32'd0);
+        @(posedge pclk);
+        pclk_period = PCLK_PERIOD;
+    endtask
+
+    // Reset under a pending access
+
+    // Assert rst_n in the setup phase of a table write, so that the write is still pending when the APB
+    // side sees the reset, and the clk side is in reset before the request reaches it. The write must
+    // end with pslverr and change nothing, and every register must read its reset value afterwards.
+    task automatic reset_under_access();
+        logic [31:0] rdata;
+        logic [31:0] value;
+        logic error;
+        logic aborted;
+        int word = 3 * 64 + 50;
+        $display("[%0t] asserting rst_n in the setup phase of a table write", $realtime);
+
+        // move every register away from its reset value
+        apb_write(REG_DEADLINE, 32'd54321);
+        apb_write(REG_IRQ_ENABLE, 32'h0020_0000);
+        @(negedge clk);
+        frame_strobe = 1'b1;
+        @(negedge clk);
+        frame_strobe = 1'b0;
+        apb_read(table_address(word), value);
+
+        fork
+            apb_access(1'b1, table_address(word), ~value, rdata, error, aborted);
+            begin
+                @(negedge pclk);
+                rst_n = 1'b0;
+            end
+        join
+        if (error !== 1'b1 || aborted) begin
+            fail($sformatf("a write pending at the clk reset answered pslverr %b", error));
+        end
+        repeat (10) @(posedge pclk);
+        @(posedge pclk);
+        #1;
+        rst_n = 1'b1;
+        repeat (RESET_FLAG_CYCLES) @(posedge pclk);
+
+        // reset values, and the table kept
+        expect_read(table_address(word), value);
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            expect_read(REG_CARRIER + 12'(carrier * 4), 32'd0);
+        end
+        expect_read(REG_DEADLINE, DEADLINE_RESET);
+        expect_read(REG_IRQ_STATUS, 32'd0);
+        expect_read(REG_IRQ_ENABLE, 32'd0);
+        expect_read(REG_FRAMES, 32'd0);
+        expect_read(REG_ROUND_TRIP, 32'd0);
+        expect_read(REG_STATUS, 32'd0);
+        if (irq !== 1'b0) begin
+            fail("irq is set after the clk reset");
+        end
+        verify_table(0, 3);
+        verify_table(64, 67);
+        verify_table(128, 131);
+        verify_table(192, 195);
+    endtask
+
+    // Settings while enabled, and a carrier disabled in mid-slot
+
+    localparam int HELD_CARRIER = 0;
+    localparam int STOPPED_CARRIER = 1;
+
+    function automatic logic [31:0] moved_settings(input int carrier);
+        logic [15:0] setting = config_memory[carrier];
+        logic [8:0] identity = setting[8:0] == 9'd503 ? 9'd0 : setting[8:0] + 9'd1;
+        return {7'd0, identity, 12'd0, setting[13:12] + 2'd1, !setting[14], 1'b1};
+    endfunction
+
+    // take a carrier's records and status out of a slot that it abandons
+    task automatic drop_carrier(input int slot, input int carrier);
+        int start = int'(slots[slot].record_start);
+        int kept = 0;
+        for (int index = 0; index < int'(slots[slot].record_count); index++) begin
+            if (int'(record_memory[start + index][51:50]) != carrier) begin
+                record_memory[start + kept] = record_memory[start + index];
+                kept++;
+            end
+        end
+        slots[slot].record_count = 16'(kept);
+        slots[slot].overflow[carrier] = 1'b0;
+        slots[slot].missing[carrier] = 1'b0;
+        slots[slot].flagged[carrier] = 1'b0;
+        slots[slot].clamped[carrier] = 1'b0;
+        slots[slot].skipped[carrier] = 1'b0;
+    endtask
+
+    // New settings written to an enabled carrier read back at once but stay out of the partition,
+    // so its records must still match. The stopped carrier is disabled a third of the way through
+    // its last slot, which is then abandoned, and its grid ready must stay at 1.
+    task automatic settings_in_traffic();
+        int slot = slot_total - 1;
+        logic [11:0] held_address = REG_CARRIER + 12'(HELD_CARRIER * 4);
+        logic [11:0] stopped_address = REG_CARRIER + 12'(STOPPED_CARRIER * 4);
+
+        // settings held while enabled
+        $display("[%0t] new settings for enabled carrier %0d", $realtime, HELD_CARRIER);
+        apb_write(held_address, moved_settings(HELD_CARRIER));
+        expect_read(held_address, moved_settings(HELD_CARRIER));
+
+        // disable in mid-slot
+        wait (feed_slot[STOPPED_CARRIER] == slot
+              && feed_index[STOPPED_CARRIER] >= int'(slots[slot].count[STOPPED_CARRIER]) / 3);
+        apb_write(held_address, carrier_word(HELD_CARRIER, 1'b1));
+        expect_read(held_address, carrier_word(HELD_CARRIER, 1'b1));
+        $display("[%0t] disabling carrier %0d in slot %0d", $realtime, STOPPED_CARRIER, slots[slot].ns);
+        drop_carrier(slot, STOPPED_CARRIER);
+        apb_write(stopped_address, carrier_word(STOPPED_CARRIER, 1'b0));
+        repeat (2) @(posedge clk);
+        if (feed_finished[slot][STOPPED_CARRIER]) begin
+            fail($sformatf("carrier %0d finished its slot before it was disabled", STOPPED_CARRIER));
+        end
+        while (!feed_finished[slot][STOPPED_CARRIER]) begin
+            @(negedge clk);
+            if (grid_ready[STOPPED_CARRIER] !== 1'b1) begin
+                fail($sformatf("disabled carrier %0d has grid_ready %b", STOPPED_CARRIER, grid_ready[STOPPED_CARRIER]));
+            end
+        end
+    endtask
+
     // Main sequence
 
     initial begin
@@ -847,6 +1257,10 @@ module pucch_rx_tb;
                 feed_finished[line][carrier] = line >= slot_total;
                 rewrite_done[line][carrier] = 1'b0;
             end
+        end
+
+        if (test_name == "full_prb" || test_name == "reset_apb") begin
+            add_unplaced_entries();
         end
 
         case (test_name)
@@ -903,6 +1317,12 @@ module pucch_rx_tb;
                         serve_rewrites(slot, 4'b1111);
                     end
                 end
+            end
+            "full_prb": begin
+                watch_status();
+            end
+            "stalls": begin
+                settings_in_traffic();
             end
             "table_rewrite": begin
                 slot = flagged_slot(COLLIDE);
@@ -965,6 +1385,13 @@ module pucch_rx_tb;
             default: begin
             end
         endcase
+
+        if (test_name == "full_prb") begin
+            check_register_map();
+        end
+        if (test_name == "reset_clk") begin
+            reset_under_access();
+        end
         finish_run();
     end
 
