@@ -13,6 +13,7 @@ SYNTH_SUMMARY = grep -E '^(Note|Warning): \[(FLOW-040|FLOW-046|PROOF-001|OUT-012
 # place and route
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+ROUTE_ECO_HOOK := tools/hooks/route_eco.tcl
 
 # simulation
 SIM_TOOL := poppy
