@@ -1,7 +1,8 @@
 # Partition abstract
 
 source [file dirname [info script]]/common.tcl
-load_stage 6_detail_place
+read_views
+read_db $build_dir/final/final.odb
 
 set views_dir $build_dir/views
 file mkdir $views_dir

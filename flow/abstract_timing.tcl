@@ -20,9 +20,12 @@ close $source_sdc
 close $view_sdc
 set ::env(SDC_FILE) $views_dir/$level.$suffix.view.sdc
 
-load_stage 6_detail_place
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
-    -clock $tech(CLOCK_MIN_ROUTING_LAYER)-$MAX_ROUTING_LAYER
-estimate_parasitics -placement
+# Time the routed partition on its extracted wires with the tree built
+set ::clock_tree_built 1
+read_views
+read_db $build_dir/final/final.odb
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final/final.spef
 write_timing_model -library_name ${level}_$suffix $views_dir/${level}_$suffix.lib
 puts "abstract: wrote $views_dir/${level}_$suffix.lib"

@@ -8,9 +8,11 @@ source $::env(TECH_DIR)/tech.tcl
 source [file dirname [info script]]/$level.cfg
 set_thread_count $::env(THREADS)
 
-# Read the kit and any hardened blocks
+# Read the kit and any hardened blocks. Stages from the clock tree on load the slow and the
+# fast corner together (layout_corners), so that hold is repaired where it is tightest.
+set corner_suffix {SLOW ss TYPICAL tt FAST ff}
 proc read_views {} {
-    global tech
+    global tech corner_suffix
     read_lef $tech(TECH_LEF)
     foreach lef [concat $tech(SC_LEFS) $tech(MACRO_LEFS)] {
         read_lef $lef
@@ -18,37 +20,59 @@ proc read_views {} {
     foreach lef [split [string trim $::env(BLOCK_LEFS)]] {
         if {$lef ne ""} { read_lef $lef }
     }
+    if {[info exists ::layout_corners]} {
+        define_corners {*}[lmap corner $::layout_corners { dict get $corner_suffix $corner }]
+        foreach corner $::layout_corners {
+            set suffix [dict get $corner_suffix $corner]
+            foreach lib [concat $tech(${corner}_LIBS) $tech(MACRO_LIBS) [block_libs $suffix]] {
+                read_liberty -corner $suffix $lib
+            }
+        }
+        return
+    }
     set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SLOW"}]
-    foreach lib [concat $tech(${corner}_LIBS) $tech(MACRO_LIBS)] {
+    foreach lib [concat $tech(${corner}_LIBS) $tech(MACRO_LIBS) [block_libs [dict get $corner_suffix $corner]]] {
         read_liberty $lib
     }
+}
+
+# Timing views of the hardened blocks at one corner; BLOCK_LIBS names the slow ones
+proc block_libs {suffix} {
+    set libs {}
     foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
-        if {$lib ne ""} { read_liberty $lib }
+        if {$lib ne ""} { lappend libs [string map [list _ss.lib _$suffix.lib] $lib] }
     }
+    return $libs
 }
 
 # Constraints and wire values
 proc read_constraints {} {
     global tech
     read_sdc $::env(SDC_FILE)
-    source $tech(RC_TCL)
+    source $::env(TECH_DIR)/rc.tcl
     set_dont_use $tech(DONT_USE_CELLS)
+}
+
+# Checkpoints of the placement stages lie in place/, later ones in route/
+proc stage_path {name} {
+    global build_dir
+    set folder [expr {[scan $name %d] <= 6 ? "place" : "route"}]
+    file mkdir $build_dir/$folder
+    return $build_dir/$folder/$name
 }
 
 # Open the checkpoint of an earlier stage
 proc load_stage {name} {
-    global stage_dir
     read_views
-    read_db $stage_dir/$name.odb
+    read_db [stage_path $name].odb
     read_constraints
     puts "stage: loaded $name"
 }
 
 # Save this stage's checkpoint
 proc save_stage {name} {
-    global stage_dir
-    write_db $stage_dir/$name.odb
-    write_def $stage_dir/$name.def
+    write_db [stage_path $name].odb
+    write_def [stage_path $name].def
     puts "stage: saved $name"
 }
 

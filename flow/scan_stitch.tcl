@@ -50,6 +50,12 @@ proc port_net {name} {
     return $bterm
 }
 
+# Centre of a port's pin
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set chain_file [open $stage_dir/scan_chains.txt w]
 foreach {port range} $SCAN_CHAINS {
     if {![dict exists $domains $port]} { continue }
@@ -63,6 +69,7 @@ foreach {port range} $SCAN_CHAINS {
 
     # Cut the domain into columns, one a chain, west to east
     set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+    set orders {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set column [lrange $by_x [expr {$chain * [llength $by_x] / $chains}] \
             [expr {($chain + 1) * [llength $by_x] / $chains - 1}]]
@@ -77,7 +84,44 @@ foreach {port range} $SCAN_CHAINS {
             set out  [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
             set back [lsort -integer -decreasing -index 2 [lrange $column $half end]]
         }
-        set order [lmap entry [concat $out $back] {lindex $entry 0}]
+        lappend orders [lmap entry [concat $out $back] {lindex $entry 0}]
+    }
+
+    # End each chain on the flop nearest its scan_out pin, which is timed as a port path in
+    # functional mode. The flop trades places with the chain's old last flop, so lengths stay.
+    set taken {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lassign [pin_centre [port_net [format $SCAN_PORTS_OUT [expr {$first_chain + $chain}]]]] pin_x pin_y
+        set best {}
+        set best_distance {}
+        for {set other 0} {$other < $chains} {incr other} {
+            set position 0
+            foreach inst [lindex $orders $other] {
+                if {[dict exists $taken $inst] || [string match $SCAN_SYNC_FIRST_STAGE [$inst getName]]} {
+                    incr position
+                    continue
+                }
+                lassign [centre $inst] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $other $position $inst]
+                }
+                incr position
+            }
+        }
+        if {$best eq ""} { error "scan stitch: no flop to end chain [expr {$first_chain + $chain}]" }
+        lassign $best other position inst
+        set order [lindex $orders $chain]
+        set last [expr {[llength $order] - 1}]
+        set old_last [lindex $order $last]
+        lset orders $chain $last $inst
+        lset orders $other $position $old_last
+        dict set taken $inst 1
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set order [lindex $orders $chain]
 
         # Keep a synchroniser's first stage off the end of the chain
         set last [expr {[llength $order] - 1}]

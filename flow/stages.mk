@@ -56,6 +56,22 @@ define layout_check
 	@exit $$$$(cat $(call layout_dir,$(1))/logs/$(3).status)
 endef
 
+# Stage from the clock tree on, saved in route/
+define route_stage
+$(LAYOUT_BUILD)/$(1)/route/$(2).sha: FORCE $(LAYOUT_BUILD)/$(1)/$(3).odb
+	$$(call stamp,$(LAYOUT_BUILD)/$(1)/$(3).def flow/common.tcl flow/route.tcl flow/$(4).tcl flow/$(1).cfg flow/$(1).route.cfg $(5))
+
+$(LAYOUT_BUILD)/$(1)/route/$(2).odb: $(LAYOUT_BUILD)/$(1)/route/$(2).sha $(LAYOUT_BUILD)/$(1)/$(3).odb
+	$(call layout_run,$(1),$(4),$(2),$(6))
+endef
+
+# The final stage starts from the last route stage, or from an ECO on it
+FINISH_FROM_pucch_carrier ?= 10_eco
+FINISH_FROM_pucch_rx ?= 10_eco
+MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+block_gds_pucch_carrier :=
+block_gds_pucch_rx := build/pucch_carrier/final/final.gds
+
 define layout_rules
 $(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha: FORCE $(call layout_netlist,$(1)) $(block_lefs_$(1)) $(block_libs_$(1))
 	$$(call stamp,$(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(block_lefs_$(1)) $(block_libs_$(1)) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg $(TECH_DIR)/tech.tcl)
@@ -72,23 +88,50 @@ $(call layout_stage,$(1),6_detail_place,5_scan_stitch,detail_place)
 $(LAYOUT_BUILD)/$(1)/place/reports/timing.rpt: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/place_timing.tcl
 	$(call layout_run,$(1),place_timing,7_place_timing)
 
-$(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_lef.tcl
+$(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/final/final.odb flow/abstract_lef.tcl
 	$(call layout_run,$(1),abstract_lef,8_abstract_lef)
 
-$(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
+$(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib: $(LAYOUT_BUILD)/$(1)/final/final.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
 	$(call layout_run,$(1),abstract_timing,8_abstract_timing_ss,VIEW_CORNER=SLOW)
 
-$(LAYOUT_BUILD)/$(1)/views/$(1)_tt.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
+$(LAYOUT_BUILD)/$(1)/views/$(1)_tt.lib: $(LAYOUT_BUILD)/$(1)/final/final.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
 	$(call layout_run,$(1),abstract_timing,8_abstract_timing_tt,VIEW_CORNER=TYPICAL)
 
-$(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib: $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
+$(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib: $(LAYOUT_BUILD)/$(1)/final/final.odb flow/abstract_timing.tcl $(call layout_sdc,$(1))
 	$(call layout_run,$(1),abstract_timing,8_abstract_timing_ff,VIEW_CORNER=FAST)
+
+# Route stages
+$(call route_stage,$(1),7_cts,place/6_detail_place,cts)
+$(call route_stage,$(1),8_global_route,route/7_cts,global_route)
+$(call route_stage,$(1),9_detail_route,route/8_global_route,detail_route)
+$(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK),ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK))
+
+$(LAYOUT_BUILD)/$(1)/final/final.sha: FORCE $(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).odb
+	$$(call stamp,$(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).def flow/common.tcl flow/route.tcl flow/finish.tcl flow/$(1).cfg flow/$(1).route.cfg)
+
+$(LAYOUT_BUILD)/$(1)/final/final.odb: $(LAYOUT_BUILD)/$(1)/final/final.sha
+	$(call layout_run,$(1),finish,11_finish,FINISH_FROM=$(FINISH_FROM_$(1)))
+
+$(LAYOUT_BUILD)/$(1)/final/final.gds: $(LAYOUT_BUILD)/$(1)/final/final.odb flow/gds.py $(block_gds_$(1))
+	python3 flow/gds.py --def $(LAYOUT_BUILD)/$(1)/final/final.def --top $(1) --tech $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(block_lefs_$(1)) \
+		--gds $(SC_GDS) $(block_gds_$(1)) --empty $(MACRO_NAMES) --out $$@ \
+		> $(LAYOUT_BUILD)/$(1)/final/gds.log 2>&1 || { tail -5 $(LAYOUT_BUILD)/$(1)/final/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_BUILD)/$(1)/final/gds.log
+
+route-$(1): $(LAYOUT_BUILD)/$(1)/final/final.gds
+.PHONY: route-$(1)
 
 check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb scripts/check_floorplan.tcl
 	$(call layout_check,$(1),$(LAYOUT_BUILD)/$(1)/place/6_detail_place.def,check_floorplan)
 
 place-$(1): $(LAYOUT_BUILD)/$(1)/place/reports/timing.rpt check-floorplan-$(1)
-views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).lef $(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib \
+$(LAYOUT_BUILD)/$(1)/views/$(1).v: $(LAYOUT_BUILD)/$(1)/final/final.odb
+	cp $(LAYOUT_BUILD)/$(1)/final/final.v $$@
+	cp $(LAYOUT_BUILD)/$(1)/final/final.spef $(LAYOUT_BUILD)/$(1)/views/$(1).spef
+	cp $(call layout_sdc,$(1)) $(LAYOUT_BUILD)/$(1)/views/$(1).sdc
+
+views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).v $(LAYOUT_BUILD)/$(1)/views/$(1).lef $(LAYOUT_BUILD)/$(1)/views/$(1)_ss.lib \
 	$(LAYOUT_BUILD)/$(1)/views/$(1)_tt.lib $(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib
 .PHONY: place-$(1) views-$(1) check-floorplan-$(1)
 endef

@@ -253,7 +253,9 @@ def main():
         "SITE": "asap7sc7p5t",
         "ROUTING_LAYERS": " ".join(layer_names),
         "CLOCK_MIN_ROUTING_LAYER": CLOCK_BOTTOM_LAYER,
-        "RC_TCL": os.path.join(os.path.abspath(args.out), "rc.tcl"),
+        "RCX_RULES": rules,
+        "KLAYOUT_TECH": os.path.join(platform, "KLayout", "asap7.lyt"),
+        "KLAYOUT_PROPERTIES": os.path.join(platform, "KLayout", "asap7.lyp"),
     }
     for level, (bottom, top) in LEVEL_LAYERS.items():
         make[f"MIN_ROUTING_LAYER_{level}"] = bottom
