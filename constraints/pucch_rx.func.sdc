@@ -67,10 +67,12 @@ set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[91]}]
 
 # The resets are asynchronous and each enters a synchroniser of its own domain, which rst_n
 # also feeds on the pclk side. One clk period bounds them, and their hold is not checked.
-set_input_delay {*}$clk_edge -max 360 [get_ports rst_n]
-set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$pclk_edge -max 360 [get_ports presetn]
-set_input_delay {*}$pclk_edge -min 0 [get_ports presetn]
+# Their outside delay counts from the clock's edge at the port, because the bound ignores
+# clock latency and would otherwise still charge the tree's latency to them.
+set_input_delay -clock clk -max 360 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 360 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
