@@ -51,6 +51,22 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     source $::env(TECH_DIR)/rc.tcl
     set_dont_use $tech(DONT_USE_CELLS)
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        block_clock_latency
+    }
+}
+
+# Before the tree is built, give each hardened block's clock pin an ideal latency of 0. The timer
+# counts a latency set at a block's pin at the registers inside, so the pin itself is reached as
+# early as the block's own tree is long, as the top's tree will reach it.
+proc block_clock_latency {} {
+    foreach lib [block_libs ss] {
+        set master [regsub {_ss\.lib$} [file tail $lib] {}]
+        foreach inst [find_instances $master] {
+            set_clock_latency 0 [get_pins [$inst getName]/clk]
+        }
+        puts "constraints: $master clock pins at the latency of its own tree before the top's"
+    }
 }
 
 # Checkpoints of the placement stages lie in place/, later ones in route/

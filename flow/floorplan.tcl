@@ -25,6 +25,11 @@ tapcell -distance $TAPCELL_DISTANCE \
     -halo_width_x [lindex $MACRO_PLACE_HALO 0] \
     -halo_width_y [lindex $MACRO_PLACE_HALO 1]
 
+# Clear the areas that the level keeps free of cells
+if {[info procs keep_out] ne ""} {
+    keep_out
+}
+
 # Tie supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -19,9 +19,12 @@ puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, channel %
     $part_width $part_height $die_width $die_height \
     [expr {$east_x - $ring_x - $part_width}] [expr {$band_high - $band_low}]]
 
+# Hold the rows and straps back from the die's edge, so that the router can reach the pins there
+set margin_x [snap $CORE_MARGIN $site_width up]
+set margin_y [snap $CORE_MARGIN $row_height up]
 initialize_floorplan -site $tech(SITE) \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $tech(TECH_PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the partitions, the south row mirrored so every link edge faces the band
@@ -41,6 +44,33 @@ foreach {pattern place} $PARTITION_PLACES {
     place_macro -macro_name [$inst getName] -orientation $orientation \
         -location [list [dict get $columns $column] [dict get $rows $row]]
     puts "floorplan: [$inst getName] $column $row $orientation"
+}
+
+# Keep every cell out of the centre channel above and below the band, once the taps stand.
+# Placed there, logic and the buffers of the north edge's nets fill its mouth with wires, and
+# it has no tracks left for the streams of carriers 1 and 3. The north edge's nets then run
+# down on M7 over the partitions.
+proc keep_out {} {
+    global ring_x part_width east_x band_low band_high die_height
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set west [expr {round(($ring_x + $part_width) * $dbu)}]
+    set east [expr {round($east_x * $dbu)}]
+    set removed 0
+    foreach {low high} [list 0 $band_low $band_high $die_height] {
+        create_blockage -region [list [expr {$ring_x + $part_width}] $low $east_x $high]
+        set low [expr {round($low * $dbu)}]
+        set high [expr {round($high * $dbu)}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { continue }
+            set box [$inst getBBox]
+            if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $low && [$box yMax] <= $high} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+    }
+    puts "floorplan: centre channel kept free, $removed taps removed"
 }
 
 # Stand the band's macros upright, centred in the band

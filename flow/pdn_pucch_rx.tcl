@@ -1,7 +1,7 @@
 # Receiver top grid
 
-# Rails and M5 to M6 straps for the top's own cells; they stop at the partitions
-define_pdn_grid -name core -voltage_domains CORE
+# Rails and M5 to M6 straps for the top's own cells, with the supply pins on M9; the straps stop at the partitions
+define_pdn_grid -name core -voltage_domains CORE -pins $PDN_PIN_LAYER
 add_pdn_stripe -grid core -layer M1 -width $PDN_FOLLOWPIN_WIDTH -pitch $PDN_ROW_PITCH -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $PDN_FOLLOWPIN_WIDTH -pitch $PDN_ROW_PITCH -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 {*}[pdn_strap $PDN_M5]
