@@ -87,37 +87,41 @@ foreach {port range} $SCAN_CHAINS {
         lappend orders [lmap entry [concat $out $back] {lindex $entry 0}]
     }
 
-    # End each chain on the flop nearest its scan_out pin, which is timed as a port path in
-    # functional mode. The flop trades places with the chain's old last flop, so lengths stay.
+    # Start and end each chain on the flops nearest its scan_in and scan_out pins, because
+    # the end's output is timed as a port path in functional mode and the top's budget for the
+    # scan input counts to the first flop. Each such flop trades places with the chain's old
+    # first or last flop, so lengths stay.
     set taken {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        lassign [pin_centre [port_net [format $SCAN_PORTS_OUT [expr {$first_chain + $chain}]]]] pin_x pin_y
-        set best {}
-        set best_distance {}
-        for {set other 0} {$other < $chains} {incr other} {
-            set position 0
-            foreach inst [lindex $orders $other] {
-                if {[dict exists $taken $inst] || [string match $SCAN_SYNC_FIRST_STAGE [$inst getName]]} {
+    foreach {end port_format} [list last $SCAN_PORTS_OUT first $SCAN_PORTS_IN] {
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            lassign [pin_centre [port_net [format $port_format [expr {$first_chain + $chain}]]]] pin_x pin_y
+            set best {}
+            set best_distance {}
+            for {set other 0} {$other < $chains} {incr other} {
+                set position 0
+                foreach inst [lindex $orders $other] {
+                    if {[dict exists $taken $inst] || [string match $SCAN_SYNC_FIRST_STAGE [$inst getName]]} {
+                        incr position
+                        continue
+                    }
+                    lassign [centre $inst] x y
+                    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best_distance $distance
+                        set best [list $other $position $inst]
+                    }
                     incr position
-                    continue
                 }
-                lassign [centre $inst] x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set best_distance $distance
-                    set best [list $other $position $inst]
-                }
-                incr position
             }
+            if {$best eq ""} { error "scan stitch: no flop for the $end place of chain [expr {$first_chain + $chain}]" }
+            lassign $best other position inst
+            set order [lindex $orders $chain]
+            set place [expr {$end eq "last" ? [llength $order] - 1 : 0}]
+            set old [lindex $order $place]
+            lset orders $chain $place $inst
+            lset orders $other $position $old
+            dict set taken $inst 1
         }
-        if {$best eq ""} { error "scan stitch: no flop to end chain [expr {$first_chain + $chain}]" }
-        lassign $best other position inst
-        set order [lindex $orders $chain]
-        set last [expr {[llength $order] - 1}]
-        set old_last [lindex $order $last]
-        lset orders $chain $last $inst
-        lset orders $other $position $old_last
-        dict set taken $inst 1
     }
 
     for {set chain 0} {$chain < $chains} {incr chain} {
