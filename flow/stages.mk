@@ -167,3 +167,17 @@ layout-image: $(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.odb flow/image.tcl
 	$(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
 
 .PHONY: check-floorplan-bad layout-image
+
+# Pictures of the routed levels
+routed-image-%: $(LAYOUT_BUILD)/%/final/final.odb flow/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_LEFS="$(block_lefs_$*)" \
+	IMAGE_DEF=$(LAYOUT_BUILD)/$*/final/final.def IMAGE_RESOLUTION=$(if $(filter pucch_rx,$*),0.5,0.25) \
+	IMAGE_FILE=doc/images/$*_routed.png $(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
+
+# Hold each checkpoint of a level to the margin table
+margins-%:
+	python3 scripts/check_margins.py --level $* --build $(LAYOUT_BUILD)/$*
+
+.PHONY: margins-pucch_carrier margins-pucch_rx
+
