@@ -30,6 +30,7 @@ if {[info exists ::env(ROUTE_ECO_HOOK)] && $::env(ROUTE_ECO_HOOK) ne ""} {
         -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 }
 check_placement -verbose
+puts [format "eco: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Save before any extraction, which would drop the router's patches
 save_stage 10_eco

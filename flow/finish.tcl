@@ -24,8 +24,8 @@ set reports $final_dir/reports
 file mkdir $reports
 set summary [open $reports/timing.rpt w]
 foreach corner {ss tt ff} {
-    set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-    set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+    set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
     puts $summary [format "%s setup_ps %.1f hold_ps %.1f" $corner $setup $hold]
     puts [format "finish: %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
 }
