@@ -120,10 +120,10 @@ check-stage-carrier: $(PLACED_CARRIER).v
 
 # sign-off of sources, benches, mutants and early constraints
 signoff-design-carrier:
-	signoff run signoff/$(CARRIER).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(CARRIER).design
+	signoff run signoff/$(CARRIER).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(CARRIER).design
 
 signoff-design-top:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).design
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).design
 
 early-carrier: $(PLACED_CARRIER).odb
 	signoff run signoff/$(CARRIER).toml --early $(PLACED_CARRIER).def --out $(BUILD)/signoff/$(CARRIER).early
@@ -150,6 +150,26 @@ unit:
 cases-check:
 	python3 tests/gen_cases.py --check
 .PHONY: unit cases-check
+
+# whole sign-off: both levels to GDS, the command on each, then the project's own checks
+SIGNOFF_CORES ?= 4
+OWN_CHECKS := equiv-final-carrier margins-$(CARRIER) margins-$(TOP) scan-shift-$(CARRIER) scan-shift-$(TOP) \
+	reset-x-rtl reset-x-$(CARRIER) reset-x-$(TOP) targets-$(CARRIER) targets-$(TOP) \
+	clock-tree-$(CARRIER) clock-tree-$(TOP) flat-timing ir-sum
+equiv-final-carrier: $(BUILD)/$(CARRIER)/final/final.odb
+	$(MAKE) equiv-carrier EQUIV_NETLIST=$(BUILD)/$(CARRIER)/final/final.v EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_final
+
+signoff:
+	$(MAKE) route-$(CARRIER) views-$(CARRIER)
+	$(MAKE) route-$(TOP)
+	@status=0; \
+	signoff run signoff/$(CARRIER).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+.PHONY: signoff equiv-final-carrier
 
 # continuous integration: the sources and the layout in two streams
 ci-sources:

@@ -127,6 +127,7 @@ check-floorplan-$(1): $(LAYOUT_BUILD)/$(1)/place/6_detail_place.odb scripts/chec
 
 place-$(1): $(LAYOUT_BUILD)/$(1)/place/reports/timing.rpt check-floorplan-$(1)
 $(LAYOUT_BUILD)/$(1)/views/$(1).v: $(LAYOUT_BUILD)/$(1)/final/final.odb
+	@mkdir -p $$(@D)
 	cp $(LAYOUT_BUILD)/$(1)/final/final.v $$@
 	cp $(LAYOUT_BUILD)/$(1)/final/final.spef $(LAYOUT_BUILD)/$(1)/views/$(1).spef
 	cp $(call layout_sdc,$(1)) $(LAYOUT_BUILD)/$(1)/views/$(1).sdc
@@ -176,7 +177,7 @@ routed-image-%: $(LAYOUT_BUILD)/%/final/final.odb flow/image.tcl
 	IMAGE_FILE=doc/images/$*_routed.png $(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
 
 # Hold each checkpoint of a level to the margin table
-margins-%:
+margins-%: $(LAYOUT_BUILD)/%/place/reports/timing.rpt
 	python3 scripts/check_margins.py --level $* --build $(LAYOUT_BUILD)/$*
 
 .PHONY: margins-pucch_carrier margins-pucch_rx
