@@ -23,6 +23,13 @@ clock_tree_synthesis -root_buf $tech(CLOCK_ROOT_BUFFER) -buf_list $tech(CLOCK_BU
     -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 set_propagated_clock [all_clocks]
 
+# Time the blocks' clock pins by the tree from here on, not by the latency placement gave them
+if {[info exists PARTITION_MASTER]} {
+    foreach inst [find_instances $PARTITION_MASTER] {
+        unset_clock_latency [get_pins [$inst getName]/clk]
+    }
+}
+
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints
