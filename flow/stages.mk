@@ -158,16 +158,7 @@ check-floorplan-bad: $(BAD_DEF) scripts/check_floorplan.tcl
 	done < $(BAD_CASE)/expected_failures.txt; \
 	echo "check: the bad input failed as expected"
 
-# Picture of the placed top
-IMAGE_FILE := doc/images/pucch_rx_placed.png
-
-layout-image: $(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.odb flow/image.tcl
-	@mkdir -p $(dir $(IMAGE_FILE))
-	QT_QPA_PLATFORM=offscreen TECH_DIR=$(TECH_DIR) BLOCK_LEFS="$(block_lefs_pucch_rx)" \
-	IMAGE_DEF=$(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.def IMAGE_RESOLUTION=0.56 IMAGE_FILE=$(IMAGE_FILE) \
-	$(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
-
-.PHONY: check-floorplan-bad layout-image
+.PHONY: check-floorplan-bad
 
 # Pictures of the routed levels
 routed-image-%: $(LAYOUT_BUILD)/%/final/final.odb flow/image.tcl
@@ -180,5 +171,4 @@ routed-image-%: $(LAYOUT_BUILD)/%/final/final.odb flow/image.tcl
 margins-%: $(LAYOUT_BUILD)/%/place/reports/timing.rpt
 	python3 scripts/check_margins.py --level $* --build $(LAYOUT_BUILD)/$*
 
-.PHONY: margins-pucch_carrier margins-pucch_rx
 

@@ -31,8 +31,12 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
-# Sort the instances into blocks and standard cells; fill and taps are no logic
-set physical [concat $tech(FILL_CELLS) $tech(TAP_CELL)]
+# Sort the instances into blocks and standard cells; fill, decap and taps of every
+# threshold voltage are no logic
+set physical {}
+foreach cell [concat $tech(FILL_CELLS) $tech(TAP_CELL)] {
+    lappend physical [regsub {_ASAP7_75t_R$} $cell {}]
+}
 set blocks {}
 set cells {}
 set physical_count 0
@@ -40,7 +44,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend blocks $inst
-    } elseif {[$master getName] in $physical} {
+    } elseif {[regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}] in $physical} {
         incr physical_count
     } else {
         lappend cells $inst
