@@ -11,9 +11,19 @@ carriers share.
 
 Every figure in this plan is derived by arithmetic from the planned sizes,
 from the kit's LEF and Liberty, and from the specification's limits, unless
-the paragraph names the run that gave it. The plan gives no clock-tree,
-routing or sign-off figure yet. As runs are made, the run
-that gives each figure is named beside it.
+the paragraph names the run that gave it. Figures of the clock trees, routing
+and sign-off come from the second full pass (runs carrier-route-2 and
+top-route-2), on the RTL of the freeze below.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b79e328. Every later commit holds the same files in
+``rtl/``, the same model and the same design files, and changes only the
+testbench, the constraints, the flow and the documents. You may change the RTL
+again only for a reason that a sign-off report, a review finding or a failing
+test gives, and the commit that changes it names that reason. The freeze is
+declared by the commit that adds this section.
 
 Processing of a slot
 --------------------
@@ -261,8 +271,11 @@ Die outline
 The partitions stand in two rows and two columns around a horizontal band of
 top logic. P0 (carrier 0) and P1 form the north row in R0, and P2 and P3 the
 south row, mirrored about the x axis (MX), so that every partition's link edge
-faces the band. The die has no core margin, and its 4 um ring holds rows for
-the port buffers.
+faces the band. The core stands 0.54 um inside the die, so that the router
+can reach the pins on the die's edge past the straps, and the 4 um ring holds
+rows for the port buffers. The centre channel holds no rows above or below the
+band: cells placed there fill its mouth with wires, and it must keep its
+tracks for the streams of carriers 1 and 3 and the clock trunks.
 
 ======================= ============================================= ==============
 quantity                arithmetic                                    result
@@ -278,6 +291,22 @@ top macro area          2 x 16.72 x 42 + 8.36 x 42                    1,756 um2
 top cell area (plan)    18,000 cells at 0.13 um2                      2,340 um2
 band utilization        (1,756 + 2,340) / 17,980                      23%
 ======================= ============================================= ==============
+
+At the frozen RTL the partition synthesizes to 62,051 cells with 18,543 flops
+(11,430 um2 of cells with scan, run carrier-route-2). At 56.0% utilization its
+outline is 202.18 x 202.50 um, and the top's floorplan then gives this die:
+
+======================= ============================================= ==============
+quantity                arithmetic                                    result
+======================= ============================================= ==============
+die width               4.05 + 202.18 + 9.99 + 202.18 + 4.05          422.44 um
+die height              4.05 + 202.50 + 49.95 + 202.50 + 4.05         463.05 um
+die area                422.44 x 463.05                               195,610 um2
+======================= ============================================= ==============
+
+This is the outline from which the specification's die-area goal can be set.
+It is 47% over the 133,600 um2 of the planned sizes, because the partition's
+cell area is 3.3 times the planned 3,500 um2 (see Partition outline).
 
 At the planned area the die is 5 um higher than the 358 um first estimated,
 because the partition outline carries its core margin and its height is
@@ -560,6 +589,16 @@ top insertion to its own registers            partition pin arrival + partition
 registers on port paths                       within 30 ps of the level's mean
 clock-pin slew                                at most 60 ps at typical
 ============================================= ========================================
+
+The routed partition of run carrier-route-2 misses the insertion target. Its
+registers are reached in 325 to 355 ps at SS, with 29.7 ps of skew, and the
+582 registers on port paths lie within 11 ps of the mean (``make
+clock-tree-pucch_carrier``). The tree has seven levels, not four, and its 107
+clock gates are reached after about 240 ps, so the free branches are delayed
+to meet the gated ones. The top's tree reaches the partition pins in 265 to
+267 ps and its own registers in 585 to 610 ps, which the partitions' 285 to
+330 ps of insertion balance. Flat, every register of the die is reached in 569
+to 610 ps (41 ps of skew).
 
 The logic budget has no term for skew, so any skew between a launching and a
 capturing register shows directly as slack after the clock tree. The 40 ps
