@@ -37,6 +37,22 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronised in its own domain"
 
+# the APB bridge's handshake and the interrupt level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_regs.irq_level"]
+reason = "the bridge's request and acknowledge levels and the interrupt level, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_strobe", "u_apb_bridge.held_write", "u_apb_bridge.held_wdata"]
+reason = "held by the pclk side from the request until the acknowledge returns; the clk side loads them only once the synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.answer_error", "u_apb_bridge.answer_rdata"]
+reason = "held by the clk side from the acknowledge until the request falls; the pclk side loads them only once the synchronised acknowledge has risen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

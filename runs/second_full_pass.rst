@@ -1,0 +1,87 @@
+Second full pass
+================
+
+The second pass built the frozen RTL of commit b79e328 from synthesis to GDS at both levels with
+the flow of commit 836a319, the top on the partition's final views, and ran the sign-off command
+on each level (runs carrier-route-2 and top-route-2). It took over every fix of the first pass
+(record "First full pass"), and three more came out of it.
+
+Stage figures
+-------------
+
+Slack is at SS on the repair's own wires up to the ECO, and extracted in the final stage, where
+hold is the least over SS, TT and FF.
+
+=====================================  ======================  ======================
+checkpoint (setup / hold, ps)          partition               top
+=====================================  ======================  ======================
+detailed placement, ideal clock        +40.1 / -               -6.5 / -
+clock tree and repair                  +0.2 / +7.5             -81.1 / +3.1
+global route and repair                +2.3 / +7.3             -39.1 / +12.0
+routed ECO                             +5.7 / +5.4             -5.0 / +7.0
+final, extracted                       +5.8 / +5.3             -5.0 / +6.9
+=====================================  ======================  ======================
+
+Starting each chain on the flop nearest its scan_in pin gave the partition 10 ps more at
+placement (+46.8 ps without new SLVT cells against +37.6) and 9 ps more after the tree. Both
+levels routed with no violation. Global routing left 11 gcell edges of the partition and 7 of
+the top over the reserve of their layers, six of the top's in the band, but each with tracks
+left below the reserve, so no edge exceeded its layers' real capacity (review finding R6).
+
+The top's tree first reached its registers 180 ps after the partitions' registers, and repair
+put 4,537 hold buffers on the paths between them, which then missed setup by 363 ps. The ideal
+latency that placement gives each partition's clock pin had stayed set after the tree, so repair
+timed those pins at 0. With it taken off, repair needed 779 hold buffers and the tree stage ended
+at -81 ps. The ECO then took the top to -5.0 ps on seven paths from ``u_carrier0``'s
+``stat_slot`` port to ``u_soft_buffer.pending_done``, which run about 300 um from the north-west
+partition to the east end of the band.
+
+Layout and own checks
+---------------------
+
+=====================================  ======================  ======================
+figure                                 partition               top
+=====================================  ======================  ======================
+cells, fill and taps left out          80,852                  42,565
+utilization of the core                60.9% (target 56%)      -
+SLVT share                             3.6%                    25.1%
+die                                    202.18 x 202.50 um      422.44 x 463.05 um
+channels and band                      -                       9.984 um, 49.944 um
+clock insertion at SS                  325 to 355 ps           585 to 610 ps (own)
+clock skew                             29.7 ps                 25.7 ps own, 41.3 flat
+registers on port paths from the mean  11.0 ps                 11.0 ps
+scan shift, routed netlist             20 of 20 chains         92 of 92 chains
+control outputs after reset            known                   known
+=====================================  ======================  ======================
+
+The clock figures come from ``make clock-tree-pucch_carrier clock-tree-pucch_rx``, the others from
+``make targets-pucch_carrier targets-pucch_rx scan-shift-pucch_carrier scan-shift-pucch_rx
+reset-x-rtl reset-x-pucch_carrier reset-x-pucch_rx``, each on the final layout. The partition's
+utilization grew from 57% at placement to 61% with the tree, the port buffers and 9,177 hold
+buffers at the fast corner. The top's registers sit within 8.1 ps of the partitions' flops in the
+flat view.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top with each partition's netlist and SPEF on its instance path,
+and compares the result with the top's own timing on the partition's views.
+
+=====  ======  =====  ========  ========  ======
+mode   corner  side   flat WNS  own WNS   diff
+=====  ======  =====  ========  ========  ======
+func   ss      setup  -11.1     -5.0      -6.1
+func   ss      hold   26.4      45.3      -18.9
+func   ff      setup  157.8     149.0     +8.8
+func   ff      hold   8.5       7.0       +1.5
+shift  ss      setup  183.1     183.1     0.0
+shift  ss      hold   26.4      45.3      -18.9
+shift  ff      setup  538.3     538.3     0.0
+shift  ff      hold   8.5       7.0       +1.5
+=====  ======  =====  ========  ========  ======
+
+Flat, the worst setup path runs from ``u_cholesky_engine.u_rsqrt.slope_low3[10]`` to
+``scan_out[90]`` (-11.1 ps). Its port budget counts from the mean arrival of every register on the
+die, the partitions' included (589.4 ps), which lies 7.5 ps earlier than the mean of the top's
+own registers that the top's run uses (596.9 ps). Flat, the worst hold lies inside a partition
+(8.5 ps at FF, in ``u_carrier2``'s transform), where the top's own run sees only the pins.
