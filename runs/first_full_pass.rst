@@ -46,9 +46,9 @@ groups had reported:
 
 The 372 registers (``u_transform.x_value``, ``used``, ``bin_valid``, ``bin_last``,
 ``u_link.u_result_data.q`` and ``u_combine.lane_void``) are ones whose next states synthesis
-simplifies with what holds from reset on. The equivalence checker proved the final netlist
-equal to the RTL from reset (``make equiv-carrier`` on ``final.v``, exit 0, 50 s), so they are
-listed as retimed. Gate-level simulation, mutants, IR drop, DRC, routing, the clock checks and
+simplifies with what holds from reset on. The equivalence checker, which does not pair
+registers one to one, proved the final netlist equal to the RTL (``make equiv-carrier`` on
+``final.v``, exit 0, 50 s), so they are listed as retimed. Gate-level simulation, mutants, IR drop, DRC, routing, the clock checks and
 the constraint checks had not reported when the run was stopped.
 
 Top (top-route-1)

@@ -61,12 +61,12 @@ load_ff = 5.0
 
 # Synthesis simplifies these registers' next states with what holds from reset on, which the
 # register-by-register proof from arbitrary matching states cannot follow (372 of them differed
-# there in the first full pass). The equivalence step of the flow proves the final netlist equal
-# to the RTL from reset.
+# there in the first full pass). The flow's equivalence step, which does not pair registers one
+# to one, proves the final netlist equal to the RTL (make equiv-final-carrier).
 [[retimed]]
 registers = ["u_transform.x_value*", "u_transform.used*", "u_transform.bin_valid", "u_transform.bin_last",
              "u_link.u_result_data.q*", "u_combine.lane_void*"]
-reason = "simplified from reset on by synthesis; the flow's equivalence step proves the final netlist from reset"
+reason = "simplified from reset on by synthesis; the flow's equivalence step proves the final netlist equal to the RTL"
 
 [[inserted]]
 hold = { scan_en = 0 }
