@@ -85,3 +85,31 @@ Flat, the worst setup path runs from ``u_cholesky_engine.u_rsqrt.slope_low3[10]`
 die, the partitions' included (589.4 ps), which lies 7.5 ps earlier than the mean of the top's
 own registers that the top's run uses (596.9 ps). Flat, the worst hold lies inside a partition
 (8.5 ps at FF, in ``u_carrier2``'s transform), where the top's own run sees only the pins.
+
+Review findings that needed a layout
+------------------------------------
+
+R3: the top's crossings check passed with the bridge's handshake, its held words and the
+interrupt level listed (6 of 6 items); its first run found 3,021 unlisted crossings.
+
+R6: the top's global route left no gcell edge over its layers' capacity; six edges in the band
+went over the reserve, with tracks left below it.
+
+R7: on the top's final, extracted layout with the partitions' views, the ``grid*_ready`` outputs
+meet setup at SS with 26.2 ps to spare (``grid2_ready``) and the ``soft_*`` outputs with 140.3 ps;
+the ``grid*_data`` inputs meet hold at FF with 6.9 ps (into ``u_carrier2``). The registers on
+port paths lie within 11 ps of each level's mean arrival.
+
+R11: the IR drop of the two levels added comes from ``make ir-sum`` on both sign-off runs (see
+below).
+
+Margin table
+------------
+
+``flow/margins.tsv`` holds the setup and hold margin that each checkpoint needs so that the
+routed layout meets timing, taken from the partition's first pass, and ``make margins-LEVEL``
+holds each checkpoint to it. The partition met every row. Its placement slack less the table's
+35 ps foretold +5.1 ps after routing, 0.7 ps from the +5.8 ps reached. The top missed every row:
+it placed at -6.5 ps, which foretells -41.5 ps, while the ECO reached -5.0 ps, 36.5 ps better,
+because the top's repair after the tree mended far more than the partition's. The top needs rows
+of its own once a second top has been routed.
