@@ -319,7 +319,10 @@ access that ends with ``pslverr`` 1. A new access cannot start in the cycle in
 which ``pready`` is 1. An access whose setup phase the slave missed, because
 the slave was still leaving its own reset, starts in its access phase.
 
-Addresses are byte addresses, and ``paddr[1:0]`` is ignored.
+Addresses are byte addresses, and ``paddr[1:0]`` is ignored. The slave starts
+an access at ``psel`` and does not read ``penable``: its ``pready`` comes from
+a register one cycle after the setup phase at the earliest, so it is always
+raised in the access phase.
 
 .. list-table::
    :header-rows: 1

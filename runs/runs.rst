@@ -22,12 +22,23 @@ mutants-1           d5ff92e   both                 mutants
 mutants-2           e9f83fb   both                 mutants
 carrier-place-4     0b767c1   pucch_carrier        detail place    -18.2     -36.6                           72,870 placed   22,953
 top-place-4         0b767c1   pucch_rx             detail place    -30.9     -131.2                          48,913 placed   170,762
+carrier-route-1     b7940b7   pucch_carrier        GDS [3]         -3.0      -13.7     +5.5  1 edge    0     80,076 routed   24,563
+top-route-1         4fbe652   pucch_rx             detail route    -70.9               +10.4 5,940     ~55
+carrier-route-2     836a319   pucch_carrier        GDS, sign-off   +5.8      0.0       +5.3  0 [4]     0     80,852 routed   24,672
+top-route-2         59f4809   pucch_rx             GDS, sign-off   -5.0      -17.9     +6.9  0 [4]     0     42,565 routed   171,804
 ==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
 [2] A working tree between e31f4da and 2cf1e23: the ingest and transform of e31f4da, the partition
 control of 941648f at one lane, and the square floorplan of 2cf1e23.
+[3] On the RTL of 0042306, with the ECO's slack on its own extracted wires; the sign-off run was
+stopped before it ended.
+[4] No gcell edge over its layers' capacity; 11 (partition) and 7 (top) edges over the reserve.
+
+From the route runs on, WNS, TNS and hold are of the final stage on extracted wires (hold the
+least over SS, TT and FF), area is the design area with macros and partitions, and the commit is
+that of the flow; carrier-route-2 and top-route-2 are on the RTL freeze, b79e328.
 
 Each run has its record in this folder: "First synthesis of the carrier partition",
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
-"Mutation runs" and "Reciprocal square root overflow".
+"Mutation runs", "Reciprocal square root overflow", "First full pass" and "Second full pass".

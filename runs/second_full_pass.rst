@@ -1,9 +1,9 @@
 Second full pass
 ================
 
-The second pass built the frozen RTL of commit b79e328 from synthesis to GDS at both levels with
-the flow of commit 836a319, the top on the partition's final views, and ran the sign-off command
-on each level (runs carrier-route-2 and top-route-2). It took over every fix of the first pass
+The second pass built the frozen RTL of commit b79e328 from synthesis to GDS at both levels, the
+partition with the flow of commit 836a319 and the top with that of 59f4809 on the partition's
+final views, and ran the sign-off command on each level (runs carrier-route-2 and top-route-2). It took over every fix of the first pass
 (record "First full pass"), and three more came out of it.
 
 Stage figures

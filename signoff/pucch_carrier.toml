@@ -65,7 +65,7 @@ load_ff = 5.0
 # to one, proves the final netlist equal to the RTL (make equiv-final-carrier).
 [[retimed]]
 registers = ["u_transform.x_value*", "u_transform.used*", "u_transform.bin_valid", "u_transform.bin_last",
-             "u_link.u_result_data.q*", "u_combine.lane_void*"]
+             "u_link.u_result_data.q*", "result_data*", "u_combine.lane_void*", "u_combine.send_void*"]
 reason = "simplified from reset on by synthesis; the flow's equivalence step proves the final netlist equal to the RTL"
 
 [[inserted]]

@@ -37,6 +37,11 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronised in its own domain"
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "the registers are words, so the byte address is not decoded; the bridge starts an access at psel and raises pready from a register one cycle later at the earliest, always in the access phase, so penable carries nothing it needs"
+
 # the APB bridge's handshake and the interrupt level
 [[crossing]]
 scheme = "synchroniser"
