@@ -14,6 +14,7 @@ SYNTH_SUMMARY = grep -E '^(Note|Warning): \[(FLOW-040|FLOW-046|PROOF-001|OUT-012
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 ROUTE_ECO_HOOK := tools/hooks/route_eco.tcl
+CTS_LIMITS_HOOK := tools/hooks/cts_limits.tcl
 
 # simulation
 SIM_TOOL := poppy
