@@ -17,10 +17,14 @@ estimate_parasitics -placement
 # Estimate clock wires on M5, where the tree is routed, rather than at the kit's mean
 set_wire_rc -clock -layer M5
 
-# Build the tree. The skew limit keeps the registers on port paths near the mean
-# arrival that the port budgets count from.
-clock_tree_synthesis -root_buf $tech(CLOCK_ROOT_BUFFER) -buf_list $tech(CLOCK_BUFFERS) \
-    -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
+# Build the tree. The tool layer turns the skew and slew settings into the builder's own
+# limits; the skew limit keeps the registers on port paths near the mean arrival that the port
+# budgets count from.
+set cts_limits {}
+if {[info exists ::env(CTS_LIMITS_HOOK)] && $::env(CTS_LIMITS_HOOK) ne ""} {
+    source $::env(CTS_LIMITS_HOOK)
+}
+clock_tree_synthesis -root_buf $tech(CLOCK_ROOT_BUFFER) -buf_list $tech(CLOCK_BUFFERS) {*}$cts_limits
 set_propagated_clock [all_clocks]
 
 # Time the blocks' clock pins by the tree from here on, not by the latency placement gave them

@@ -101,7 +101,7 @@ $(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib: $(LAYOUT_BUILD)/$(1)/final/final.odb flo
 	$(call layout_run,$(1),abstract_timing,8_abstract_timing_ff,VIEW_CORNER=FAST)
 
 # Route stages
-$(call route_stage,$(1),7_cts,place/6_detail_place,cts)
+$(call route_stage,$(1),7_cts,place/6_detail_place,cts,$(CTS_LIMITS_HOOK),CTS_LIMITS_HOOK=$(CTS_LIMITS_HOOK))
 $(call route_stage,$(1),8_global_route,route/7_cts,global_route)
 $(call route_stage,$(1),9_detail_route,route/8_global_route,detail_route)
 $(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK),ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK))
