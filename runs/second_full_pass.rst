@@ -113,3 +113,32 @@ holds each checkpoint to it. The partition met every row. Its placement slack le
 it placed at -6.5 ps, which foretells -41.5 ps, while the ECO reached -5.0 ps, 36.5 ps better,
 because the top's repair after the tree mended far more than the partition's. The top needs rows
 of its own once a second top has been routed.
+
+Partition sign-off
+------------------
+
+The whole run of ``signoff/pucch_carrier.toml`` (both modes, every corner, 108 minutes at
+``-j 4``) ended:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      3 of 3 items passed
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 46 of 18543 registers' next states differ from the RTL:
+          u_combine.send_void[0], u_combine.send_void[1], result_data[0], ...
+    ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for pucch_carrier
+    SIGNOFF FAIL pucch_carrier (not signed off): 26 passed; failed: rtl, record
+
+Every other check passed: lock, placement, size, structure, design, grid, crossings, lvs,
+parasitics, electrical, corners, macros, equiv, power, routing, exceptions, constrained, clocks,
+sdc, coverage, ir, bench and gatesim. The figures: setup slack +13.5 ps at SS and hold slack
++5.7 ps at FF, clock latency 342.6 ps with 25.8 ps of skew and 34.8 ps of slew, 61.0 mW
+(44.9 mW of it in the SRAMs), and 0.67% of IR drop against the partition's 1.0%.
+
+The 46 registers of the rtl check are the kind already listed as retimed, here named by their
+output nets, which the list lacked; with them added, ``--only rtl`` passes. The record check needs
+a row of figures in ``runs/signoff.csv``, which only a whole run with ``--record`` writes; this was
+the partition's first whole run on the frozen RTL. Both stand in the pending list.
