@@ -100,8 +100,9 @@ meet setup at SS with 26.2 ps to spare (``grid2_ready``) and the ``soft_*`` outp
 the ``grid*_data`` inputs meet hold at FF with 6.9 ps (into ``u_carrier2``). The registers on
 port paths lie within 11 ps of each level's mean arrival.
 
-R11: the IR drop of the two levels added comes from ``make ir-sum`` on both sign-off runs (see
-below).
+R11: the two levels add up to 3.16% of IR drop on VDD and 3.12% on VSS, over the 3% per rail
+(``make ir-sum``, see the top's sign-off below). The top's IR check counts each partition at the
+power of its own run.
 
 Margin table
 ------------
@@ -142,3 +143,59 @@ The 46 registers of the rtl check are the kind already listed as retimed, here n
 output nets, which the list lacked; with them added, ``--only rtl`` passes. The record check needs
 a row of figures in ``runs/signoff.csv``, which only a whole run with ``--record`` writes; this was
 the partition's first whole run on the frozen RTL. Both stand in the pending list.
+
+Top sign-off
+------------
+
+The whole run of ``signoff/pucch_rx.toml`` was started while the partition's run was still going,
+to save time, and that cost its power and IR checks their meaning: with no report of the
+partition's run yet, they counted each partition at 0 mW and passed at 22.4 mW. A run of the
+power, IR and levels checks alone after the partition's run had ended gave the figures below.
+The whole run's drc checks 405 windows of 10 um, about two a minute on this machine, and had not
+ended when this record was written. Its other checks reported:
+
+::
+
+    PASS  lock, placement, size, design, grid, bench (16 of 16), equiv, parasitics, corners,
+          crossings (6 of 6), coverage, routing, macros (15 of 15), lvs, gatesim (24 of 24)
+    FAIL  structure    5 of 6 items passed
+          fail unread_input: 3 unread inputs not listed under [[allow]]: paddr[0], paddr[1], penable
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst rebuffer9088/A 0.36 ns (at most 0.32),
+          load_slew11054/A 0.3568 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+          fail setup/func/SS: -0.00771 ns (at least 0), u_carrier0/stat_slot[0] to
+          u_soft_buffer.pending_done[1][2]$_SDFF_PP0_/D; 8 of 13387 endpoints miss, by 0.04298 ns in all
+          fail output_setup/func/SS: -0.00341 ns (at least 0), u_cholesky_engine.u_rsqrt.slope_low3[10]
+          $_DFF_P_/QN to scan_out[90]; 1 of 197 endpoints miss
+
+The power, IR and levels checks run after the partition's run:
+
+::
+
+    PASS  power        4 of 4 items passed
+          note: each pucch_carrier counts with the 60.97 mW of its own run
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 2.5719 % (at most 2), 18 mV at u_carrier0 (105.168, 357.849)
+          fail drop/VSS: 2.4574 % (at most 2), 17.2 mV at u_carrier0 (105.168, 357.465)
+    OPEN  levels       0 of 1 items passed
+          fail pucch_carrier: build/signoff/pucch_carrier/report.json says FAIL
+
+The whole die draws 266 mW at the workload. The worst drop lies at the partitions' supply pins:
+each partition's 61 mW reaches its M6 pins through M7 straps of 0.544 um every 10.8 um, fed from
+the M8 and M9 mesh every 25 um. The top's setup miss is a slot comparison of about 25 gates in
+the soft buffer behind ``stat_slot`` of the north-west partition, 300 um away; the slew misses end
+two wires of about 210 um on M7 over partition P1, between the north ring and the band, where no
+repeater can stand since the channel holds no rows.
+
+Next fixes
+----------
+
+- Widen or multiply the top's M7 straps over the partitions and tighten the M8 and M9 mesh there,
+  then judge the drop before routing.
+- Register ``stat_slot`` in the band before the soft buffer's comparison, a change for which this
+  record is the reason, or give the partition's ``stat_*`` outputs a shorter budget.
+- Give the long M7 wires across the partitions a stronger driver, or a repeater island in the
+  centre channel, and hold the ECO to the sign-off's extraction.
+- Rebuild the top once the partition's run has ended, run the whole top sign-off after it, and
+  write both runs' figures with ``--record``.
