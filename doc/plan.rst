@@ -801,7 +801,13 @@ outline, pins, macros, chains   floorplan check on the placed design
 port budgets and skew           post-clock-tree timing at both levels
 slot and round-trip figures     workload run of the top-level testbench
 strength of the testbenches     mutation check of the sign-off at each level
-IR drop                         sign-off on each level's routed database
+IR drop                         sign-off on each level's routed database,
+                                and their sum per rail (``make ir-sum``)
+margins of the layout stages    ``make margins-LEVEL`` against the margin
+                                table of the flow
+clock insertion and skew        ``make clock-tree-LEVEL``, both levels and
+                                flat
+flat timing                     ``make flat-timing`` against the top's run
 =============================== ==============================================
 
 During the mutation check the covariance accumulator is simulated as written,
@@ -809,6 +815,7 @@ so no mutant is drawn inside it. Its gated registers load from one another on
 the same edge, and once the module is flat the compiled simulator evaluates
 two of their derived clocks in the wrong order (run record Mutation runs).
 
-The syntheses, placements and testbench runs named above were made on RTL
-that was still changing, and their figures will move. No result of the
-clock-tree, routing or sign-off checks is given here yet.
+The syntheses and placements named in the sizing sections were made on RTL
+that was still changing. The clock-tree, routing and sign-off figures come
+from the second full pass on the frozen RTL, whose record lists what is still
+open.
