@@ -781,7 +781,7 @@ at its pins.
 The second full pass misses this plan. A partition draws 61.0 mW, not 35, of
 which the eight SRAMs take 44.9 mW, and the whole die 266 mW. The partition's
 grid drops 0.59% on VDD and 0.67% on VSS, within its share, but the top's drops
-2.57% and 2.46% at the partitions' supply pins, so the two levels add up to
+2.57% and 2.46% where it draws the partitions' current, so the two levels add up to
 3.16% and 3.12%. The top's straps above the partitions must carry about 70%
 more current than planned.
 
