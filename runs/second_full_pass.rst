@@ -3,8 +3,8 @@ Second full pass
 
 The second pass built the frozen RTL of commit b79e328 from synthesis to GDS at both levels, the
 partition with the flow of commit 836a319 and the top with that of 59f4809 on the partition's
-final views, and ran the sign-off command on each level (runs carrier-route-2 and top-route-2). It took over every fix of the first pass
-(record "First full pass"), and three more came out of it.
+final views, and ran the sign-off command on each level (runs carrier-route-2 and top-route-2).
+It took over every fix of the first pass (record "First full pass").
 
 Stage figures
 -------------
@@ -28,11 +28,10 @@ levels routed with no violation. Global routing left 11 gcell edges of the parti
 the top over the reserve of their layers, six of the top's in the band, but each with tracks
 left below the reserve, so no edge exceeded its layers' real capacity (review finding R6).
 
-The top's tree first reached its registers 180 ps after the partitions' registers, and repair
-put 4,537 hold buffers on the paths between them, which then missed setup by 363 ps. The ideal
-latency that placement gives each partition's clock pin had stayed set after the tree, so repair
-timed those pins at 0. With it taken off, repair needed 779 hold buffers and the tree stage ended
-at -81 ps. The ECO then took the top to -5.0 ps on seven paths from ``u_carrier0``'s
+At first the ideal latency of 0 that placement gives each partition's clock pin stayed set after
+the tree, so repair timed those pins at 0 instead of by the tree. It put 4,537 hold buffers on the
+paths between the partitions and the top, which then missed setup by 363 ps. With the setting
+taken off after the tree, repair needed 779 hold buffers and the tree stage ended at -81 ps. The ECO then took the top to -5.0 ps on seven paths from ``u_carrier0``'s
 ``stat_slot`` port to ``u_soft_buffer.pending_done``, which run about 300 um from the north-west
 partition to the east end of the band.
 
