@@ -183,10 +183,12 @@ The power, IR and levels checks run after the partition's run:
 The whole die draws 266 mW at the workload. The worst drop lies at the node where the IR check
 draws a partition's current, the centre of ``u_carrier0`` (``ir/VDD.voltage.csv`` lists one node a
 partition). Each partition's 61 mW reaches its M6 pins through M7 straps of 0.544 um every
-10.8 um, fed from the M8 and M9 mesh every 25 um, whose shapes on M9 are the top's supply pins. The top's setup miss is a slot comparison of about 25 gates in
-the soft buffer behind ``stat_slot`` of the north-west partition, 300 um away; the slew misses end
-two wires of about 210 um on M7 over partition P1, between the north ring and the band, where no
-repeater can stand since the channel holds no rows.
+10.8 um, fed from the M8 and M9 mesh every 25 um, whose shapes on M9 are the top's supply pins.
+
+The top's setup miss is a slot comparison of about 25 gates in the soft buffer behind
+``stat_slot`` of the north-west partition, 300 um away. The slew misses end two wires of about
+210 um on M7 over partition P1, between the north ring and the band, where no repeater can stand
+since the channel holds no rows.
 
 Next fixes
 ----------
