@@ -156,7 +156,11 @@ ended when this record was written. Its other checks reported:
 ::
 
     PASS  lock, placement, size, design, grid, bench (16 of 16), equiv, parasitics, corners,
-          crossings (6 of 6), coverage, routing, macros (15 of 15), lvs, gatesim (24 of 24)
+          crossings (6 of 6), coverage, routing, macros (15 of 15), lvs, gatesim (24 of 24),
+          mutants (3 of 3)
+    ERROR clocks, sdc, constrained, exceptions   0 of 1 items passed
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every
+          time-out); see .../timing/func/SS/audit.log
     FAIL  structure    5 of 6 items passed
           fail unread_input: 3 unread inputs not listed under [[allow]]: paddr[0], paddr[1], penable
     FAIL  electrical   7 of 13 items passed
@@ -167,6 +171,10 @@ ended when this record was written. Its other checks reported:
           u_soft_buffer.pending_done[1][2]$_SDFF_PP0_/D; 8 of 13387 endpoints miss, by 0.04298 ns in all
           fail output_setup/func/SS: -0.00341 ns (at least 0), u_cholesky_engine.u_rsqrt.slope_low3[10]
           $_DFF_P_/QN to scan_out[90]; 1 of 197 endpoints miss
+
+The timing audit behind the clocks, sdc, constrained and exceptions checks took 25 minutes at the
+partition, but at the top, with the partitions' views and the unrelated clk and pclk, it had not
+finished after the default 60 minutes; the top's configuration now sets ``patience = 3``.
 
 The power, IR and levels checks run after the partition's run:
 

@@ -2,6 +2,10 @@
 include = "signoff/pucch_rx.limits.toml"
 design = "design.json"
 
+# The timing audit of the top, with the partitions' views and two unrelated clocks, ran past the
+# default time-out of 60 minutes in its first whole run.
+patience = 3
+
 [files]
 synth = "build/pucch_rx/synth/synth.v"
 def = "build/pucch_rx/final/final.def"
