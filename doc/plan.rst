@@ -783,7 +783,9 @@ which the eight SRAMs take 44.9 mW, and the whole die 266 mW. The partition's
 grid drops 0.59% on VDD and 0.67% on VSS, within its share, but the top's drops
 2.57% and 2.46% where it draws the partitions' current, so the two levels add up to
 3.16% and 3.12%. The top's straps above the partitions must carry about 70%
-more current than planned.
+more current than planned. With the M8 and M9 straps every 12.5 um instead of
+25, a trial of the top (run top-route-3) dropped 1.60% and 1.77%, and the two
+levels 2.19% and 2.43%, so the flow now builds that mesh.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

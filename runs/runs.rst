@@ -26,6 +26,7 @@ carrier-route-1     b7940b7   pucch_carrier        GDS [3]         -3.0      -13
 top-route-1         4fbe652   pucch_rx             detail route    -70.9               +10.4 5,940     ~55
 carrier-route-2     836a319   pucch_carrier        GDS, sign-off   +5.8      0.0       +5.3  0 [4]     0     80,852 routed   24,672
 top-route-2         59f4809   pucch_rx             GDS, sign-off   -5.0      -17.9     +6.9  0 [4]     0     42,565 routed   171,804
+top-route-3         [5]       pucch_rx             GDS, IR trial   -28.9               +11.2  1 edge    0
 ==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -34,6 +35,8 @@ control of 941648f at one lane, and the square floorplan of 2cf1e23.
 [3] On the RTL of 0042306, with the ECO's slack on its own extracted wires; the sign-off run was
 stopped before it ended.
 [4] No gcell edge over its layers' capacity; 11 (partition) and 7 (top) edges over the reserve.
+[5] The flow of 0d3fc4e with the M8 and M9 straps every 12.5 um and a slew margin of 15% in repair;
+only its power, IR, slack and electrical checks were run.
 
 From the route runs on, WNS, TNS and hold are of the final stage on extracted wires (hold the
 least over SS, TT and FF), area is the design area with macros and partitions, and the commit is

@@ -198,11 +198,23 @@ The top's setup miss is a slot comparison of about 25 gates in the soft buffer b
 210 um on M7 over partition P1, between the north ring and the band, where no repeater can stand
 since the channel holds no rows.
 
+Trial of a denser top mesh (top-route-3)
+----------------------------------------
+
+The current above each partition runs on M7 for up to 12.5 um from the nearest M8 strap, and the
+largest currents near the worst node are on M8 (3.3 mA a segment) and on the M6 to M7 vias
+(5.3 mA). A trial top was rebuilt with the M8 and M9 straps every 12.5 um instead of 25, which
+costs no signal track since the top routes up to M7, and with a slew margin of 15% in repair. The
+power and IR checks alone, after the partition's run, then gave 1.60% on VDD and 1.77% on VSS at
+the top, and the two levels added up to 2.19% and 2.43% (``make ir-sum``), within both limits.
+The same trial missed setup by 29.2 ps on 13 endpoints and the slew limit on 5 pins, so the slew
+margin did not mend the long wires, and it was not kept. The denser mesh was kept in
+``flow/pucch_rx.cfg``; no whole run has been made with it yet.
+
 Next fixes
 ----------
 
-- Widen or multiply the top's M7 straps over the partitions and tighten the M8 and M9 mesh there,
-  then judge the drop before routing.
+- Judge the denser M8 and M9 mesh in a whole run of the top.
 - Register ``stat_slot`` in the band before the soft buffer's comparison, a change for which this
   record is the reason, or give the partition's ``stat_*`` outputs a shorter budget.
 - Give the long M7 wires across the partitions a stronger driver, or a repeater island in the
