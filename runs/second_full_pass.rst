@@ -146,21 +146,29 @@ the partition's first whole run on the frozen RTL. Both stand in the pending lis
 Top sign-off
 ------------
 
-The whole run of ``signoff/pucch_rx.toml`` was started while the partition's run was still going,
-to save time, and that cost its power and IR checks their meaning: with no report of the
-partition's run yet, they counted each partition at 0 mW and passed at 22.4 mW. A run of the
-power, IR and levels checks alone after the partition's run had ended gave the figures below.
-The whole run's drc checks 405 windows of 10 um, about two a minute on this machine, and had not
-ended when this record was written. Its other checks reported:
+The whole run of ``signoff/pucch_rx.toml`` (both modes, every corner, 114 minutes at ``-j 6``) was
+started while the partition's run was still going, to save time, and that cost its power and IR
+checks their meaning: with no report of the partition's run yet, they counted each partition at
+0 mW and passed at 22.4 mW. A run of the power, IR and levels checks alone after the partition's
+run had ended gave the figures further below. The whole run ended:
 
 ::
 
     PASS  lock, placement, size, design, grid, bench (16 of 16), equiv, parasitics, corners,
           crossings (6 of 6), coverage, routing, macros (15 of 15), lvs, gatesim (24 of 24),
           mutants (3 of 3)
+    PASS  drc          3 of 3 items passed
     ERROR clocks, sdc, constrained, exceptions   0 of 1 items passed
           error run: openroad had not finished after 60 minutes (patience = 3 triples every
           time-out); see .../timing/func/SS/audit.log
+    ERROR rtl          0 of 1 items passed
+          error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
+          read_verilog: yosys exited with 1: rtl/gold_sequence.sv:19: ERROR: syntax error
+    FAIL  levels       0 of 1 items passed
+          fail pucch_carrier: no run of its own has judged this GDS
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL pucch_rx (not signed off): 20 passed; failed: rtl, structure, slack, clocks,
+          electrical, sdc, constrained, exceptions, levels, record
     FAIL  structure    5 of 6 items passed
           fail unread_input: 3 unread inputs not listed under [[allow]]: paddr[0], paddr[1], penable
     FAIL  electrical   7 of 13 items passed
@@ -174,7 +182,11 @@ ended when this record was written. Its other checks reported:
 
 The timing audit behind the clocks, sdc, constrained and exceptions checks took 25 minutes at the
 partition, but at the top, with the partitions' views and the unrelated clk and pclk, it had not
-finished after the default 60 minutes; the top's configuration now sets ``patience = 3``.
+finished after the default 60 minutes; the top's configuration now sets ``patience = 3``. The
+top's rtl check could not read the RTL: the partition's inferred memories were in no Liberty file
+or macro entry, and the fallback reader does not take the SystemVerilog of ``gold_sequence``. The
+same RTL passed the partition's own rtl check, and the top's equivalence check passed; the cause
+was not looked into in this pass.
 
 The power, IR and levels checks run after the partition's run:
 
