@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                     # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.030]
+
+# partition outline at RTL freeze: the synthesized cells with scan at 56% utilization, about square,
+# give 202.18 x 202.50 um (40,941 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 40950

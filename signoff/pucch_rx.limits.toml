@@ -76,3 +76,9 @@ max = 80000
 [[goal]]
 figure = "bench_whiten_round_trip"
 max = 280
+
+# die outline at RTL freeze: four partitions at 56% utilization, the 10 um channel, the 50 um band
+# and the 4 um ring give 422.44 x 463.05 um (195,610 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 195620
