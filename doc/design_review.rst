@@ -28,6 +28,10 @@ already withheld the answer of a withdrawn request, and the soft buffer
 already dropped records of a streamed slot. Runs ``table_rewrite``,
 ``reset_apb`` and ``deadline`` now carry those three cases.
 
+Row R18 comes from the first routed run of the top. It is a timing fault
+rather than a review case, but it changes the latency of the partitions'
+status at the top, so it is reviewed and listed the same way.
+
 The last column names the test or run that covers each finding. A row is
 closed only when that run passes on the RTL and layout that are signed off.
 
@@ -282,3 +286,21 @@ closed only when that run passes on the RTL and layout that are signed off.
        must end with ``pslverr`` 1 and data 0, after which the carrier
        registers read their reset value. The previous RTL answers
        ``pslverr`` 0.
+   * - R18
+     - The partitions' status outputs fed the soft buffer's slot comparison
+       directly. From ``u_carrier0``, about 300 um away, ``stat_slot``
+       passed about 25 cells of that comparison to ``pending_done``, and the
+       routed top missed setup by 7.7 ps on 8 endpoints at the slow corner
+       (run top-route-2). The port budget had assumed a status path with no
+       logic at the top.
+     - medium
+     - The top registers every status output of every partition once, in
+       one stage, before the soft buffer and the registers read it, so the
+       status pulses keep their order. Records are not delayed, but they
+       follow their slot end by the list fetch and the transform, and come
+       before their done pulse. The deadline bound grows by one cycle, to
+       79,950 cycles from the last slot end at the partition's port.
+     - Routed top with no failing setup path from a partition's status
+       port at the slow corner. Every bench run matches the model, and the
+       workload run prints ``FIGURE slot_cycles 64989``, one cycle more than
+       before. The soft buffer's unit testbench passes unchanged.

@@ -276,17 +276,18 @@ expires DEADLINE + 1 cycles after the last restart. At expiry the parity is
 streamed with what has arrived, and the deadline-missed status bit of every
 enabled carrier that had not finished is set. A full stream of 144 records
 then takes at most 148 cycles, so with the reset value the last record leaves
-within 79,949 cycles of the slot's last ``stat_slot_end``. A carrier that never
-ends the slot, because its last element never came, does not hold the parity
-open.
+within 79,950 cycles of the slot's last ``stat_slot_end`` at the partition's
+port, one of them in the top's status register (see Ports of pucch_carrier).
+A carrier that never ends the slot, because its last element never came, does
+not hold the parity open.
 
 A slot end of the slot that its parity is streaming, starts to stream in that
 cycle or streamed last is late, and opens nothing. That carrier's records of
 the slot are taken and dropped, and only its own deadline-missed bit is set,
-in the cycle after the slot end. Once a slot's stream has started, every
-record that carries that slot number is taken and dropped in the same way,
-whenever it arrives, and changes neither the buffer, nor the set of written
-addresses, nor any carrier's finished state. It can therefore never be
+in the cycle after the slot end reaches the soft buffer. Once a slot's stream
+has started, every record that carries that slot number is taken and dropped
+in the same way, whenever it arrives, and changes neither the buffer, nor the
+set of written addresses, nor any carrier's finished state. It can therefore never be
 streamed with a later slot of the parity. A slot end of the slot that the parity
 streamed last stays late while the parity is busy with another slot, and for
 DEADLINE + 1 cycles after that stream ends. After that, a slot end with the
@@ -655,6 +656,14 @@ slot order, and you must match them to slots by ``stat_done_slot``. When the
 done pulses of an empty list and of the lanes fall in the same cycle, the
 lanes' pulse goes first and the empty list's follows one cycle later, each
 with its own slot number.
+
+The top registers every status output once before its soft buffers and
+registers use it, so a pulse acts at the top one cycle after it stands at the
+port. All status outputs pass the same stage and keep their order. The records
+are not delayed, but a slot end leaves the partition long before the slot's
+first record, because the list fetch and the transform lie between them, and
+a done pulse only after the slot's last transfer. The records therefore keep
+their order with the status as well.
 
 All top outputs to the partitions come from flops. ``user_data`` and
 ``whiten_data`` are buses shared by the four partitions, and each partition

@@ -555,7 +555,11 @@ chain.
 A link spends 454.2 ps in the sending level and 450 ps in the receiving one.
 It carries no logic, so it can absorb the derate on the clock paths that the
 two levels do not share (about 40 ps for 400 ps of unshared latency on each
-side).
+side). The status outputs end in a register at the top as well, before the
+soft buffer's slot comparison reads them. With that comparison behind the
+port, about 25 cells after 300 um of wire, the routed top missed setup by
+7.7 ps on 8 endpoints (run top-route-2). The register costs one cycle of
+status latency, which the slot budget below absorbs.
 
 The partition's scan ports still carry the first and last flop of each chain
 in ``func``, and the top runs them across the band to its north edge. Their
@@ -743,10 +747,12 @@ back meets the second-slot case, but the workload run is such a test.
 
 The top's deadline count restarts at every enabled carrier's slot end, so it
 runs from the slot's last symbol seen at the top (finding R14 of the PUCCH
-receiver design review), and DEADLINE resets to 79,800 cycles. A full stream
-of 144 records then ends within 79,800 + 1 + 148 = 79,949 cycles of the last
-slot end. The slot end reaches the top a few cycles after the last element,
-well within the 51 cycles that remain.
+receiver design review), and DEADLINE resets to 79,800 cycles. The top
+registers the partitions' status outputs once before the soft buffer, so a
+full stream of 144 records ends within 1 + 79,800 + 1 + 148 = 79,950 cycles
+of the last slot end at the partition's port. The slot end leaves the
+partition a few cycles after the last element, well within the 50 cycles that
+remain.
 
 For scale, a slot lasts 0.5 ms, which is 552,960 cycles, and a slot of three
 PRBs is 3 x 84 = 252 elements, so the grid input is busy for less than 0.1% of

@@ -280,6 +280,47 @@ module pucch_rx (
 
     assign scan_out[91:80] = '0;
 
+    // Register the partitions' status outputs at the top, because the wire from
+    // a partition and the soft buffer's slot comparison behind it do not fit in
+    // one cycle. Every status output takes the same stage to keep their order.
+    logic [3:0]   status_slot_end;
+    logic [4:0]   status_slot [4];
+    logic [3:0]   status_list_fetched;
+    logic [3:0]   status_done;
+    logic [4:0]   status_done_slot [4];
+    logic [3:0]   status_skipped;
+    logic [3:0]   status_overflow;
+    logic [3:0]   status_flagged;
+    logic [3:0]   status_busy;
+
+    always_ff @(posedge clk) begin
+        if (!top_rst_n) begin
+            status_slot_end <= '0;
+            status_list_fetched <= '0;
+            status_done <= '0;
+            status_skipped <= '0;
+            status_overflow <= '0;
+            status_flagged <= '0;
+            status_busy <= '0;
+            for (int carrier = 0; carrier < 4; carrier++) begin
+                status_slot[carrier] <= '0;
+                status_done_slot[carrier] <= '0;
+            end
+        end else begin
+            status_slot_end <= stat_slot_end;
+            status_list_fetched <= stat_list_fetched;
+            status_done <= stat_done;
+            status_skipped <= stat_skipped;
+            status_overflow <= stat_overflow;
+            status_flagged <= stat_flagged;
+            status_busy <= stat_busy;
+            for (int carrier = 0; carrier < 4; carrier++) begin
+                status_slot[carrier] <= stat_slot[carrier];
+                status_done_slot[carrier] <= stat_done_slot[carrier];
+            end
+        end
+    end
+
     // whitening engine and its arbiter
     logic        engine_valid;
     logic        engine_ready;
@@ -402,11 +443,11 @@ module pucch_rx (
         .cfg_group_hop     (cfg_group_hop),
         .cfg_window        (cfg_window),
         .deadline          (deadline),
-        .stat_list_fetched (stat_list_fetched),
-        .stat_overflow     (stat_overflow),
-        .stat_flagged      (stat_flagged),
-        .stat_skipped      (stat_skipped),
-        .stat_busy         (stat_busy),
+        .stat_list_fetched (status_list_fetched),
+        .stat_overflow     (status_overflow),
+        .stat_flagged      (status_flagged),
+        .stat_skipped      (status_skipped),
+        .stat_busy         (status_busy),
         .deadline_missed   (deadline_missed),
         .pivot_clamped     (engine_clamped),
         .frame_pulse       (frame_pulse),
@@ -452,10 +493,10 @@ module pucch_rx (
         .result_ready    (result_ready),
         .result_data     (result_data),
         .cfg_enable      (cfg_enable),
-        .stat_slot_end   (stat_slot_end),
-        .stat_slot       (stat_slot),
-        .stat_done       (stat_done),
-        .stat_done_slot  (stat_done_slot),
+        .stat_slot_end   (status_slot_end),
+        .stat_slot       (status_slot),
+        .stat_done       (status_done),
+        .stat_done_slot  (status_done_slot),
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),

@@ -175,6 +175,10 @@ module pucch_rx_tb;
     logic    apb_chain = 1'b0;
     logic    apb_linked = 1'b0;
     logic [3:0] apb_strobe = 4'hf;
+    int      apb_started = 0;
+    int      apb_answered = 0;
+    int      apb_dropped = 0;
+    int      apb_chained = 0;
 
     // Reporting
 
@@ -189,6 +193,7 @@ module pucch_rx_tb;
     endtask
 
     task automatic finish_run();
+        apb_monitor_close();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -280,6 +285,70 @@ module pucch_rx_tb;
         if (error || aborted) begin
             fail($sformatf("APB read of %03h answered pslverr", address));
         end
+    endtask
+
+    // APB monitor
+
+    // Sample the bus at the rising edge of pclk, as the slave does. pready may be 1 only in an access
+    // phase, and every access must end with exactly one pready, except one that presetn cuts off.
+    logic        monitor_open = 1'b0;
+    int          monitor_answers = 0;
+    logic [11:0] monitor_address;
+    logic        monitor_write;
+    logic        monitor_ended = 1'b0;
+
+    task automatic apb_monitor_end();
+        if (monitor_open && monitor_answers != 1) begin
+            fail($sformatf("APB %s of %03h ended with %0d pready cycles, expected exactly 1",
+                           monitor_write ? "write" : "read", monitor_address, monitor_answers));
+        end
+        monitor_open = 1'b0;
+    endtask
+
+    always @(posedge pclk) begin
+        if (presetn !== 1'b1) begin
+            if (monitor_open) begin
+                apb_dropped++;
+            end
+            monitor_open = 1'b0;
+            monitor_ended = 1'b0;
+        end else begin
+            // pready only in an access phase
+            if (pready === 1'b1 && !(psel === 1'b1 && penable === 1'b1)) begin
+                fail($sformatf("APB pready is 1 outside an access phase (psel %b, penable %b, paddr %03h)",
+                               psel, penable, paddr));
+            end
+
+            // count the answers of each access
+            if (psel === 1'b1 && penable !== 1'b1) begin
+                apb_monitor_end();
+                if (monitor_ended) begin
+                    apb_chained++;
+                end
+                monitor_open = 1'b1;
+                monitor_answers = 0;
+                monitor_address = paddr;
+                monitor_write = pwrite;
+                apb_started++;
+            end else if (psel === 1'b1) begin
+                if (!monitor_open) begin
+                    fail($sformatf("APB access phase at %03h without a setup phase", paddr));
+                end
+                if (pready === 1'b1) begin
+                    monitor_answers++;
+                    apb_answered++;
+                end
+            end else begin
+                apb_monitor_end();
+            end
+            monitor_ended = psel === 1'b1 && penable === 1'b1 && pready === 1'b1;
+        end
+    end
+
+    task automatic apb_monitor_close();
+        apb_monitor_end();
+        $display("APB monitor: %0d accesses, %0d answered, %0d chained, %0d cut off by presetn", apb_started,
+                 apb_answered, apb_chained, apb_dropped);
     endtask
 
     // Table and configuration
@@ -391,8 +460,12 @@ module pucch_rx_tb;
     endtask
 
     // Alternate writes and reads with psel held high from one access to the next, and read every write back.
+    // Two writes in a row to one address must leave the second value, which a repeated first write would undo.
+    localparam int CHAINED_ACCESSES = 15;
+
     task automatic back_to_back_accesses();
         int word = 2 * 64 + 60;
+        int chained_before = apb_chained;
         $display("[%0t] accesses back to back", $realtime);
         apb_chain = 1'b1;
         table_write(word, 32'h0013_5700);
@@ -403,11 +476,21 @@ module pucch_rx_tb;
         for (int carrier = 0; carrier < 4; carrier++) begin
             expect_read(REG_CARRIER + 12'(carrier * 4), carrier_word(carrier, config_memory[carrier][15]));
         end
+        apb_write(REG_DEADLINE, 32'd12345);
         apb_write(REG_DEADLINE, DEADLINE_RESET);
         expect_read(table_address(word + 1), 32'h0024_6800);
         expect_read(table_address(word), 32'h0013_5700);
+        table_write(word, 32'h0035_7900);
+        table_write(word, 32'h0046_8a00);
         apb_chain = 1'b0;
+        expect_read(table_address(word), 32'h0046_8a00);
         expect_read(REG_DEADLINE, DEADLINE_RESET);
+
+        // check that all but the first and last access began in the cycle after the previous pready
+        if (apb_chained - chained_before != CHAINED_ACCESSES) begin
+            fail($sformatf("the monitor saw %0d chained accesses, expected %0d", apb_chained - chained_before,
+                           CHAINED_ACCESSES));
+        end
     endtask
 
     // Grid feeders
