@@ -345,6 +345,11 @@ module cholesky_engine (
     assign lane_issue[1] = (released || release_now) && lane_busy[1];
 
     // matrix storage
+    // Every slot and pivot entry is a register of its own in the generate
+    // blocks below, and these arrays only gather them. Written in place, each
+    // element under its own gated clock, an array is read by some synthesis
+    // front ends as one memory with many write clocks, which they cannot map
+    // to flip-flops.
     logic signed [17:0] slot_re [2][4][8];
     logic signed [17:0] slot_im [2][4][8];
     logic signed [17:0] pivot_re [8];
@@ -505,8 +510,10 @@ module cholesky_engine (
         for (genvar pos = 0; pos < 4; pos++) begin : g_row
             for (genvar col = 0; col < 8; col++) begin : g_col
                 if (col < lane_row(lane, pos)) begin : g_entry
-                    logic write;
-                    logic slot_clk;
+                    logic               write;
+                    logic               slot_clk;
+                    logic signed [17:0] value_re;
+                    logic signed [17:0] value_im;
 
                     assign write = result_write[lane] && (dest_pos[lane][4] == 2'(pos)) && (dest_col[lane][4] == 3'(col));
 
@@ -519,25 +526,31 @@ module cholesky_engine (
 
                     always_ff @(posedge slot_clk) begin
                         if (write) begin
-                            slot_re[lane][pos][col] <= result_re[lane];
-                            slot_im[lane][pos][col] <= result_im[lane];
+                            value_re <= result_re[lane];
+                            value_im <= result_im[lane];
                         end else begin
-                            slot_re[lane][pos][col] <= load_re[lane][pos][col];
-                            slot_im[lane][pos][col] <= load_im[lane][pos][col];
+                            value_re <= load_re[lane][pos][col];
+                            value_im <= load_im[lane][pos][col];
                         end
                     end
+
+                    assign slot_re[lane][pos][col] = value_re;
+                    assign slot_im[lane][pos][col] = value_im;
                 end else if (col == lane_row(lane, pos)) begin : g_pivot
-                    logic write;
+                    logic               write;
+                    logic signed [17:0] value_re;
 
                     assign write = result_write[lane] && (dest_pos[lane][4] == 2'(pos)) && dest_diagonal[lane][4];
 
                     always_ff @(posedge clk) begin
                         if (write) begin
-                            slot_re[lane][pos][col] <= result_re[lane];
+                            value_re <= result_re[lane];
                         end else if (load_slot[lane][pos][col]) begin
-                            slot_re[lane][pos][col] <= load_re[lane][pos][col];
+                            value_re <= load_re[lane][pos][col];
                         end
                     end
+
+                    assign slot_re[lane][pos][col] = value_re;
                 end
             end
         end
@@ -545,10 +558,12 @@ module cholesky_engine (
 
     // pivot row buffer: L column below the pivot, inverse row left of it
     for (genvar index = 0; index < 8; index++) begin : g_pivot_row
-        logic write0;
-        logic write1;
-        logic write_root;
-        logic pivot_clk;
+        logic               write0;
+        logic               write1;
+        logic               write_root;
+        logic               pivot_clk;
+        logic signed [17:0] value_re;
+        logic signed [17:0] value_im;
 
         assign write0 = result_write[0] && dest_pivot[0][4] && (dest_target[0][4] == 3'(index));
         assign write1 = result_write[1] && dest_pivot[1][4] && (dest_target[1][4] == 3'(index));
@@ -563,16 +578,19 @@ module cholesky_engine (
 
         always_ff @(posedge pivot_clk) begin
             if (write0) begin
-                pivot_re[index] <= result_re[0];
-                pivot_im[index] <= result_im[0];
+                value_re <= result_re[0];
+                value_im <= result_im[0];
             end else if (write1) begin
-                pivot_re[index] <= result_re[1];
-                pivot_im[index] <= result_im[1];
+                value_re <= result_re[1];
+                value_im <= result_im[1];
             end else begin
-                pivot_re[index] <= $signed(root_r11);
-                pivot_im[index] <= '0;
+                value_re <= $signed(root_r11);
+                value_im <= '0;
             end
         end
+
+        assign pivot_re[index] = value_re;
+        assign pivot_im[index] = value_im;
     end
 
     always_comb begin
