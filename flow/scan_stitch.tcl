@@ -56,6 +56,18 @@ proc pin_centre {bterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Keep the flops of one clock gate together along a chain, in the order the chain first meets
+# each gate. A link between two gated branches meets their skew with no logic in the way, and
+# at the fast corner most such links needed hold buffers in shift.
+proc group_by_clock {order} {
+    set groups [dict create]
+    foreach inst $order {
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend groups [$net getName] $inst
+    }
+    return [concat {*}[dict values $groups]]
+}
+
 set chain_file [open $stage_dir/scan_chains.txt w]
 foreach {port range} $SCAN_CHAINS {
     if {![dict exists $domains $port]} { continue }
@@ -84,7 +96,7 @@ foreach {port range} $SCAN_CHAINS {
             set out  [lsort -integer -increasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
             set back [lsort -integer -decreasing -index 2 [lrange $column $half end]]
         }
-        lappend orders [lmap entry [concat $out $back] {lindex $entry 0}]
+        lappend orders [group_by_clock [lmap entry [concat $out $back] {lindex $entry 0}]]
     }
 
     # Start and end each chain on the flops nearest its scan_in and scan_out pins, because
