@@ -20,6 +20,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The top runs the scan outputs to its north edge on M7 over a partition, up to about 260 um with
+# no row for a repeater, so their drivers are sized for that wire here.
+set_load 40 [get_ports scan_out*]
+
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
