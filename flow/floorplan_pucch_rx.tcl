@@ -96,7 +96,13 @@ proc ports_matching {patterns} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
+            if {[regexp {^(\w+):(\d+)-(\d+)$} $pattern -> bus first last]} {
+                set matched [expr {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit] && $base eq $bus
+                    && $bit >= $first && $bit <= $last}]
+            } else {
+                set matched [string match $pattern $name]
+            }
+            if {$matched} {
                 lappend names $name
                 break
             }
@@ -136,31 +142,32 @@ set ports [ports_matching $PIN_GROUPS_EAST]
 set_io_pin_constraint -pin_names $ports -region right:$band_low-$band_high
 set_io_pin_constraint -pin_names $ports -group -order
 
-# Put the clocks over the centre channel and spread the rest along the north edge
-set channel_x [expr {$ring_x + $part_width + ($east_x - $ring_x - $part_width) / 2.0}]
+# Put the top's own scan ports on the east edge of the band too. Their chains run through the
+# band's logic, so ends at the north edge left a functional output path across a partition.
+set band_scan_ports {}
+lassign $BAND_SCAN_CHAINS first_chain last_chain
+for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+    lappend band_scan_ports [format $SCAN_PORTS_IN $chain] [format $SCAN_PORTS_OUT $chain]
+}
+set_io_pin_constraint -pin_names $band_scan_ports -region right:$band_low-$band_high
+
+# Bring the clocks in on the west edge at the band's middle, so that the trunk runs along the
+# band's rows to the partitions' clock pins and can be buffered on the way
+set clock_y $band_middle
 set step 2.0
 foreach clock $CLOCK_PORTS {
-    place_pin -pin_name $clock -layer [lindex $IO_PLACER_V 0] -location [list $channel_x $die_height] -force_to_die_boundary
-    set channel_x [expr {$channel_x + $step}]
+    place_pin -pin_name $clock -layer [lindex $IO_PLACER_H 0] -location [list 0 $clock_y] -force_to_die_boundary
+    set clock_y [expr {$clock_y + $step}]
 }
-set counts {}
-set total 0
-foreach group $PIN_GROUPS_NORTH {
+# Spread the rest along the north edge, each group over its span of the die's width. The
+# partitions' scan ports stand over their own column, so that their wires run straight down.
+foreach {span group} $PIN_GROUPS_NORTH {
+    lassign $span low high
     set ports [ports_matching $group]
-    foreach clock $CLOCK_PORTS { set ports [lsearch -all -inline -not -exact $ports $clock] }
-    lappend counts [llength $ports]
-    incr total [llength $ports]
-}
-set start 2.0
-set length [expr {$die_width - 4.0}]
-foreach group $PIN_GROUPS_NORTH count $counts {
-    if {$count == 0} { continue }
-    set end [expr {$start + $length * $count / double($total)}]
-    set ports [ports_matching $group]
-    foreach clock $CLOCK_PORTS { set ports [lsearch -all -inline -not -exact $ports $clock] }
-    set_io_pin_constraint -pin_names $ports -region top:$start-$end
+    foreach port [concat $CLOCK_PORTS $band_scan_ports] { set ports [lsearch -all -inline -not -exact $ports $port] }
+    if {[llength $ports] == 0} { continue }
+    set_io_pin_constraint -pin_names $ports -region top:[expr {$low * $die_width}]-[expr {$high * $die_width}]
     set_io_pin_constraint -pin_names $ports -group -order
-    set start $end
 }
 
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -exclude bottom:*
