@@ -167,8 +167,8 @@ routed-image-%: $(LAYOUT_BUILD)/%/final/final.odb flow/image.tcl
 	IMAGE_DEF=$(LAYOUT_BUILD)/$*/final/final.def IMAGE_RESOLUTION=$(if $(filter pucch_rx,$*),0.5,0.25) \
 	IMAGE_FILE=doc/images/$*_routed.png $(LAYOUT_VIEWER) -no_splash -exit flow/image.tcl
 
-# Hold each checkpoint of a level to the margin table
+# Hold each checkpoint of a level to the margin table, as the run named by RUN_<level>
 margins-%: $(LAYOUT_BUILD)/%/place/reports/timing.rpt
-	python3 scripts/check_margins.py --level $* --build $(LAYOUT_BUILD)/$*
+	python3 scripts/check_margins.py --level $* --build $(LAYOUT_BUILD)/$* --run "$(RUN_$*)"
 
 

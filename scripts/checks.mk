@@ -66,5 +66,18 @@ reset-x-bad:
 		> $(BUILD)/pucch_carrier/checks/reset_x_bad.log 2>&1 && status=0 || status=$$?; \
 	$(call expect_failure,$(BUILD)/pucch_carrier/checks/reset_x_bad.log,tests/reset/no_done_slot_reset/expected_failures.txt)
 
+# margin table on a route that lost 40 ps, then with no run named
+MARGINS_BAD_CASE := tests/margins/bad_route
+MARGINS_BAD_LOG := $(BUILD)/pucch_rx/checks/margins_bad.log
+
+margins-bad:
+	@echo "check: expecting the margin check to fail on $(MARGINS_BAD_CASE)"
+	@mkdir -p $(dir $(MARGINS_BAD_LOG))
+	@python3 scripts/check_margins.py --level pucch_rx --build $(MARGINS_BAD_CASE) --run bad-route \
+		> $(MARGINS_BAD_LOG) 2>&1 && status=0 || status=$$?; \
+	python3 scripts/check_margins.py --level pucch_rx --build $(MARGINS_BAD_CASE) \
+		>> $(MARGINS_BAD_LOG) 2>&1 && status=0 || true; \
+	$(call expect_failure,$(MARGINS_BAD_LOG),$(MARGINS_BAD_CASE)/expected_failures.txt)
+
 .PHONY: scan-shift-pucch_carrier scan-shift-pucch_rx scan-shift-bad reset-x-rtl reset-x-pucch_carrier \
-	reset-x-pucch_rx reset-x-bad
+	reset-x-pucch_rx reset-x-bad margins-bad
