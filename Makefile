@@ -14,6 +14,7 @@ TOP := pucch_rx
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
 # content of its inputs and not their dates.
@@ -149,7 +150,11 @@ unit:
 
 cases-check:
 	python3 tests/gen_cases.py --check
-.PHONY: unit cases-check
+
+# APB monitor on edited copies of the RTL, which must fail
+apb-bad:
+	BUILD_DIR=$(BUILD)/apb_bad sh tests/apb/run_bad_slave.sh
+.PHONY: unit cases-check apb-bad
 
 # whole sign-off: both levels to GDS, the command on each, then the project's own checks
 SIGNOFF_CORES ?= 4
@@ -175,6 +180,8 @@ signoff:
 ci-sources:
 	@echo "ci: sources, benches and mutants"
 	$(MAKE) cases-check
+	$(MAKE) margins-bad
+	$(MAKE) apb-bad
 	$(MAKE) signoff-design-carrier
 	$(MAKE) signoff-design-top
 	$(MAKE) unit
