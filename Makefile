@@ -14,6 +14,7 @@ TOP := pucch_rx
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/hold.mk
 include scripts/handoff.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
