@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/targets.mk
 include scripts/hold.mk
 include scripts/handoff.mk
+include scripts/correlation.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
 # content of its inputs and not their dates.
@@ -35,7 +36,7 @@ TOP_FILES ?= $(call design_files,design.json)
 
 # technology set-up
 $(TECH_DIR)/inputs.sha: FORCE
-	$(call stamp,flow/tech/tech.py,$(FLOW_HOME))
+	$(call stamp,flow/tech/tech.py flow/tech/rc_calibration.tsv,$(FLOW_HOME))
 
 $(TECH_DIR)/tech.mk: $(TECH_DIR)/inputs.sha
 	python3 flow/tech/tech.py --out $(TECH_DIR)
@@ -58,7 +59,7 @@ CARRIER_VIEW_LEF := $(BUILD)/$(CARRIER)/views/$(CARRIER).lef
 define synth_rules
 $(BUILD)/$(1)/$(6)/inputs.sha: FORCE
 	@test -n "$(2)" || { echo "synthesis: no RTL file list for $(1)"; exit 1; }
-	$$(call stamp,$(2) constraints/$(1).func.sdc tools/synth.tcl $(TECH_DIR)/tech.mk $(3),$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(4) $(5))
+	$$(call stamp,$(2) constraints/$(1).func.sdc tools/synth.tcl $(TECH_DIR)/tech.mk $(TECH_DIR)/rc.tcl $(3),$(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(4) $(5))
 
 $(BUILD)/$(1)/$(6)/synth.v: $(BUILD)/$(1)/$(6)/inputs.sha
 	@echo "synthesis: $(1) into $$(@D)"

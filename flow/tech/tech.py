@@ -93,6 +93,35 @@ def kit_rc(set_rc_path):
     return layers, wires
 
 
+def calibrated_rc(path, layer_names):
+    """Fitted unit values in ohm/um and fF/um, by layer and by wire kind."""
+    if not os.path.isfile(path):
+        fail(f"missing the calibration file {path}")
+    values = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "name":
+            continue
+        if len(fields) < 3:
+            fail(f"short line in {path}: {line.strip()}")
+        name = fields[0]
+        if name not in layer_names and name not in ("signal", "clock"):
+            fail(f"{path} names {name}, which is no routing layer")
+        try:
+            resistance, capacitance = float(fields[1]), float(fields[2])
+        except ValueError:
+            fail(f"unreadable values for {name} in {path}")
+        if resistance <= 0 or capacitance <= 0:
+            fail(f"{path} gives {name} a value that is not positive")
+        values[name] = (resistance, capacitance)
+    for kind in ("signal", "clock"):
+        if kind not in values:
+            fail(f"{path} has no {kind} wire")
+    return values
+
+
 def rule_resistance(rules_path, number):
     # First entry of the minimum-width table of this metal
     inside = False
@@ -143,6 +172,7 @@ def barred(cell, patterns):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--calibration", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "rc_calibration.tsv"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -154,12 +184,13 @@ def main():
     # read the kit
     print(f"tech: reading the kit in {platform}")
     kit_patterns = kit_dont_use(os.path.join(platform, "config.mk"))
-    layer_rc, wire_rc = kit_rc(os.path.join(platform, "setRC.tcl"))
+    layer_rc, _ = kit_rc(os.path.join(platform, "setRC.tcl"))
     tech_lef = os.path.join(lef_dir, "asap7_tech_1x_201209.lef")
     if not os.path.isfile(tech_lef):
         fail(f"missing {tech_lef}")
     routing = lef_layers(tech_lef)
     rules = os.path.join(platform, "rcx_patterns.rules")
+    calibration = calibrated_rc(args.calibration, [layer["name"] for layer in routing])
 
     # collect libraries by corner
     libraries = {}
@@ -201,24 +232,32 @@ def main():
             fail(f"{cell} is in no cell LEF")
     barred_cells = sorted(cell for cell in cells if barred(cell, patterns))
 
-    # per-layer resistance and capacitance
+    # per-layer resistance and capacitance, fitted where the calibration has the layer, else the kit's
     rc_lines = []
+    fitted = []
     for layer in routing:
         name = layer["name"]
-        if name in layer_rc:
+        if name in calibration:
+            resistance, capacitance = calibration[name][0] / 1000, calibration[name][1]
+            fitted.append(name)
+            rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+        elif name in layer_rc:
             resistance, capacitance = layer_rc[name]
             rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
         else:
             resistance = rule_resistance(rules, int(name[1:]))
             rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E}")
-    for via, (resistance, _) in sorted((key, value) for key, value in layer_rc.items() if key.startswith("V")):
+    vias = sorted((key, value) for key, value in layer_rc.items() if key.startswith("V"))
+    for via, (resistance, _) in vias:
         rc_lines.append(f"set_layer_rc -via {via} -resistance {resistance:.5E}")
     for kind in ("signal", "clock"):
-        resistance, capacitance = wire_rc[kind]
+        resistance, capacitance = calibration[kind][0] / 1000, calibration[kind][1]
         rc_lines.append(f"set_wire_rc -{kind} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
 
     with open(os.path.join(args.out, "rc.tcl"), "w") as handle:
-        handle.write("# Unit wire resistance (kohm/um) and capacitance (fF/um) of the kit\n")
+        handle.write("# Unit wire resistance (kohm/um) and capacitance (fF/um)\n")
+        handle.write(f"# {', '.join(fitted)} and both wire kinds from {os.path.basename(args.calibration)}, "
+                     "the other layers and the vias from the kit's setRC.tcl\n")
         handle.write("\n".join(rc_lines) + "\n")
 
     # don't-use list with reasons
@@ -266,10 +305,14 @@ def main():
     with open(os.path.join(args.out, "tech.tcl"), "w") as handle:
         for key, value in make.items():
             handle.write(f"set tech({key}) {{{value}}}\n")
+        # Via ohms for extraction, the kit's as at sign-off, whatever the estimates take
+        cut_ohms = " ".join(f"{via} {1000 * resistance:g}" for via, (resistance, _) in vias)
+        handle.write(f"set tech(CUT_RESISTANCE) {{{cut_ohms}}}\n")
         for layer in routing:
             name = layer["name"]
             handle.write(f"set tech(layer,{name}) {{{layer['direction']} {layer['pitch']} {layer['width']}}}\n")
 
+    print(f"tech: unit wire values of {', '.join(fitted)} and both wire kinds from {args.calibration}")
     print(f"tech: {len(routing)} routing layers, {len(barred_cells)} barred cells, "
           f"{len(libraries['SS'])} libraries a corner, written to {args.out}")
 
