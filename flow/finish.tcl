@@ -16,10 +16,21 @@ write_db $final_dir/final.odb
 write_def $final_dir/final.def
 write_verilog -remove_cells [concat [fill_cells] $tech(TAP_CELL)] $final_dir/final.v
 
-# Extract and time at each corner
-extract_parasitics -ext_model_file $tech(RCX_RULES)
-write_spef $final_dir/final.spef
+# Extract once with OpenRCX, as sign-off does with ASAP7's one set of rules, and time that at
+# each corner. The router's own extraction gave M2 a quarter more capacitance and dense M6 and
+# M7 wires less, so it is not used here.
+set ::env(EXTRACT_DEF) $final_dir/final.def
+set ::env(EXTRACT_SPEF) $final_dir/final.spef
+file delete -force $final_dir/final.spef
+exec {*}$::env(EXTRACT_RUN) [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+if {![file exists $final_dir/final.spef]} { error "finish: no parasitics from the extraction" }
 read_spef $final_dir/final.spef
+
+# Read the constraints again on the extracted wires, so that the port budgets count from
+# the mean clock arrival that sign-off finds, not from the one of the estimates
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 set reports $final_dir/reports
 file mkdir $reports
 set summary [open $reports/timing.rpt w]

@@ -65,7 +65,8 @@ $(LAYOUT_BUILD)/$(1)/route/$(2).odb: $(LAYOUT_BUILD)/$(1)/route/$(2).sha $(LAYOU
 	$(call layout_run,$(1),$(4),$(2),$(6))
 endef
 
-# The final stage starts from the last route stage, or from an ECO on it
+# The final stage starts from the last route stage, or from an ECO on it, and extracts in OpenROAD
+EXTRACT_RUN ?= openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 FINISH_FROM_pucch_carrier ?= 10_eco
 FINISH_FROM_pucch_rx ?= 10_eco
 MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_256x32
@@ -74,7 +75,7 @@ block_gds_pucch_rx := build/pucch_carrier/final/final.gds
 
 define layout_rules
 $(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha: FORCE $(call layout_netlist,$(1)) $(block_lefs_$(1)) $(block_libs_$(1))
-	$$(call stamp,$(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(block_lefs_$(1)) $(block_libs_$(1)) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg $(TECH_DIR)/tech.tcl)
+	$$(call stamp,$(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(block_lefs_$(1)) $(block_libs_$(1)) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl)
 
 $(LAYOUT_BUILD)/$(1)/place/1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha
 	$(call layout_run,$(1),floorplan,1_floorplan)
@@ -107,10 +108,10 @@ $(call route_stage,$(1),9_detail_route,route/8_global_route,detail_route)
 $(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK),ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK))
 
 $(LAYOUT_BUILD)/$(1)/final/final.sha: FORCE $(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).odb
-	$$(call stamp,$(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).def flow/common.tcl flow/route.tcl flow/finish.tcl flow/$(1).cfg flow/$(1).route.cfg)
+	$$(call stamp,$(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).def flow/common.tcl flow/route.tcl flow/finish.tcl flow/extract.tcl flow/$(1).cfg flow/$(1).route.cfg)
 
 $(LAYOUT_BUILD)/$(1)/final/final.odb: $(LAYOUT_BUILD)/$(1)/final/final.sha
-	$(call layout_run,$(1),finish,11_finish,FINISH_FROM=$(FINISH_FROM_$(1)))
+	$(call layout_run,$(1),finish,11_finish,FINISH_FROM=$(FINISH_FROM_$(1)) EXTRACT_RUN="$(EXTRACT_RUN)")
 
 $(LAYOUT_BUILD)/$(1)/final/final.gds: $(LAYOUT_BUILD)/$(1)/final/final.odb flow/gds.py $(block_gds_$(1))
 	python3 flow/gds.py --def $(LAYOUT_BUILD)/$(1)/final/final.def --top $(1) --tech $(KLAYOUT_TECH) \
