@@ -56,6 +56,11 @@ proc pin_centre {bterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Whether a flop's clock net comes straight from a port
+proc free_clock {inst} {
+    return [expr {[llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0}]
+}
+
 # Keep the flops of one clock gate together along a chain, in the order the chain first meets
 # each gate. A link between two gated branches meets their skew with no logic in the way, and
 # at the fast corner most such links needed hold buffers in shift.
@@ -101,9 +106,18 @@ foreach {port range} $SCAN_CHAINS {
 
     # Start and end each chain on the flops nearest its scan_in and scan_out pins, because
     # the end's output is timed as a port path in functional mode and the top's budget for the
-    # scan input counts to the first flop. Each such flop trades places with the chain's old
-    # first or last flop, so lengths stay.
+    # scan input counts to the first flop. Only flops clocked straight from the port qualify
+    # while there are any: a gated flop's clock comes later than the mean arrival that the port
+    # budgets count from. Each such flop trades places with the chain's old first or last flop,
+    # so lengths stay.
     set taken {}
+    set free_clock_flops 0
+    foreach inst $flops {
+        if {[free_clock $inst]} {
+            set free_clock_flops 1
+            break
+        }
+    }
     foreach {end port_format} [list last $SCAN_PORTS_OUT first $SCAN_PORTS_IN] {
         for {set chain 0} {$chain < $chains} {incr chain} {
             lassign [pin_centre [port_net [format $port_format [expr {$first_chain + $chain}]]]] pin_x pin_y
@@ -112,7 +126,8 @@ foreach {port range} $SCAN_CHAINS {
             for {set other 0} {$other < $chains} {incr other} {
                 set position 0
                 foreach inst [lindex $orders $other] {
-                    if {[dict exists $taken $inst] || [string match $SCAN_SYNC_FIRST_STAGE [$inst getName]]} {
+                    if {[dict exists $taken $inst] || [string match $SCAN_SYNC_FIRST_STAGE [$inst getName]]
+                        || ($free_clock_flops && ![free_clock $inst])} {
                         incr position
                         continue
                     }
