@@ -18,8 +18,8 @@ if {[info exists ::env(ROUTE_ECO_HOOK)] && $::env(ROUTE_ECO_HOOK) ne ""} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin 0
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+    repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin $ECO_SETUP_MARGIN
     detailed_placement
     global_route -end_incremental
     filler_placement [fill_cells]
