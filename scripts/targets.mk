@@ -65,9 +65,12 @@ $(foreach level,$(TARGET_PARTITION) $(TARGET_TOP),$(eval $(call target_estimate_
 # Utilization, outline, channels and SLVT share of each level
 define target_level_rules
 targets-$(1):
+	$$(call target_run,targets_floorplan_$(1),floorplan targets of $(1) at the scan swap,\
+	LEVEL=$(1) TECH_DIR=$(TECH_DIR) TARGET_DEF=$(BUILD)/$(1)/place/3_scan_swap.def BLOCK_LEFS="$(call target_block_lefs,$(1))" \
+	$(PNR_RUN) scripts/targets.tcl)
 	$$(call target_run,targets_$(1),floorplan and SLVT targets of $(1) ($(TARGET_STAGE)),\
 	LEVEL=$(1) TECH_DIR=$(TECH_DIR) TARGET_DEF=$(call target_def,$(1)) BLOCK_LEFS="$(call target_block_lefs,$(1))" \
-	$(PNR_RUN) scripts/targets.tcl)
+	UTILIZATION_REPORT_ONLY=1 $(PNR_RUN) scripts/targets.tcl)
 .PHONY: targets-$(1)
 endef
 $(foreach level,$(TARGET_PARTITION) $(TARGET_TOP),$(eval $(call target_level_rules,$(level))))

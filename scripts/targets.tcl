@@ -75,7 +75,13 @@ if {$level eq "pucch_carrier"} {
     }
     set core [$block getCoreArea]
     set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-    target utilization_pct [format %.1f $utilization] "$CORE_UTILIZATION+-1" [expr {abs($utilization - $CORE_UTILIZATION) <= 1.0}]
+    # The target holds the synthesized, scan-inserted cells at the floorplan, which set the
+    # outline; a later stage's figure is only reported beside it
+    if {[info exists ::env(UTILIZATION_REPORT_ONLY)] && $::env(UTILIZATION_REPORT_ONLY)} {
+        puts [format "targets: utilization %.1f%% at this stage, reported beside the floorplan's target" $utilization]
+    } else {
+        target utilization_pct [format %.1f $utilization] "$CORE_UTILIZATION+-1" [expr {abs($utilization - $CORE_UTILIZATION) <= 1.0}]
+    }
 
     # Outline, within a tenth of square as the floorplan check holds it
     set die [$block getDieArea]
