@@ -36,7 +36,7 @@ TOP_FILES ?= $(call design_files,design.json)
 
 # technology set-up
 $(TECH_DIR)/inputs.sha: FORCE
-	$(call stamp,flow/tech/tech.py flow/tech/rc_calibration.tsv,$(FLOW_HOME))
+	$(call stamp,flow/tech/tech.py flow/tech/rc_calibration.tsv $(wildcard flow/tech/rc_calibration_*.tsv),$(FLOW_HOME))
 
 $(TECH_DIR)/tech.mk: $(TECH_DIR)/inputs.sha
 	python3 flow/tech/tech.py --out $(TECH_DIR)

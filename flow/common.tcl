@@ -50,6 +50,9 @@ proc read_constraints {} {
     global tech
     read_sdc $::env(SDC_FILE)
     source $::env(TECH_DIR)/rc.tcl
+    if {[file exists $::env(TECH_DIR)/rc_$::env(LEVEL).tcl]} {
+        source $::env(TECH_DIR)/rc_$::env(LEVEL).tcl
+    }
     set_dont_use $tech(DONT_USE_CELLS)
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         block_clock_latency

@@ -75,7 +75,7 @@ block_gds_pucch_rx := build/pucch_carrier/final/final.gds
 
 define layout_rules
 $(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha: FORCE $(call layout_netlist,$(1)) $(block_lefs_$(1)) $(block_libs_$(1))
-	$$(call stamp,$(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(block_lefs_$(1)) $(block_libs_$(1)) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl)
+	$$(call stamp,$(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(block_lefs_$(1)) $(block_libs_$(1)) flow/common.tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(wildcard $(TECH_DIR)/rc_$(1).tcl))
 
 $(LAYOUT_BUILD)/$(1)/place/1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/place/1_floorplan.sha
 	$(call layout_run,$(1),floorplan,1_floorplan)

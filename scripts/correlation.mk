@@ -14,7 +14,8 @@ RCX_RUN ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # unit values
 RC_CALIBRATION := flow/tech/rc_calibration.tsv
-RC_HELD ?= $(TECH_DIR)/rc.tcl
+rc_calibration = $(if $(filter pucch_rx,$(1)),flow/tech/rc_calibration_$(1).tsv,$(RC_CALIBRATION))
+rc_held = $(or $(RC_HELD),$(if $(filter pucch_rx,$(1)),$(TECH_DIR)/rc_$(1).tcl,$(TECH_DIR)/rc.tcl))
 RC_TOLERANCE ?= 5
 RC_COMMIT ?= $(shell git rev-parse --short HEAD)
 
@@ -68,16 +69,16 @@ rc-table-$(1): $(CORRELATION_DIR)/$(1)/wires.tsv $(CORRELATION_DIR)/$(1)/openrcx
 	$$(call correlation_run,rc_table_$(1),unit R and C of $(1) against extraction,\
 	python3 scripts/rc_table.py --wires $(CORRELATION_DIR)/$(1)/wires.tsv --spef $(CORRELATION_DIR)/$(1)/openrcx.spef \
 	--compare-spef $(call correlation_final,$(1)).spef --show $(RC_CALIBRATION) \
-	--hold $(RC_HELD) --tolerance $(RC_TOLERANCE))
+	--hold $(call rc_held,$(1)) --tolerance $(RC_TOLERANCE))
 
 # Write the calibration that tech.py reads, then hold it to the same extraction
 rc-calibration-$(1): $(CORRELATION_DIR)/$(1)/wires.tsv $(CORRELATION_DIR)/$(1)/openrcx.spef
 	$$(call correlation_run,rc_calibration_$(1),calibration from $(1),\
 	python3 scripts/rc_table.py --wires $(CORRELATION_DIR)/$(1)/wires.tsv --spef $(CORRELATION_DIR)/$(1)/openrcx.spef \
-	--write-calibration $(RC_CALIBRATION) --layout $(call correlation_final,$(1)).def \
+	--write-calibration $(call rc_calibration,$(1)) --layout $(call correlation_final,$(1)).def \
 	--source "the routed $(1) of commit $$(RC_COMMIT) extracted by OpenRCX with the kit's rules and via resistances" \
-	--target "make rc-calibration-$(1)" --kit $(TECH_PLATFORM_DIR)/setRC.tcl \
-	--hold $(RC_CALIBRATION) --tolerance $(RC_TOLERANCE))
+	--target "make rc-calibration-$(1)" --kit $$(TECH_PLATFORM_DIR)/setRC.tcl \
+	--hold $(call rc_calibration,$(1)) --tolerance $(RC_TOLERANCE))
 
 # The worst setup paths at SS on the global routes' estimate, and the same pairs extracted
 $(CORRELATION_DIR)/$(1)/paths/estimate.json: FORCE

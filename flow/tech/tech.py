@@ -233,32 +233,46 @@ def main():
     barred_cells = sorted(cell for cell in cells if barred(cell, patterns))
 
     # per-layer resistance and capacitance, fitted where the calibration has the layer, else the kit's
-    rc_lines = []
-    fitted = []
-    for layer in routing:
-        name = layer["name"]
-        if name in calibration:
-            resistance, capacitance = calibration[name][0] / 1000, calibration[name][1]
-            fitted.append(name)
-            rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
-        elif name in layer_rc:
-            resistance, capacitance = layer_rc[name]
-            rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
-        else:
-            resistance = rule_resistance(rules, int(name[1:]))
-            rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E}")
-    vias = sorted((key, value) for key, value in layer_rc.items() if key.startswith("V"))
-    for via, (resistance, _) in vias:
-        rc_lines.append(f"set_layer_rc -via {via} -resistance {resistance:.5E}")
-    for kind in ("signal", "clock"):
-        resistance, capacitance = calibration[kind][0] / 1000, calibration[kind][1]
-        rc_lines.append(f"set_wire_rc -{kind} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+    def rc_file(path, values, source):
+        rc_lines = []
+        fitted = []
+        for layer in routing:
+            name = layer["name"]
+            if name in values:
+                resistance, capacitance = values[name][0] / 1000, values[name][1]
+                fitted.append(name)
+                rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+            elif name in layer_rc:
+                resistance, capacitance = layer_rc[name]
+                rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+            else:
+                resistance = rule_resistance(rules, int(name[1:]))
+                rc_lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5E}")
+        vias = sorted((key, value) for key, value in layer_rc.items() if key.startswith("V"))
+        for via, (resistance, _) in vias:
+            rc_lines.append(f"set_layer_rc -via {via} -resistance {resistance:.5E}")
+        for kind in ("signal", "clock"):
+            resistance, capacitance = values[kind][0] / 1000, values[kind][1]
+            rc_lines.append(f"set_wire_rc -{kind} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+        with open(path, "w") as handle:
+            handle.write("# Unit wire resistance (kohm/um) and capacitance (fF/um)\n")
+            handle.write(f"# {', '.join(fitted)} and both wire kinds from {source}, "
+                         "the other layers and the vias from the kit's setRC.tcl\n")
+            handle.write("\n".join(rc_lines) + "\n")
+        return fitted
 
-    with open(os.path.join(args.out, "rc.tcl"), "w") as handle:
-        handle.write("# Unit wire resistance (kohm/um) and capacitance (fF/um)\n")
-        handle.write(f"# {', '.join(fitted)} and both wire kinds from {os.path.basename(args.calibration)}, "
-                     "the other layers and the vias from the kit's setRC.tcl\n")
-        handle.write("\n".join(rc_lines) + "\n")
+    fitted = rc_file(os.path.join(args.out, "rc.tcl"), calibration, os.path.basename(args.calibration))
+    vias = sorted((key, value) for key, value in layer_rc.items() if key.startswith("V"))
+
+    # A level with a calibration of its own gets rc_LEVEL.tcl, its layers over the common ones
+    base = os.path.splitext(os.path.basename(args.calibration))[0]
+    for path in sorted(glob.glob(os.path.join(os.path.dirname(args.calibration), f"{base}_*.tsv"))):
+        level = os.path.splitext(os.path.basename(path))[0][len(base) + 1:]
+        values = dict(calibration)
+        values.update(calibrated_rc(path, [layer["name"] for layer in routing]))
+        level_fitted = rc_file(os.path.join(args.out, f"rc_{level}.tcl"), values,
+                               f"{os.path.basename(path)} over {os.path.basename(args.calibration)}")
+        print(f"tech: unit wire values of {level} from {path} ({', '.join(level_fitted)})")
 
     # don't-use list with reasons
     with open(os.path.join(args.out, "dont_use.txt"), "w") as handle:
