@@ -86,7 +86,7 @@ dict for {clock kinds} $arrivals {
     set skew [expr {$high - $low}]
     puts [format "clock: %s registers (flops and SRAMs) %d pins, insertion and skew judged on these" $clock $count]
     if {$level eq $partition} {
-        target insertion_$clock $high 300
+        target insertion_$clock $high $::env(INSERTION_LIMIT)
         target skew_$clock $skew 40
     } else {
         unlimited insertion_${view}_min_$clock $low

@@ -76,7 +76,10 @@ endef
 $(foreach level,$(TARGET_PARTITION) $(TARGET_TOP),$(eval $(call target_level_rules,$(level))))
 
 # Clock insertion and skew at slow corner, the partition alone, the top with the partition's views and flat
+# the partition's insertion budget at SS, clock pin to registers (the plan's clock insertion)
+TARGET_INSERTION_PS := 340
 TARGET_CLOCK_ENV = TECH_DIR=$(TECH_DIR) CORNER=SS PARTITION_MASTER=$(TARGET_PARTITION) SCAN_ENABLE=scan_en \
+	INSERTION_LIMIT=$(TARGET_INSERTION_PS) \
 	CLOCK_TREE_BUILT=$(TARGET_TREE) PARASITICS="$(TARGET_PARASITICS)"
 TARGET_FLAT_NETLISTS = $(call target_netlist,$(TARGET_PARTITION)) $(call target_netlist,$(TARGET_TOP))
 TARGET_FLAT_SPEFS = $(call target_spef,$(TARGET_TOP)) \
