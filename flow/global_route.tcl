@@ -15,6 +15,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+widen_long_nets
 global_route -congestion_report_file [stage_path 8_global_route].congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
