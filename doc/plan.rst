@@ -140,10 +140,38 @@ whitening matrix (1,152), about 10,100 of the partition's flops are port
 registers, control, the second lane's operands and the pipelining that the
 904.2 ps period needs, which the plan did not count. The engine needs two
 18-bit complex multiply-subtract lanes to meet the round trip, where the plan
-held one. Placed, the partition holds 72,870 cells (run carrier-place-4) and
-the top's own logic 48,913 (run top-place-4), so the whole design places
-4 x 72,870 + 48,913 = 340,393 cells, about 340,000 against the 126,000 of the
-plan.
+held one.
+
+The 126,000 cells of the table above were the first estimate. The routed
+design of runs carrier-route-4 and top-route-7 holds 4 x 71,224 + 40,613 =
+325,509 cells, and these measured figures replace the estimate. The next table
+counts each routed level's cells by kind (``scripts/cell_breakdown.py`` on the
+final netlists). Synthesis folds most of the inverters behind the QN flops into
+the logic that follows, so only those left standing are counted apart.
+
+=========================================== =============== ===============
+cells of the routed level                   partition       top's own
+=========================================== =============== ===============
+flops (SDFHx1, QN only)                     18,543          5,817
+inverters behind QN flops                   7,041           2,927
+clock gates                                 107             36
+logic                                       36,759          23,038
+timing repair buffers                       3,576           6,192
+port buffers                                583             754
+clock tree                                  1,021           294
+hold buffers                                3,594           1,555
+routed                                      71,224          40,613
+synthesized and scan-inserted, at the       62,082          31,904
+floorplan
+=========================================== =============== ===============
+
+Of the partition's 18,543 flops, the bin set, the covariance accumulators and
+the whitening matrix hold 8,400. The rest are port registers, control, the
+second lane's operands and the pipelining that the 904.2 ps period needs. Hold
+buffers were 12,430 of the partition's 80,852 cells in run carrier-route-2,
+10,581 of them on scan data inputs between flops of different clock gates. With
+each chain grouped by clock gate they are 3,594 (982 on scan data inputs), and
+the routed utilization fell from 60.9% to 58.9%.
 
 The flops that a partition may hold are one set of bins, the covariance
 accumulators (about 2,000) and one whitening matrix for the lanes (64 values
@@ -386,18 +414,32 @@ edge    ports                                               pins   span, tracks 
 ======= =================================================== ====== =============== =====
 west    carriers 0 and 2                                    546    2 x 60 um,      12%
                                                                    2 x 2,188
-west    carriers 1 and 3                                    546    2 x 25 um,      30%
-                                                                   2 x 911
-east    ``soft_valid``, ``soft_last``, ``soft_data``        66     50 um, 1,823    4%
-north   APB 86, ``frame_strobe``, ``scan_en``, scan 184,    276    422.0 um,       2%
-                                                                   15,386
-        ``clk``, ``pclk``, ``rst_n``, ``presetn``
+west    carriers 1 and 3, ``clk`` and ``pclk`` at the       548    2 x 25 um,      30%
+        band's middle                                              2 x 911
+east    ``soft_valid``, ``soft_last``, ``soft_data``, the   90     50 um, 1,823    5%
+        top's own scan chains 80 to 91
+north   APB 86, ``frame_strobe``, ``scan_en``, ``rst_n``,   250    422.0 um,       2%
+        ``presetn``, the partitions' scan chains 160               15,386
 south   none                                                0
 ======= =================================================== ====== =============== =====
 
-The north signals reach the band on M7 over the north partitions. ``clk`` and
-``pclk`` enter above the centre channel, 2 um apart, and their trunks come down
-the channel.
+The north signals reach the band on M7 over the north partitions. The
+partitions' scan ports stand over their own column, so that their wires run
+straight down: chains 0 to 19 and 40 to 59 (P0 and P2) between 16% and 47% of
+the die's width, chains 20 to 39 and 60 to 79 (P1 and P3) between 69% and 99%,
+and APB, ``frame_strobe``, ``scan_en`` and the resets between 55% and 68%. No
+group stands over the centre channel or beside it, because the router took
+wires there down the channel on M3, which has 2.5 times M7's resistance. Nets
+whose pins lie more than 150 um apart north to south are routed with double
+width and spacing on M7, which keeps the slew at their far ends under the
+limit. A
+partition drives its scan outputs for that wire, about 260 um of M7 with no row
+for a repeater, so its constraints give those ports a load of 40 fF. The top's
+own chains run through the band's logic and start and end on the east edge of
+the band, so that no functional path from a chain's last flop crosses a
+partition. ``clk`` and ``pclk`` enter the west edge at the band's middle, 2 um
+apart, and their trunk runs east along the band's rows, where it can be
+buffered, to the partitions' clock pins.
 
 Routing layers and power
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,13 +462,47 @@ M7                                                                        straps
                                                                           the partition pins
 M8, M9                                                                    straps 1.6 um
                                                                           wide, each rail
-                                                                          every 25 um
+                                                                          every 12.5 um
 =========== ============================================================= ================
 
 The top's supplies are fed at M9 points on a 50 um grid for each rail, which
 stands for the SoC's connections. The via arrays between M6 and M7 and between
 M8 and M9 use wider cut pitches than the grid generator's default, to keep the
 via spacing rules.
+
+Wire values before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until detailed routing, every stage prices a wire by the unit resistance and
+capacitance of its layer. These are fitted to OpenRCX, the extraction that
+sign-off times with, on a routed partition (record "Unit wire values against
+extraction", run rc-correlation-1), and must lie within 5% of it on every layer
+that carries signal.
+
+======= ============== ============== ============== ==============
+layer   R, ohm/um      kit's R        C, fF/um       kit's C
+======= ============== ============== ============== ==============
+M2      29.72          46.23          0.1576         0.1845
+M3      31.29          36.33          0.1493         0.1540
+M4      18.01          20.31          0.1528         0.1894
+M5      18.99          19.30          0.1623         0.1716
+M6      11.88          11.86          0.1565         0.1761
+M7      12.53 (kit)    12.53          0.147 (kit)    0.147
+signal  46.71          32.32          0.1545         0.1733
+clock   48.98          51.40          0.1313         0.1445
+======= ============== ============== ============== ==============
+
+The fitted values lie below the kit's on the lower layers' resistance and on
+every layer's capacitance. The extraction prices a wire of minimum width at
+the rules' value and each via at the kit's via resistance, while the kit's
+values fold via and pin-access resistance into the lower layers, which the
+global-route estimate would count twice because it adds the vias itself. The
+kit's capacitance is a mean over denser designs, and this partition routes
+with a quarter of its global-route capacity in use, so fewer neighbours couple
+to each wire. The signal value lies above the kit's because it carries the
+vias of the partition's many short nets. M7 carries no partition wire and
+keeps the kit's values. The final stage extracts with OpenRCX, as sign-off
+does.
 
 Budgets
 -------
@@ -574,19 +650,24 @@ offset remains, at most 30 ps, comes out of the margins above.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's clock pin is at the centre of its band edge, so on the
-outline of run carrier-place-4 its farthest register is about
-101 + 202 = 303 um away. The partition's tree needs about four levels of BUFx12 to reach its registers. At
-the slow corner a BUFx12 driving 46 fF from a 40 ps slew takes about 60 ps
-(slow-corner Liberty), and 303 um of clock wire, buffered every 60 um, adds
-about 60 ps at the clock wire's 51 ohm/um and 0.14 fF/um. That gives
-4 x 60 + 60 = 300 ps, which is the target. The top's clock root is at the
-centre of the band, and its trunks come down the centre channel.
+The partition's clock pin is at the centre of its band edge, so its farthest
+register is about 101 + 202 = 303 um away. Four levels of BUFx12 at about
+60 ps each (slow-corner Liberty) and 303 um of clock wire buffered every 60 um
+at the clock wire's 49 ohm/um and 0.13 fF/um (Wire values before routing) give
+about 300 ps. The 107 clock gates add to that. The tree reaches them after
+about 200 ps, and a gated branch then needs two or three levels more, so the
+tree balances its free branches to the gated ones. The partition's budget is
+therefore 340 ps.
+
+The top's clocks enter on the west edge at the band's middle, and the trunk
+runs east along the band's rows, where the tree builder can buffer it, to the
+partitions' clock pins. The top's own registers are balanced to the latency
+that the partition's timing views give behind those pins.
 
 ============================================= ========================================
 target                                        value
 ============================================= ========================================
-partition insertion, clock pin to registers   at most 300 ps at SS
+partition insertion, clock pin to registers   at most 340 ps at SS
 partition skew                                at most 40 ps
 top insertion to its own registers            partition pin arrival + partition
                                               insertion, within 30 ps
@@ -594,15 +675,17 @@ registers on port paths                       within 30 ps of the level's mean
 clock-pin slew                                at most 60 ps at typical
 ============================================= ========================================
 
-The routed partition of run carrier-route-2 misses the insertion target. Its
-registers are reached in 325 to 355 ps at SS, with 29.7 ps of skew, and the
-582 registers on port paths lie within 11 ps of the mean (``make
-clock-tree-pucch_carrier``). The tree has seven levels, not four, and its 107
-clock gates are reached after about 240 ps, so the free branches are delayed
-to meet the gated ones. The top's tree reaches the partition pins in 265 to
-267 ps and its own registers in 585 to 610 ps, which the partitions' 285 to
-330 ps of insertion balance. Flat, every register of the die is reached in 569
-to 610 ps (41 ps of skew).
+The routed partition of run carrier-route-4 reaches its registers in 303 to
+328 ps at SS, with 24.4 ps of skew, and its 579 registers on port paths lie
+within 11.1 ps of the mean (``make clock-tree-pucch_carrier``). The top's tree
+of run top-route-7 reaches the partition pins in 226 to 234 ps and its own
+registers in 512 to 549 ps (37.4 ps of skew), and flat, every register of the
+die is reached in 512 to 549 ps. In run top-route-2, with the clocks over the
+centre channel and their trunk down its cell-free length, the partition pins
+were reached in 265 to 267 ps and the top's registers in 585 to 610 ps. The
+shorter trunk takes about 40 ps from the latency of each partition pin and
+60 ps from the top's registers, and with the 5% derate on each side of a path
+between the top and a partition that gives back 4 to 6 ps of OCV.
 
 The logic budget has no term for skew, so any skew between a launching and a
 capturing register shows directly as slack after the clock tree. The 40 ps

@@ -134,3 +134,27 @@ Not checked
 - The top, which had no routed layout here.
 - Hold paths and the shift mode.
 - A sign-off run of either layout.
+
+Third full pass
+---------------
+
+``make path-correlation-pucch_carrier`` and ``make path-correlation-pucch_rx`` compared the
+global-route estimate of each released layout with its final OpenRCX extraction (runs
+carrier-route-4 and top-route-7, each level with the wire values it was built with).
+
+=================  ==========  ==========================  ================================
+level              within 10%  paths whose cells the ECO   worst
+                               kept, p1 to p99 (%)
+=================  ==========  ==========================  ================================
+carrier-route-4    999         -1.1 to +4.9 (920 paths)    +10.0%, grid_data[70] from its port
+top-route-7        966         -13.9 to +7.9 (978 paths)   -22.3%, scan_in[70] to u_carrier3
+=================  ==========  ==========================  ================================
+
+The partition's one path beyond 10% (+10.0%) starts at an input port, where the estimate gave the
+first wire 12.2 fF against the extraction's 6.1 fF. At the top, the 34 paths beyond 10%
+are estimated too fast, and each runs on a long wire: the scan inputs of the partitions down 212 um
+of M7, and the grid streams of carriers 1 and 3 along 110 to 130 um of dense M4 and M6 in the band.
+On the M7 nets the estimate priced the double-width rule at half the resistance (1,670 against
+2,876 ohm on ``scan_in[70]``'s net), while the extraction found the minimum width's resistance,
+and on the grid streams the detailed router moved wire from M6 to M4 or M2. The top misses the
+requirement, and the pending list holds it (``path_correlation``).

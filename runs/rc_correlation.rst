@@ -202,3 +202,33 @@ Not checked
 
 - M7, and any layer of the top, against a routed top.
 - Synthesis with the calibrated values, and a sign-off run of a layout built with them.
+
+Third full pass
+---------------
+
+``make rc-table-pucch_carrier`` and ``make rc-table-pucch_rx`` held the values that each level
+was built with to OpenRCX on the released layouts of the third pass (runs carrier-route-4 and
+top-route-7). Resistance is in ohm/um, capacitance in fF/um, and the error is that of the flow's
+value over the extracted one.
+
+=======  ==========================================  ==========================================
+layer    carrier-route-4 (values of rc-correlation-1)   top-route-7 (values fitted on top-route-6)
+=======  ==========================================  ==========================================
+M2       R -0.0%, C -2.3%                            R +0.0%, C -2.5%
+M3       R +0.0%, C +1.3%                            R -0.0%, C +8.2% (miss)
+M4       R -0.0%, C -2.9%                            R +0.0%, C +2.1%
+M5       R +0.0%, C +6.1% (miss)                     R -0.0%, C -4.9%
+M6       R -0.0%, C +1.6%                            R +0.0%, C -2.1%
+M7       no wire                                     R -0.0%, C +21.3% (miss)
+signal   R +3.6%, C +0.8%                            R -1.6%, C +0.7%
+clock    R -0.7%, C -0.4%                            R -7.7% (miss), C -3.6%
+=======  ==========================================  ==========================================
+
+The partition's M5 capacitance moved from +4.2% on rc-correlation-2 to +6.1% here, a spread
+between layouts of the same netlist that a single fit cannot hold within 5%. On the top, the long
+north-south nets took a rule of double spacing on M7 after the fit (record "Third full pass"),
+which halved their coupling, so M7's mean capacitance fell from 0.141 to 0.116 fF/um. A fit on
+top-route-7 (``make rc-calibration-pucch_rx``) was tried in a trial top built from it: it held every
+layer within 5% but M2's capacitance (+5.2%) and the clock's resistance (+7.0%), and left one pin
+2 ps over the slew limit. That fit was not kept, and the values that top-route-7 was built with
+stand. The misses are listed in the pending list (``rc_calibration``).

@@ -27,6 +27,12 @@ top-route-1         4fbe652   pucch_rx             detail route    -70.9        
 carrier-route-2     836a319   pucch_carrier        GDS, sign-off   +5.8      0.0       +5.3  0 [4]     0     80,852 routed   24,672
 top-route-2         59f4809   pucch_rx             GDS, sign-off   -5.0      -17.9     +6.9  0 [4]     0     42,565 routed   171,804
 top-route-3         [5]       pucch_rx             GDS, IR trial   -28.9               +11.2  1 edge    0
+carrier-route-3     [6]       pucch_carrier        GDS, trial      +0.5      0.0       +11.7           0     71,224 routed   23,841
+top-route-4         301ae91   pucch_rx             GDS, trial      +0.3      0.0       +13.6           0     41,683 routed   171,655
+carrier-route-4     d085dcd   pucch_carrier        GDS, sign-off   +4.8      0.0       +7.5  3 edges   0     71,224 routed   23,837
+top-route-5         d085dcd   pucch_rx             GDS             -6.4                +13.0           0
+top-route-6         [7]       pucch_rx             GDS             -1.1                +12.3           0
+top-route-7         e061e3d   pucch_rx             GDS, sign-off   +10.1     0.0       +12.1  4 edges   0     40,613 routed   171,822
 ==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -37,6 +43,16 @@ stopped before it ended.
 [4] No gcell edge over its layers' capacity; 11 (partition) and 7 (top) edges over the reserve.
 [5] The flow of 0d3fc4e with the M8 and M9 straps every 12.5 um and a slew margin of 15% in repair;
 only its power, IR, slack and electrical checks were run.
+[6] The flow of fc7195d on the frozen RTL, with the kit's wire values and the router's own
+extraction at the final stage. top-route-4 ran on the second pass's partition views and the frozen
+RTL.
+[7] A working tree between fce2a15 and e061e3d: the long nets' rule on M4 to M7 and the north pin
+groups of 301ae91.
+
+From carrier-route-4 on, the final stage extracts with OpenRCX, as sign-off does; earlier final
+figures are on the router's own extraction. The overflow counts gcell edges one track
+over their capacity after the global route's repair; detailed routing left no violation. The top
+runs from top-route-5 on carry the RTL of 0fdf649 (the status register and the engine's entries).
 
 From the route runs on, WNS, TNS and hold are of the final stage on extracted wires (hold the
 least over SS, TT and FF), area is the design area with macros and partitions, and the commit is
@@ -44,4 +60,5 @@ that of the flow; carrier-route-2 and top-route-2 are on the RTL freeze, b79e328
 
 Each run has its record in this folder: "First synthesis of the carrier partition",
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
-"Mutation runs", "Reciprocal square root overflow", "First full pass" and "Second full pass".
+"Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
+"Third full pass", "Unit wire values against extraction" and "Path delay before and after routing".
