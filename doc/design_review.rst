@@ -185,8 +185,8 @@ closed only when that run passes on the RTL and layout that are signed off.
        and not the partitions' current.
      - none
      - No change. Sign-off draws each hardened partition's power from the
-       partition's own run, at its pins, so the top's drop includes the
-       partitions' current. The plan now says so.
+       partition's own run, at one node in the partition's centre, so the
+       top's drop includes the partitions' current. The plan now says so.
      - The top's IR report lists each partition's power, and the
        partition's worst drop plus the top's is at most 3%.
    * - R12

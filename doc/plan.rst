@@ -303,7 +303,7 @@ faces the band. The core stands 0.54 um inside the die, so that the router
 can reach the pins on the die's edge past the straps, and the 4 um ring holds
 rows for the port buffers. The centre channel holds no rows above or below the
 band: cells placed there fill its mouth with wires, and it must keep its
-tracks for the streams of carriers 1 and 3 and the clock trunks.
+tracks for the streams of carriers 1 and 3.
 
 ======================= ============================================= ==============
 quantity                arithmetic                                    result
@@ -375,8 +375,7 @@ macro pair channel            10 / 0.036 (M3) + 10 / 0.048 (M5) = 485,    about 
 
 In the centre channel, carrier 1 turns north out of the band into the west
 edge of P1 and carrier 3 turns south into P3, so each half carries one stream
-of 273 wires (``valid``, ``ready``, 256 data bits, 15 tag bits) beside the
-``clk`` and ``pclk`` trunks. In a macro pair channel, the pair's register
+of 273 wires (``valid``, ``ready``, 256 data bits, 15 tag bits). In a macro pair channel, the pair's register
 slices take the two 128-bit halves of the read and write data and the pair's
 address and controls down to the logic band. The macros block M1 to M4, so
 wires cross them on M5 and M6.
@@ -865,7 +864,7 @@ partition's current. As a lumped figure the partition's grid may have
 7 mV / 50 mA = 0.14 ohm and the top's 14 mV / 220 mA = 0.064 ohm. The drop is
 judged at the typical corner (0.70 V) with the activity of the workload run.
 The top's analysis draws each partition's power from the partition's own run,
-at its pins.
+at one node in the partition's centre.
 
 The second full pass misses this plan. A partition draws 61.0 mW, not 35, of
 which the eight SRAMs take 44.9 mW, and the whole die 266 mW. The partition's
