@@ -11,19 +11,16 @@ HANDOFF_MODES := func shift
 # when the Makefile is read. Set it empty to gather what the build folder already holds.
 HANDOFF_BUILDS ?= "route-$(CARRIER) views-$(CARRIER)" "route-$(TOP)"
 
-# SPEF of one corner of a level
-handoff_spef = $(BUILD)/$(1)/final/final_$(2).spef
 
 # One file: its name in the hand-off, its source and what made it
 handoff_entry = --file $(1) $(2) '$(3)'
 
-# Netlist, layout, parasitics at each corner and constraints of each mode
+# Netlist, layout, parasitics for every corner and constraints of each mode
 handoff_level = \
 	$(call handoff_entry,$(1)/$(1).v,$(BUILD)/$(1)/final/final.v,make route-$(1) (flow/finish.tcl)) \
 	$(call handoff_entry,$(1)/$(1).def,$(BUILD)/$(1)/final/final.def,make route-$(1) (flow/finish.tcl)) \
 	$(call handoff_entry,$(1)/$(1).gds,$(BUILD)/$(1)/final/final.gds,make route-$(1) (flow/gds.py)) \
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	    $(call handoff_entry,$(1)/$(1)_$(corner).spef,$(call handoff_spef,$(1),$(corner)),make route-$(1) (flow/finish.tcl))) \
+	$(call handoff_entry,$(1)/$(1).spef,$(BUILD)/$(1)/final/final.spef,make route-$(1) (flow/extract.tcl; the kit has one set of extraction rules, so this SPEF serves SS, TT and FF)) \
 	$(foreach mode,$(HANDOFF_MODES),\
 	    $(call handoff_entry,$(1)/$(1).$(mode).sdc,constraints/$(1).$(mode).sdc,committed))
 
