@@ -158,3 +158,28 @@ reached. The top met three rows and missed two: its placement foretold +40.4 ps,
 +10.1 ps reached, and its global route fell 8.4 ps short of its row. The flow's estimates changed
 with the calibrated wire values and the final stage's extraction, so ``flow/margins.tsv`` now holds
 rows built from carrier-route-4 and top-route-7, which the next pass judges.
+
+Partition sign-off
+------------------
+
+A first whole run of ``signoff/pucch_carrier.toml`` was stopped after 45 minutes, because it had
+read the pending list at its start, with rows for ``rtl`` and ``record`` that nothing failed under
+any more (``--only rtl`` of the same layout passed), and would have ended FAIL on them. The whole
+run with ``--record`` that followed, on the same layout (both modes, every corner, 68 minutes at
+``-j 6``), ended:
+
+::
+
+    PASS  lock, placement, size, structure, grid, design, lvs, equiv, parasitics, electrical,
+          slack (36 of 36), corners, crossings, macros, coverage, routing, exceptions,
+          constrained, clocks, sdc, bench (15 of 15), power, ir, gatesim (24 of 24), rtl, drc,
+          mutants, goals
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pucch_carrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+          faults, record
+
+Its figures: setup slack +2.6 ps at SS and hold slack +7.4 ps at FF, clock latency 314.5 ps with
+24.3 ps of skew and 35.3 ps of slew, registers on port paths within 11.1 ps, 60.5 mW (44.9 mW in
+the SRAMs), IR drop 0.56% on VDD and 0.61% on VSS against the partition's 1.0%, 71,224 placed
+cells and 58.9% utilization. ``runs/signoff.csv`` holds the recorded figures.
