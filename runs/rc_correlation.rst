@@ -212,7 +212,8 @@ top-route-7). Resistance is in ohm/um, capacitance in fF/um, and the error is th
 value over the extracted one.
 
 =======  ==========================================  ==========================================
-layer    carrier-route-4 (values of rc-correlation-1)   top-route-7 (values fitted on top-route-6)
+layer    carrier-route-4, values of                  top-route-7, values fitted on
+         rc-correlation-1                            top-route-6
 =======  ==========================================  ==========================================
 M2       R -0.0%, C -2.3%                            R +0.0%, C -2.5%
 M3       R +0.0%, C +1.3%                            R -0.0%, C +8.2% (miss)

@@ -8,32 +8,32 @@ global-route overflow and DRC are not measured before the clock tree and routing
 are empty at this stage. Cell counts exclude the SRAM macros and the partition instances. Runs carrier-place-1 to
 carrier-place-3 and top-place-1 to top-place-3 are at one lane, the later ones at two.
 
-==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
-run                 commit    level                stage reached   WNS ps    TNS ps    hold  overflow  DRC   cells           area um2
-==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
-carrier-synth-1     941648f   pucch_carrier        synthesis       +14 [1]                                   62,058 (L=2)    20,597
-carrier-place-1     941648f   pucch_carrier        scan stitch                                               47,740 (L=1)    18,783
-top-place-1         941648f   pucch_rx             detail place    -167.8                                    32,008
-carrier-place-2     [2]       pucch_carrier        detail place    -21.2     -38.6                           48,964          18,979
-carrier-place-3     2cf1e23   pucch_carrier        detail place    -28.4     -81.0                           61,821 placed   21,247
-top-place-2         2cf1e23   pucch_rx             detail place    -21.8                                     31,673
-top-place-3         d5ff92e   pucch_rx             detail place    -31.7     -145.6                          47,974 placed   158,716
+==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
+run                 commit    level                stage reached   WNS ps    TNS ps    hold   overflow  DRC   cells           area um2
+==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
+carrier-synth-1     941648f   pucch_carrier        synthesis       +14 [1]                                    62,058 (L=2)    20,597
+carrier-place-1     941648f   pucch_carrier        scan stitch                                                47,740 (L=1)    18,783
+top-place-1         941648f   pucch_rx             detail place    -167.8                                     32,008
+carrier-place-2     [2]       pucch_carrier        detail place    -21.2     -38.6                            48,964          18,979
+carrier-place-3     2cf1e23   pucch_carrier        detail place    -28.4     -81.0                            61,821 placed   21,247
+top-place-2         2cf1e23   pucch_rx             detail place    -21.8                                      31,673
+top-place-3         d5ff92e   pucch_rx             detail place    -31.7     -145.6                           47,974 placed   158,716
 mutants-1           d5ff92e   both                 mutants
 mutants-2           e9f83fb   both                 mutants
-carrier-place-4     0b767c1   pucch_carrier        detail place    -18.2     -36.6                           72,870 placed   22,953
-top-place-4         0b767c1   pucch_rx             detail place    -30.9     -131.2                          48,913 placed   170,762
-carrier-route-1     b7940b7   pucch_carrier        GDS [3]         -3.0      -13.7     +5.5  1 edge    0     80,076 routed   24,563
-top-route-1         4fbe652   pucch_rx             detail route    -70.9               +10.4 5,940     ~55
-carrier-route-2     836a319   pucch_carrier        GDS, sign-off   +5.8      0.0       +5.3  0 [4]     0     80,852 routed   24,672
-top-route-2         59f4809   pucch_rx             GDS, sign-off   -5.0      -17.9     +6.9  0 [4]     0     42,565 routed   171,804
+carrier-place-4     0b767c1   pucch_carrier        detail place    -18.2     -36.6                            72,870 placed   22,953
+top-place-4         0b767c1   pucch_rx             detail place    -30.9     -131.2                           48,913 placed   170,762
+carrier-route-1     b7940b7   pucch_carrier        GDS [3]         -3.0      -13.7     +5.5   1 edge    0     80,076 routed   24,563
+top-route-1         4fbe652   pucch_rx             detail route    -70.9               +10.4  5,940     ~55
+carrier-route-2     836a319   pucch_carrier        GDS, sign-off   +5.8      0.0       +5.3   0 [4]     0     80,852 routed   24,672
+top-route-2         59f4809   pucch_rx             GDS, sign-off   -5.0      -17.9     +6.9   0 [4]     0     42,565 routed   171,804
 top-route-3         [5]       pucch_rx             GDS, IR trial   -28.9               +11.2  1 edge    0
-carrier-route-3     [6]       pucch_carrier        GDS, trial      +0.5      0.0       +11.7           0     71,224 routed   23,841
-top-route-4         301ae91   pucch_rx             GDS, trial      +0.3      0.0       +13.6           0     41,683 routed   171,655
-carrier-route-4     d085dcd   pucch_carrier        GDS, sign-off   +4.8      0.0       +7.5  3 edges   0     71,224 routed   23,837
-top-route-5         d085dcd   pucch_rx             GDS             -6.4                +13.0           0
-top-route-6         [7]       pucch_rx             GDS             -1.1                +12.3           0
+carrier-route-3     [6]       pucch_carrier        GDS, trial      +0.5      0.0       +11.7            0     71,224 routed   23,841
+top-route-4         301ae91   pucch_rx             GDS, trial      +0.3      0.0       +13.6            0     41,683 routed   171,655
+carrier-route-4     d085dcd   pucch_carrier        GDS, sign-off   +4.8      0.0       +7.5   3 edges   0     71,224 routed   23,837
+top-route-5         d085dcd   pucch_rx             GDS             -6.4                +13.0            0
+top-route-6         [7]       pucch_rx             GDS             -1.1                +12.3            0
 top-route-7         e061e3d   pucch_rx             GDS, sign-off   +10.1     0.0       +12.1  4 edges   0     40,613 routed   171,822
-==================  ========  ===================  ==============  ========  ========  ====  ========  ====  ==============  =============
+==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
 [2] A working tree between e31f4da and 2cf1e23: the ingest and transform of e31f4da, the partition

@@ -183,3 +183,33 @@ Its figures: setup slack +2.6 ps at SS and hold slack +7.4 ps at FF, clock laten
 24.3 ps of skew and 35.3 ps of slew, registers on port paths within 11.1 ps, 60.5 mW (44.9 mW in
 the SRAMs), IR drop 0.56% on VDD and 0.61% on VSS against the partition's 1.0%, 71,224 placed
 cells and 58.9% utilization. ``runs/signoff.csv`` holds the recorded figures.
+
+Top sign-off
+------------
+
+The whole run of ``signoff/pucch_rx.toml`` with ``--record`` (both modes, every corner, 91
+minutes at ``-j 8``) was started once the partition's run had ended SIGNOFF PASS, so that each
+partition counts with the 60.5 mW of its own run and the levels check finds that run. It ended:
+
+::
+
+    PASS  lock, placement, size, structure, grid, design, crossings (6 of 6), equiv, coverage,
+          bench (16 of 16), parasitics, electrical, slack (36 of 36), corners, macros (15 of 15),
+          routing, power, gatesim (24 of 24), ir, lvs, rtl, mutants, exceptions, clocks (16 of
+          16), constrained, sdc, drc, levels, goals
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pucch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup slack +11.3 ps at SS and hold slack +12.1 ps at FF, clock latency 524.8 ps with 37.3 ps of skew and 41.7 ps of slew, registers on port paths within
+8.0 ps of the mean, 264.6 mW for the whole die, and IR drop
+1.59% on VDD and 1.75% on VSS against the top's 2.0%. With the partition's 0.56% and 0.61%, the
+two levels add up to 2.15% and 2.37% (``make ir-sum``), within 3% per rail. The denser M8 and M9
+mesh, first tried in top-route-3, is what brought the top within its share.
+
+The timing audit behind the clocks, sdc, constrained and exceptions checks took 86
+minutes for each mode at SS, within the 180 minutes that ``patience = 3`` allows. It times every
+port group of the top twice, before and after its own changes to the constraints, and each of those
+searches takes about two seconds on the top with the partitions' views and the unrelated ``clk``
+and ``pclk``. The top has 1,429 ports against the partition's 598, which is why its audit took
+about four times as long as the partition's. No setting of the project's shortens it, and it was
+not listed as a fault of the command, since it finished.
