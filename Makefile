@@ -158,23 +158,33 @@ apb-bad:
 	BUILD_DIR=$(BUILD)/apb_bad sh tests/apb/run_bad_slave.sh
 .PHONY: unit cases-check apb-bad
 
-# whole sign-off: both levels to GDS, the command on each, then the project's own checks
+# whole sign-off: both levels to GDS, the command on each, the project's own checks, then the
+# hand-off views. SIGNOFF_FLAGS reaches both runs of the command (--release for a release).
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final-carrier margins-$(CARRIER) margins-$(TOP) scan-shift-$(CARRIER) scan-shift-$(TOP) \
 	reset-x-rtl reset-x-$(CARRIER) reset-x-$(TOP) targets-$(CARRIER) targets-$(TOP) \
 	clock-tree-$(CARRIER) clock-tree-$(TOP) flat-timing ir-sum
 equiv-final-carrier: $(BUILD)/$(CARRIER)/final/final.odb
 	$(MAKE) equiv-carrier EQUIV_NETLIST=$(BUILD)/$(CARRIER)/final/final.v EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_final
 
+signoff_step = echo "signoff: $$(date -u +%H:%M:%S) $(1)"
 signoff:
+	@$(call signoff_step,building $(CARRIER) and its views)
 	$(MAKE) route-$(CARRIER) views-$(CARRIER)
+	@$(call signoff_step,building $(TOP))
 	$(MAKE) route-$(TOP)
 	@status=0; \
-	signoff run signoff/$(CARRIER).toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(call signoff_step,sign-off of $(CARRIER)); \
+	signoff run signoff/$(CARRIER).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_step,sign-off of $(TOP)); \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	    $(call signoff_step,$$check); $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(call signoff_step,hand-off views); \
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILDS= || status=1; \
+	$(call signoff_step,done with status $$status); \
 	exit $$status
 .PHONY: signoff equiv-final-carrier
 
