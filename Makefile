@@ -164,7 +164,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final-carrier margins-$(CARRIER) margins-$(TOP) scan-shift-$(CARRIER) scan-shift-$(TOP) \
 	reset-x-rtl reset-x-$(CARRIER) reset-x-$(TOP) targets-$(CARRIER) targets-$(TOP) \
-	clock-tree-$(CARRIER) clock-tree-$(TOP) flat-timing ir-sum
+	clock-tree-$(CARRIER) clock-tree-$(TOP) check-floorplan-$(CARRIER) check-floorplan-$(TOP) check-floorplan-bad-top flat-timing ir-sum
 equiv-final-carrier: $(BUILD)/$(CARRIER)/final/final.odb
 	$(MAKE) equiv-carrier EQUIV_NETLIST=$(BUILD)/$(CARRIER)/final/final.v EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_final
 

@@ -159,7 +159,27 @@ check-floorplan-bad: $(BAD_DEF) scripts/check_floorplan.tcl
 	done < $(BAD_CASE)/expected_failures.txt; \
 	echo "check: the bad input failed as expected"
 
-.PHONY: check-floorplan-bad
+# The same at the top: the clock and one of the top's scan ports moved off their edges must fail
+BAD_CASE_TOP := tests/cases/floorplan_bad_top
+BAD_DEF_TOP := $(LAYOUT_BUILD)/pucch_rx/place/floorplan_bad.def
+
+$(BAD_DEF_TOP): $(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.odb $(BAD_CASE_TOP)/move_pins.tcl
+	TECH_DIR=$(TECH_DIR) GOOD_DEF=$(LAYOUT_BUILD)/pucch_rx/place/6_detail_place.def BAD_DEF=$@ \
+	BLOCK_LEFS="$(block_lefs_pucch_rx)" \
+	$(PNR_RUN) $(BAD_CASE_TOP)/move_pins.tcl > $(LAYOUT_BUILD)/pucch_rx/place/logs/floorplan_bad_input.log 2>&1
+
+check-floorplan-bad-top: $(BAD_DEF_TOP) scripts/check_floorplan.tcl
+	@echo "check: expecting the floorplan check to fail on $(BAD_DEF_TOP)"
+	@LEVEL=pucch_rx TECH_DIR=$(TECH_DIR) CHECK_DEF=$(BAD_DEF_TOP) BLOCK_LEFS="$(block_lefs_pucch_rx)" \
+	$(PNR_RUN) scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/pucch_rx/place/logs/floorplan_bad.log 2>&1 \
+	&& status=0 || status=$$?; grep -E '^(FAIL|check:)' $(LAYOUT_BUILD)/pucch_rx/place/logs/floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check: the bad input passed"; exit 1; fi; \
+	while read -r expected; do \
+	    grep -q "^$$expected" $(LAYOUT_BUILD)/pucch_rx/place/logs/floorplan_bad.log || { echo "check: no '$$expected'"; exit 1; }; \
+	done < $(BAD_CASE_TOP)/expected_failures.txt; \
+	echo "check: the bad input failed as expected"
+
+.PHONY: check-floorplan-bad check-floorplan-bad-top
 
 # Pictures of the routed levels
 routed-image-%: $(LAYOUT_BUILD)/%/final/final.odb flow/image.tcl

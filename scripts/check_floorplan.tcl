@@ -297,13 +297,21 @@ if {$level eq "pucch_carrier"} {
     }
     result band_height [expr {$band <= $BAND_HEIGHT + 0.3 && $band >= 42.0 + 2 * $halo_y}] [format "%.3f um" $band]
 
-    # Pins: grid streams west, soft records east, clocks over the centre channel, the rest north
-    set rules {}
+    # Pins: clocks on the west edge within the band, the other grid streams west, the soft
+    # records and the top's own scan chains on the east edge within the band, the rest north
+    set band_scan_ports {}
+    lassign $BAND_SCAN_CHAINS first_chain last_chain
+    for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+        foreach format [list $SCAN_PORTS_IN $SCAN_PORTS_OUT] {
+            lappend band_scan_ports [string map {[ \\[ ] \\]} [format $format $chain]]
+        }
+    }
+    set rules [list $CLOCK_PORTS left $south_edge $north_edge]
     foreach {stream place} $PIN_STREAMS {
         lappend rules ${stream}_* left 0 $die_height
     }
     lappend rules $PIN_GROUPS_EAST right $south_edge $north_edge
-    lappend rules $CLOCK_PORTS top $west_edge $east_edge
+    lappend rules $band_scan_ports right $south_edge $north_edge
     lappend rules * top 0 $die_width
     check_pins $rules
 }
