@@ -158,3 +158,12 @@ On the M7 nets the estimate priced the double-width rule at half the resistance 
 2,876 ohm on ``scan_in[70]``'s net), while the extraction found the minimum width's resistance,
 and on the grid streams the detailed router moved wire from M6 to M4 or M2. The top misses the
 requirement, and the pending list holds it (``path_correlation``).
+
+Release 1.0
+-----------
+
+``make path-correlation-pucch_carrier`` and ``make path-correlation-pucch_rx`` were run again on the
+layouts of the clean-checkout runs carrier-release-1 and top-release-1, which equal those of
+carrier-route-4 and top-route-7. They matched all 1,000 pairs at each level and gave the same
+figures: 999 of 1,000 paths within 10% of extraction in the partition and 966 of 1,000 at the top,
+and each exited 2 for its misses.

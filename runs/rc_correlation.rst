@@ -233,3 +233,11 @@ top-route-7 (``make rc-calibration-pucch_rx``) was tried in a trial top built fr
 layer within 5% but M2's capacitance (+5.2%) and the clock's resistance (+7.0%), and left one pin
 2 ps over the slew limit. That fit was not kept, and the values that top-route-7 was built with
 stand. The misses are listed in the pending list (``rc_calibration``).
+
+Release 1.0
+-----------
+
+``make rc-table-pucch_carrier`` and ``make rc-table-pucch_rx`` were run again on the layouts of the
+clean-checkout runs carrier-release-1 and top-release-1, which equal those of carrier-route-4 and
+top-route-7. They gave the same misses and exited 1 for them: the partition's M5 at +6.1% in C,
+and the top's M3 at +8.2% and M7 at +21.3% in C and the clock wire at -7.7% in R.

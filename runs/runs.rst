@@ -33,6 +33,8 @@ carrier-route-4     d085dcd   pucch_carrier        GDS, sign-off   +4.8      0.0
 top-route-5         d085dcd   pucch_rx             GDS             -6.4                +13.0            0
 top-route-6         [7]       pucch_rx             GDS             -1.1                +12.3            0
 top-route-7         e061e3d   pucch_rx             GDS, sign-off   +10.1     0.0       +12.1  4 edges   0     40,613 routed   171,822
+carrier-release-1   730b060   pucch_carrier        GDS, release    +4.8      0.0       +7.5   3 edges   0     71,224 routed   23,837
+top-release-1       730b060   pucch_rx             GDS, release    +10.1     0.0       +12.1  4 edges   0     40,613 routed   171,822
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -61,4 +63,9 @@ that of the flow; carrier-route-2 and top-route-2 are on the RTL freeze, b79e328
 Each run has its record in this folder: "First synthesis of the carrier partition",
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
-"Third full pass", "Unit wire values against extraction" and "Path delay before and after routing".
+"Third full pass", "Unit wire values against extraction", "Path delay before and after routing"
+and "Release 1.0 from a clean checkout".
+
+carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
+730b060, whose commit is that of the whole repository. They rebuilt the layouts of
+carrier-route-4 and top-route-7 equal, so their figures are the same.
