@@ -304,3 +304,101 @@ closed only when that run passes on the RTL and layout that are signed off.
        port at the slow corner. Every bench run matches the model, and the
        workload run prints ``FIGURE slot_cycles 64989``, one cycle more than
        before. The soft buffer's unit testbench passes unchanged.
+
+Closing runs
+------------
+
+Each row is closed by the runs below, on the RTL and layout of release 1.0: the clean-checkout
+runs carrier-release-1 and top-release-1 (``make signoff`` at commit 730b060, listed in the table
+of runs), whose sign-off runs hold the testbench runs named in the table above, and the
+continuous-integration run of commit 0ce925b, whose RTL, testbenches and cases release 1.0 holds
+unchanged. A row that the runs do not close says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - id
+     - closed by
+     - state
+   * - R1
+     - Synthesis of ``pucch_carrier`` in carrier-release-1 (flops and cells per unit in the
+       synthesis folder's ``units.txt``) and the bench check of top-release-1, whose ``workload``
+       run matches the model bit for bit.
+     - closed
+   * - R2
+     - The bench check of top-release-1: runs ``idle_carriers`` and ``deadline``.
+     - closed
+   * - R3
+     - The bench check of top-release-1 (run ``reset_clk``) and its crossings check.
+     - closed
+   * - R4
+     - The bench check of top-release-1: run ``table_rewrite``.
+     - closed
+   * - R5
+     - The bench check of top-release-1 (run ``back_to_back``) and the four-state reset checks
+       ``reset-x-rtl``, ``reset-x-pucch_carrier`` and ``reset-x-pucch_rx`` of the same
+       ``make signoff``.
+     - closed
+   * - R6
+     - The macros check of top-release-1 and the top's floorplan check (``make
+       check-floorplan-pucch_rx``), run on top-release-1's placement after the release: every
+       macro inside the core and inside the band with its halo, upright, with no overlap. That
+       closes the first half. The floorplan check first failed there on the pin sides of the
+       clocks and the top's own scan ports, from a pin table older than their move to the band's
+       ends; with the table mended it passes. The second half is not met: the first pass of the
+       top's global route in top-release-1 leaves three gcell edges one track over capacity at or
+       in the band, and the repair's incremental route ends with one edge over. Detailed routing
+       finished with no violation, and the routing and DRC checks of top-release-1 pass. Listed
+       as ``global_route_band`` in ``signoff/pending``.
+     - open: one gcell edge over at global route
+   * - R7
+     - The timing and constraint checks of carrier-release-1 and top-release-1 with propagated
+       clocks, both modes at every corner, and the ``clock-tree-pucch_carrier`` and
+       ``clock-tree-pucch_rx`` checks of the same ``make signoff``, which hold the registers on
+       port paths within 30 ps of the level's mean arrival.
+     - closed
+   * - R8
+     - Run carrier-place-4 (placement at SS, -18.2 ps against the -45 ps target) and the setup
+       slack of carrier-release-1 at sign-off.
+     - closed
+   * - R9
+     - The bench check of top-release-1: run ``workload`` with PRBs interleaved in the list.
+     - closed
+   * - R10
+     - The ``scan-shift-pucch_carrier`` and ``scan-shift-pucch_rx`` checks of the clean-checkout
+       ``make signoff``, which shift through every chain of the routed netlists built on SDFH
+       flops and ICG clock gates. The settings check that the row names was not written: the
+       don't-use list is set in the technology set-up (``flow/tech``) and printed in each
+       synthesis command line, and no check reads it.
+     - closed by the scan check; the settings check does not exist
+   * - R11
+     - The IR check of top-release-1, which lists each partition's power, and ``ir-sum`` of the
+       same ``make signoff``.
+     - closed
+   * - R12
+     - The bench check of top-release-1: run ``full_prb``.
+     - closed
+   * - R13
+     - The bench check of top-release-1: run ``workload``, with its ``FIGURE slot_cycles``.
+     - closed
+   * - R14
+     - The bench check of top-release-1 (run ``deadline``) and the soft buffer's unit testbench
+       in the continuous-integration run of commit 0ce925b.
+     - closed
+   * - R15
+     - ``make cases-check`` in the continuous-integration run of commit 0ce925b, which regenerates
+       the cases and decides their bits back, and the bench check of top-release-1 (every run,
+       ``reset_apb`` among them).
+     - closed
+   * - R16
+     - The bench check of top-release-1: runs ``table_rewrite`` and ``idle_carriers``.
+     - closed
+   * - R17
+     - The bench check of top-release-1: run ``reset_clk``.
+     - closed
+   * - R18
+     - The timing check of top-release-1 at SS, with no failing path from a partition's status
+       port, the bench check of the same run (``workload``) and the soft buffer's unit testbench in
+       the continuous-integration run of commit 0ce925b.
+     - closed

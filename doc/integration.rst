@@ -8,9 +8,10 @@ macros. The datapath runs on ``clk`` at 1105.92 MHz (904.2 ps) and the APB slave
 100 MHz, asynchronous to ``clk``. The ports, registers and protocols are given in the PUCCH
 receiver interface, and the sizes and budgets are derived in the PUCCH receiver plan.
 
-Both levels passed the sign-off command's whole runs, in both modes at every corner (runs
-carrier-route-4 and top-route-7). Every measured figure stands in one table (Figures), and the
-project's own targets that are still missed are listed under Open items.
+Both levels passed the sign-off command's release runs (``--release``), in both modes at every
+corner, built by one ``make signoff`` from a clean checkout of release 1.0 (runs carrier-release-1
+and top-release-1). Every measured figure stands in one table (Figures), and the project's own
+targets that are still missed are listed under Open items.
 
 Hand-off
 --------
@@ -244,7 +245,11 @@ chains            clock       ports of pucch_rx           owner
                               ``scan_out[91]``
 ================  ==========  ==========================  =========================
 
-That makes 4 x 20 + 12 = 92 chains. No chain is longer than 1,000 flops. The chains are stitched
+That makes 4 x 20 + 12 = 92 chains. No chain is longer than 1,000 flops: a partition's 18,543
+scan flops lie in chains of 927 or 928, the top's 5,724 ``clk`` flops in chains 80 to 90 of 520
+or 521, and its 93 ``pclk`` flops in chain 91 (``scan_chains.txt`` of each level's placement
+folder, runs carrier-release-1 and top-release-1). At 100 MHz the longest chain shifts in
+9.28 us. The chains are stitched
 after placement by location, with the flops of one clock gate kept together, and each starts and
 ends at the flop nearest its pins among those clocked straight from the clock port. The partitions'
 scan ports are on the north edge over their own column (chains 0 to 19 and 40 to 59 over the west
@@ -260,6 +265,12 @@ The partition's core holds its eight 256x128 SRAMs in a row along the edge away 
 is about square at 56% utilization. At the RTL freeze its 11,430 um2 of cells with scan and
 11,236 um2 of macros need (11,430 + 11,236) / 0.56 = 40,475 um2 of core. With the rows and sites
 snapped and a core margin of 0.54 um on each side, the partition measures 202.18 x 202.50 um.
+
+.. image:: images/pucch_carrier_routed.png
+   :width: 300
+
+The picture shows the routed partition of run carrier-route-4, which carrier-release-1 rebuilt
+unchanged, with its eight SRAM macros in a row along the edge away from the band.
 
 The partitions stand in two rows and two columns. P0 (carrier 0) and P1 form the north row in R0,
 and P2 and P3 the south row, mirrored about the x axis, so that each partition's link edge faces the
@@ -346,6 +357,9 @@ make target                                 what it checks
 ``reset-x-rtl``, ``reset-x-LEVEL``          control outputs known after reset
 ``targets-LEVEL``                           utilization, outline, channels and SLVT share
 ``clock-tree-LEVEL``                        insertion and skew at each level and flat
+``check-floorplan-LEVEL``                   macros, partitions, band, channel, ring and pin
+                                            edges of the placed level (in ``make signoff``
+                                            after release 1.0)
 ``flat-timing``                             the top timed flat against the top with the
                                             partition's views
 ``ir-sum``                                  the two levels' IR drop added per rail
@@ -372,23 +386,25 @@ Python               3.11.7       the project's scripts
 Figures
 -------
 
-The figures come from the third full pass, which built both levels from synthesis to GDS again.
-The sign-off command's whole runs of both levels, in both modes at every corner, ended SIGNOFF
-PASS. A later pass replaces the rows of this section and nothing else.
+The figures come from release 1.0's clean-checkout runs, one ``make signoff`` on a fresh clone of
+commit 730b060 with an empty build folder (record "Release 1.0 from a clean checkout"). The
+sign-off command's runs of both levels, with ``--release``, in both modes at every corner, ended
+SIGNOFF PASS. They rebuilt the layouts of the third full pass (runs carrier-route-4 and
+top-route-7) to the same netlists, DEF and partition views, and gave the same figures. A later
+pass replaces the rows of this section and nothing else.
 
-===================  =============  ========  ========  ======================================
-run                  level          flow      RTL       note
-===================  =============  ========  ========  ======================================
-carrier-route-4      pucch_carrier  d085dcd   b79e328   the partition's RTL of the freeze,
-                                                        whole sign-off run with its record
-top-route-7          pucch_rx       e061e3d   0fdf649   on the views of carrier-route-4,
-                                                        whole sign-off run with its record
-workload at a53063c  both                     a53063c   workload run of the top-level
-                                                        testbench, with its coverage and
-                                                        mutants
-===================  =============  ========  ========  ======================================
+===================  =============  ========  ======================================================
+run                  level          commit    note
+===================  =============  ========  ======================================================
+carrier-release-1    pucch_carrier  730b060   whole sign-off run with ``--release``, the partition's
+                                              RTL of the freeze (b79e328), layout equal to
+                                              carrier-route-4
+top-release-1        pucch_rx       730b060   whole sign-off run with ``--release`` on the views of
+                                              carrier-release-1, with the testbench's workload run,
+                                              coverage and mutants; layout equal to top-route-7
+===================  =============  ========  ======================================================
 
-The top's RTL of top-route-7 registers the partitions' status outputs before the soft buffer
+The top's RTL of top-release-1 registers the partitions' status outputs before the soft buffer
 (a53063c) and keeps each slot and pivot entry of the Cholesky engine in a register of its own
 (0fdf649). An equivalence proof showed the engine's change to be the same logic.
 
@@ -406,39 +422,39 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
      - estimate
      - open item
    * - partition sign-off verdict
-     - SIGNOFF PASS, 28 checks passed, both modes at every corner
+     - SIGNOFF PASS with ``--release``, 29 checks passed, both modes at every corner
      - PASS
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - top sign-off verdict
-     - SIGNOFF PASS, 29 checks passed, both modes at every corner
+     - SIGNOFF PASS with ``--release``, 30 checks passed, both modes at every corner
      - PASS
-     - top-route-7
+     - top-release-1
      -
      -
    * - partition slack, final stage
      - setup +4.8 ps at SS (TNS 0), hold +7.5 ps at FF, the least over the corners
      - 0 or more
-     - carrier-route-4
+     - carrier-release-1
      - S
      -
    * - partition slack, sign-off slack check
      - setup +2.6 ps, hold +7.4 ps
      - 0 or more
-     - carrier-route-4
+     - carrier-release-1
      - S
      -
    * - top slack, final stage
      - setup +10.1 ps at SS (TNS 0), hold +12.1 ps
      - 0 or more
-     - top-route-7
+     - top-release-1
      - S, P
      -
    * - top slack, sign-off slack check
      - setup +11.3 ps, hold +12.1 ps
      - 0 or more
-     - top-route-7
+     - top-release-1
      - S, P
      -
    * - flat slack of the die in ``func``
@@ -469,31 +485,31 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - partition ``clk`` insertion at SS, skew
      - 303 to 328 ps, 24.4 ps
      - at most 340 ps and 40 ps
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - partition registers on port paths
      - 579 registers, within 11.1 ps of the mean
      - within 30 ps
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - top ``clk`` tree to the partition clock pins
      - 226 to 234 ps
      -
-     - top-route-7
+     - top-release-1
      -
      -
    * - top ``clk`` insertion to its own registers, skew
      - 512 to 549 ps, 37.4 ps
      - pin arrival plus partition insertion, within 30 ps
-     - top-route-7
+     - top-release-1
      -
      -
    * - top ``pclk`` insertion
      - 355 to 370 ps
      -
-     - top-route-7
+     - top-release-1
      -
      -
    * - flat ``clk`` insertion to every register of the die
@@ -505,31 +521,31 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - top registers on paths to and from the partition pins
      - within 11.5 ps of the mean
      - within 30 ps
-     - top-route-7
+     - top-release-1
      -
      -
    * - die outline
      - 422.44 x 463.05 um (195,610 um2)
      - at most 195,620 um2
-     - top-route-7
+     - top-release-1
      -
      -
    * - partition outline
      - 202.18 x 202.50 um (40,941 um2)
      - at most 40,950 um2
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - centre channel and band, measured
      - 9.984 um, 49.944 um
      - channel at most 10 um
-     - top-route-7
+     - top-release-1
      -
      -
    * - partition utilization
      - 56.5% at the floorplan, 58.9% routed
      - 56% at the floorplan, within 1 point
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - cells, fill and taps left out
@@ -586,31 +602,31 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - partition final netlist against the RTL
      - equal
      - equal
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - partition power at the workload (mW)
      - 60.5, of which the eight SRAMs 44.9
      -
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - partition IR drop
      - 0.56% on VDD, 0.61% on VSS
      - 1.0% a rail
-     - carrier-route-4
+     - carrier-release-1
      -
      -
    * - top power at the workload (mW)
      - 264.6 for the whole die, each partition at the 60.5 of its own run
      -
-     - top-route-7
+     - top-release-1
      - P
      -
    * - top IR drop
      - 1.59% on VDD, 1.75% on VSS
      - 2.0% a rail
-     - top-route-7
+     - top-release-1
      - P
      -
    * - two levels' IR drop added
@@ -622,25 +638,25 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - slot cleared after its last element
      - 64,989 cycles
      - at most 80,000 cycles
-     - workload at a53063c
+     - top-release-1
      -
      -
    * - whitening round trip
      - 257 cycles
      - at most 280 cycles
-     - workload at a53063c
+     - top-release-1
      -
      -
    * - RTL coverage
      - lines 98.4%, branches 96.3%
      - 90% each
-     - workload at a53063c
+     - top-release-1
      -
      -
    * - mutants caught at the top
      - 96.7% over all modules, 80% in control logic
      - 85%, 70%
-     - top-route-7
+     - top-release-1
      -
      -
 
@@ -667,8 +683,8 @@ fell from 60.9% to 58.9% with them.
 Open items
 ----------
 
-Every item but the release stands in ``signoff/pending``, and those with a figure also have a row
-above.
+Every item stands in ``signoff/pending``, and those with a figure also have a row above. None of
+them is a check of the sign-off command, and none kept either level from SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +696,8 @@ above.
      - The rows that the third pass was judged on came from earlier builds (carrier-route-1 and
        top-route-2). The flow's estimates moved with the calibrated wire values and the final
        stage's OpenRCX extraction, so the table now holds rows built from carrier-route-4 and
-       top-route-7. The next pass judges them.
+       top-route-7. The release runs rebuilt those layouts unchanged, so they do not judge the
+       rows; the next pass that changes a layout does.
    * - ``rc_calibration``
      - The partition's M5 capacitance varies between layouts of the same netlist by more than one
        fit can hold within 5%. At the top, the long north-south nets took double spacing on M7
@@ -694,6 +711,11 @@ above.
        their extracted resistance, and the detailed router moved stream wires from M6 to M4 or M2.
        The partition's one path beyond, at +10.0%, starts at an input port. ``make
        path-correlation-pucch_carrier`` and ``make path-correlation-pucch_rx`` give the figures.
-   * - release
-     - Not run. The sign-off command's release run (``--release``) passes only with nothing open,
-       so it follows the whole runs and the items above.
+   * - ``global_route_band``
+     - Review finding R6 asks for a global route of the top with no overflow in the band. The
+       first pass of the top's global route leaves four gcell edges one track over capacity,
+       three of them at or in the band (two at (236, 206) um on its south edge, one at
+       (130, 247) um), and one at (317, 256) um on a clock leaf net; after the repair's
+       incremental route one edge is over. Detailed routing left no violation, and the routing
+       and DRC checks pass (run top-release-1). The next step is more room for the band's wires
+       at those points, judged at global route.
