@@ -1,6 +1,6 @@
 # Tool commands
 
-THREADS ?= 4
+THREADS ?= 8
 
 # synthesis
 SYNTH_TOOL := gatesyn
@@ -15,6 +15,7 @@ PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 ROUTE_ECO_HOOK := tools/hooks/route_eco.tcl
 CTS_LIMITS_HOOK := tools/hooks/cts_limits.tcl
+NET_LAYERS_HOOK := tools/hooks/net_layers.tcl
 
 # simulation
 SIM_TOOL := poppy

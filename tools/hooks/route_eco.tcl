@@ -1,6 +1,7 @@
 # Routed timing repair with the router's own rounds
 
-repair_routed_timing -rounds 3 -all_gains -setup_margin $ECO_SETUP_MARGIN -hold_margin $HOLD_MARGIN \
+repair_routed_timing -rounds 3 -all_gains -setup_margin $::eco_setup_margin -hold_margin $HOLD_MARGIN \
     -extract_args [list -ext_model_file $tech(RCX_RULES)] \
     -route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
-puts "eco: [finish_route] router markers left"
+set ::eco_markers [finish_route]
+puts "eco: $::eco_markers router markers left"
