@@ -17,33 +17,25 @@ write_def $final_dir/final.def
 write_verilog -remove_cells [concat [fill_cells] $tech(TAP_CELL)] $final_dir/final.v
 
 # Extract once with OpenRCX, as sign-off does with ASAP7's one set of rules, and time that at
-# each corner. The router's own extraction gave M2 a quarter more capacitance and dense M6 and
-# M7 wires less, so it is not used here.
+# each corner in a session of its own with OpenSTA, as sign-off does. The router's own
+# extraction gave M2 a quarter more capacitance and dense M6 and M7 wires less, and its timer
+# with several corners loaded counts the port budgets from another mean clock arrival.
 set ::env(EXTRACT_DEF) $final_dir/final.def
 set ::env(EXTRACT_SPEF) $final_dir/final.spef
 file delete -force $final_dir/final.spef
 exec {*}$::env(EXTRACT_RUN) [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 if {![file exists $final_dir/final.spef]} { error "finish: no parasitics from the extraction" }
-read_spef $final_dir/final.spef
-
-# Read the constraints again on the extracted wires, so that the port budgets count from
-# the mean clock arrival that sign-off finds, not from the one of the estimates
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 set reports $final_dir/reports
+file delete -force $reports
 file mkdir $reports
+set ::env(JUDGE_REPORTS) $reports
+judge_corners $final_dir/final.def $final_dir/final.spef
 set summary [open $reports/timing.rpt w]
 foreach corner {ss tt ff} {
-    set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
-    set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
+    lassign [dict get $::judged $corner] setup hold
     puts $summary [format "%s setup_ps %.1f hold_ps %.1f" $corner $setup $hold]
     puts [format "finish: %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
 }
-puts $summary [format "tns_ps %.1f" [sta::total_negative_slack -max]]
 close $summary
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/drv.rpt
-report_clock_skew -digits 1 > $reports/clock_skew.rpt
 report_design_area

@@ -1,6 +1,7 @@
 # Shared steps of the stages from the clock tree on
 
-source [file dirname [info script]]/$level.route.cfg
+set route_dir [file dirname [info script]]
+source $route_dir/$level.route.cfg
 
 # Leave the scan enable free, so that repair sees the shift paths as well as the functional ones
 proc free_scan_enable {} {
@@ -20,15 +21,16 @@ proc fill_cells {} {
 }
 
 # Give signal nets whose pins lie more than LONG_WIRE_SPAN apart north to south a rule of double
-# width and spacing. At the top such nets cross a partition, where no repeater can stand, and
-# at the kit's minimum width and pitch their far ends broke the slew limit on OpenRCX's wires.
-proc widen_long_nets {} {
+# spacing. At the top such nets cross a partition, where no repeater can stand, and at the kit's
+# minimum pitch their far ends broke the slew limit on OpenRCX's wires. The width stays the
+# minimum, because OpenRCX prices a wider wire like a narrow one and the kit allows no double width.
+proc space_long_nets {} {
     global LONG_WIRE_SPAN LONG_WIRE_LAYERS
     if {![info exists LONG_WIRE_SPAN]} { return }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    create_ndr -name long_wire -width [list $LONG_WIRE_LAYERS *2] -spacing [list $LONG_WIRE_LAYERS *2]
-    set widened 0
+    create_ndr -name long_wire -spacing [list $LONG_WIRE_LAYERS *2]
+    set spaced 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
         set low {}
@@ -46,7 +48,79 @@ proc widen_long_nets {} {
         }
         if {$low eq "" || ($high - $low) < $LONG_WIRE_SPAN * $dbu} { continue }
         assign_ndr -ndr long_wire -net [$net getName]
-        incr widened
+        incr spaced
     }
-    puts "route: $widened nets over $LONG_WIRE_SPAN um north to south take double width and spacing"
+    puts "route: $spaced nets over $LONG_WIRE_SPAN um north to south take double spacing"
+}
+
+# Collect the nets of each grid stream that a partition takes from the band: from the partition's
+# pins back through the top's buffers to the port
+proc stream_nets {} {
+    global PARTITION_MASTER STREAM_PARTITIONS STREAM_PINS
+    set nets {}
+    foreach pattern $STREAM_PARTITIONS {
+        foreach inst [find_instances $PARTITION_MASTER $pattern] {
+            foreach iterm [$inst getITerms] {
+                if {![string match $STREAM_PINS [[$iterm getMTerm] getName]]} { continue }
+                set net [$iterm getNet]
+                while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+                    lappend nets $net
+                    set driver NULL
+                    foreach candidate [$net getITerms] {
+                        if {[$candidate isOutputSignal]} { set driver $candidate }
+                    }
+                    if {$driver eq "NULL"} { break }
+                    set cell [$driver getInst]
+                    if {![string match BUF* [[$cell getMaster] getName]]} { break }
+                    set net NULL
+                    foreach input [$cell getITerms] {
+                        if {[$input isInputSignal]} { set net [$input getNet] }
+                    }
+                }
+            }
+        }
+    }
+    return [lmap net $nets { $net getName }]
+}
+
+# Setup at SS and the least hold over SS, TT and FF of an extracted layout, each corner timed in
+# a session of its own as sign-off times it, the three side by side
+proc judge_corners {def spef} {
+    set ::env(JUDGE_DEF) $def
+    set ::env(JUDGE_SPEF) $spef
+    foreach corner {SLOW TYPICAL FAST} {
+        set ::env(JUDGE_CORNER) $corner
+        set sessions($corner) [open "|$::env(EXTRACT_RUN) $::route_dir/judge.tcl 2>@ stderr" r]
+    }
+    set setup ""
+    set hold ""
+    foreach corner {SLOW TYPICAL FAST} {
+        set output [read $sessions($corner)]
+        if {[catch {close $sessions($corner)} message]} { error "timing session at $corner: $message" }
+        if {![regexp {judge: (\w+) setup (-?[\d.]+) ps, hold (-?[\d.]+) ps} $output -> suffix corner_setup corner_hold]} {
+            error "no timing from the session at $corner: [string range $output end-300 end]"
+        }
+        puts "judge: $suffix setup $corner_setup ps, hold $corner_hold ps"
+        if {$corner eq "SLOW"} { set setup $corner_setup }
+        if {$hold eq "" || $corner_hold < $hold} { set hold $corner_hold }
+        dict set ::judged $suffix [list $corner_setup $corner_hold]
+    }
+    return [list $setup $hold]
+}
+
+# Route the clock nets into the partitions' clock pins at the default spacing. The tree gives its
+# upper levels double spacing, and beside a partition's clock pin, where the partition leaves two
+# vertical tracks, such a net took three.
+proc plain_partition_clock_nets {} {
+    global PARTITION_MASTER
+    if {![info exists PARTITION_MASTER]} { return }
+    set cleared 0
+    foreach inst [find_instances $PARTITION_MASTER] {
+        set net [[$inst findITerm clk] getNet]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "route: $cleared clock nets into the partitions at the default spacing"
 }

@@ -1,7 +1,7 @@
 # Layout stages through placement
 
 LAYOUT_LEVELS := pucch_carrier pucch_rx
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_VIEWER ?= openroad
 
 # Rewrite a stamp only when the hash of its inputs changes
@@ -103,12 +103,12 @@ $(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib: $(LAYOUT_BUILD)/$(1)/final/final.odb flo
 
 # Route stages
 $(call route_stage,$(1),7_cts,place/6_detail_place,cts,$(CTS_LIMITS_HOOK),CTS_LIMITS_HOOK=$(CTS_LIMITS_HOOK))
-$(call route_stage,$(1),8_global_route,route/7_cts,global_route)
+$(call route_stage,$(1),8_global_route,route/7_cts,global_route,$(NET_LAYERS_HOOK),NET_LAYERS_HOOK=$(NET_LAYERS_HOOK))
 $(call route_stage,$(1),9_detail_route,route/8_global_route,detail_route)
-$(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK),ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK))
+$(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK) flow/extract.tcl flow/judge.tcl,ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK) EXTRACT_RUN="$(EXTRACT_RUN)")
 
 $(LAYOUT_BUILD)/$(1)/final/final.sha: FORCE $(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).odb
-	$$(call stamp,$(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).def flow/common.tcl flow/route.tcl flow/finish.tcl flow/extract.tcl flow/$(1).cfg flow/$(1).route.cfg)
+	$$(call stamp,$(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).def flow/common.tcl flow/route.tcl flow/finish.tcl flow/extract.tcl flow/judge.tcl flow/$(1).cfg flow/$(1).route.cfg)
 
 $(LAYOUT_BUILD)/$(1)/final/final.odb: $(LAYOUT_BUILD)/$(1)/final/final.sha
 	$(call layout_run,$(1),finish,11_finish,FINISH_FROM=$(FINISH_FROM_$(1)) EXTRACT_RUN="$(EXTRACT_RUN)")
