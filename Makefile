@@ -17,6 +17,7 @@ include scripts/targets.mk
 include scripts/hold.mk
 include scripts/handoff.mk
 include scripts/correlation.mk
+include scripts/wire_probe.mk
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage follows the
 # content of its inputs and not their dates.
@@ -160,11 +161,11 @@ apb-bad:
 
 # whole sign-off: both levels to GDS, the command on each, the project's own checks, then the
 # hand-off views. SIGNOFF_FLAGS reaches both runs of the command (--release for a release).
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final-carrier margins-$(CARRIER) margins-$(TOP) scan-shift-$(CARRIER) scan-shift-$(TOP) \
 	reset-x-rtl reset-x-$(CARRIER) reset-x-$(TOP) targets-$(CARRIER) targets-$(TOP) \
-	clock-tree-$(CARRIER) clock-tree-$(TOP) check-floorplan-$(CARRIER) check-floorplan-$(TOP) check-floorplan-bad-top flat-timing ir-sum
+	clock-tree-$(CARRIER) clock-tree-$(TOP) check-floorplan-$(CARRIER) check-floorplan-$(TOP) check-floorplan-bad-top flat-timing input-budget ir-sum
 equiv-final-carrier: $(BUILD)/$(CARRIER)/final/final.odb
 	$(MAKE) equiv-carrier EQUIV_NETLIST=$(BUILD)/$(CARRIER)/final/final.v EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_final
 

@@ -24,7 +24,8 @@ set_load 5 [all_outputs]
 # no row for a repeater, so their drivers are sized for that wire here.
 set_load 40 [get_ports scan_out*]
 
-# budgets from the mean clock arrival
+# Budgets from the mean clock arrival. Each minimum input delay is the earliest arrival that
+# the top gives at the pin at FF, less 10 ps, and make input-budget holds it to the routed top.
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
@@ -39,21 +40,22 @@ set_output_delay {*}$clk_edge -min 0 [get_ports grid_ready]
 set link_inputs [get_ports {user_valid user_data* user_last cov_ready whiten_valid whiten_data* whiten_last result_ready}]
 set link_outputs [get_ports {user_req cov_valid cov_data* cov_last result_valid result_data*}]
 set_input_delay {*}$clk_edge -max 450 $link_inputs
-set_input_delay {*}$clk_edge -min 0 $link_inputs
+set_input_delay {*}$clk_edge -min 30 $link_inputs
 set_output_delay {*}$clk_edge -max 450 $link_outputs
 set_output_delay {*}$clk_edge -min 0 $link_outputs
 
 # configuration, status and the registered reset
 set control_inputs [get_ports {cfg_* rst_n}]
 set_input_delay {*}$clk_edge -max 450 $control_inputs
-set_input_delay {*}$clk_edge -min 0 $control_inputs
+set_input_delay {*}$clk_edge -min 30 $control_inputs
 set_output_delay {*}$clk_edge -max 450 [get_ports stat_*]
 set_output_delay {*}$clk_edge -min 0 [get_ports stat_*]
 
 # Scan ports still carry each chain's first and last flop in this mode, and the top runs
 # them to its north edge across the band. Keep 250 ps in and 200 ps out for that wire, so
 # the chains start and end at flops next to their pins.
-set_input_delay {*}$clk_edge -max 650 [get_ports scan_in*]
-set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
+set scan_inputs [get_ports {scan_in*}]
+set_input_delay {*}$clk_edge -max 650 $scan_inputs
+set_input_delay {*}$clk_edge -min 25 $scan_inputs
 set_output_delay {*}$clk_edge -max 700 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]

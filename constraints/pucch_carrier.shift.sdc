@@ -28,9 +28,15 @@ set_load 40 [get_ports scan_out*]
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 
-# every port
-set inputs [get_ports {grid_valid grid_data* grid_tag* user_valid user_data* user_last cov_ready whiten_* result_ready cfg_* rst_n scan_in*}]
-set_input_delay {*}$clk_edge -max 4000 $inputs
-set_input_delay {*}$clk_edge -min 0 $inputs
+# every port, with the functional mode's input groups and minimum delays
+set grid_inputs [get_ports {grid_valid grid_data* grid_tag*}]
+set link_inputs [get_ports {user_valid user_data* user_last cov_ready whiten_valid whiten_data* whiten_last result_ready}]
+set control_inputs [get_ports {cfg_* rst_n}]
+set scan_inputs [get_ports {scan_in*}]
+set_input_delay {*}$clk_edge -max 4000 [concat $grid_inputs $link_inputs $control_inputs $scan_inputs]
+set_input_delay {*}$clk_edge -min 0 $grid_inputs
+set_input_delay {*}$clk_edge -min 30 $link_inputs
+set_input_delay {*}$clk_edge -min 30 $control_inputs
+set_input_delay {*}$clk_edge -min 25 $scan_inputs
 set_output_delay {*}$clk_edge -max 4000 [all_outputs]
 set_output_delay {*}$clk_edge -min 0 [all_outputs]

@@ -646,6 +646,34 @@ The plan holds the clock offset at the partition pin to zero by balancing the
 top's tree to the latency that the partition's timing view gives. Whatever
 offset remains, at most 30 ps, comes out of the margins above.
 
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+A partition input's minimum delay is the earliest arrival that the routed top
+gives at the partition's pins at FF, counted from the early clock arrival at
+the partition's registers, less a margin of 10 ps. The margin covers hold
+inside a partition, which reads 4 to 6 ps worse in flat timing than alone,
+and the small moves of the top's tree between builds. Each group takes the
+earliest arrival over its pins and the four partitions, rounded down to 5 ps.
+The arrivals below are those of run top-route-7 in flat timing.
+
+=============================================  ==================  ===========
+inputs                                         earliest arrival    minimum
+                                               (ps)                delay (ps)
+=============================================  ==================  ===========
+``grid_valid``, ``grid_data``, ``grid_tag``    7.3                 0
+links (``user_*``, ``cov_ready``,              40.8                30
+``whiten_*``, ``result_ready``)
+``cfg_*``, ``rst_n``                           41.9                30
+``scan_in``                                    36.1                25
+=============================================  ==================  ===========
+
+The grid inputs come from the die's ports, whose own minimum delay is 0, so
+their budget stays 0. The same minimum delays hold in ``shift``.
+``make input-budget`` times the flat top at FF in both modes and fails where a
+group's budget is later than its earliest arrival, and says where less than the
+margin is left.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,7 +7,9 @@ TARGET_INSTANCES := u_carrier0 u_carrier1 u_carrier2 u_carrier3
 TARGET_VIEWS = $(BUILD)/$(TARGET_PARTITION)/views
 TARGET_MODES := func shift
 TARGET_CORNERS := SS FF
-TARGET_LOG_LINES := '^(target|targets|clock tree|clock|design|timing|estimate|bad input):'
+# margin of the partition's minimum input delays below the top's earliest arrival (the plan's)
+INPUT_BUDGET_MARGIN ?= 10
+TARGET_LOG_LINES := '^(target|targets|clock tree|clock|design|timing|estimate|bad input|input budget):'
 
 # Routed and extracted data once both levels have it, else the placed databases with estimated wires
 TARGET_STAGE ?= $(if $(and $(wildcard $(BUILD)/$(TARGET_PARTITION)/final/final.spef),$(wildcard $(BUILD)/$(TARGET_TOP)/final/final.spef)),final,place)
@@ -179,9 +181,35 @@ targets-bad: target-placed-$(TARGET_PARTITION) target-estimate-$(TARGET_TOP)
 	SPEFS="$(filter-out u_carrier3=%,$(TARGET_FLAT_SPEFS))" \
 	SDC_FILE=constraints/$(TARGET_TOP).func.sdc CLOCK_TREE_BUILT=$(TARGET_TREE) PARASITICS="$(TARGET_PARASITICS)" \
 	RESULT_DIR=$(TARGET_BAD_DIR)/flat $(PNR_RUN) scripts/flat_timing.tcl)
+	@sed 's/-min [0-9]* $$link_inputs$$/-min 500 $$link_inputs/' constraints/$(TARGET_PARTITION).func.sdc \
+		> $(TARGET_BAD_DIR)/link_late.sdc
+	$(call target_bad,input_budget_late,\
+	TECH_DIR=$(TECH_DIR) TIMING_VIEW=flat MODE=func CORNER=FF DESIGN_TOP=$(TARGET_TOP) \
+	NETLISTS="$(TARGET_FLAT_NETLISTS)" SPEFS="$(TARGET_FLAT_SPEFS)" SDC_FILE=constraints/$(TARGET_TOP).func.sdc \
+	CLOCK_TREE_BUILT=$(TARGET_TREE) PARASITICS="$(TARGET_PARASITICS)" PARTITION_MASTER=$(TARGET_PARTITION) \
+	PARTITION_SDC=$(TARGET_BAD_DIR)/link_late.sdc INSTANCES="$(TARGET_INSTANCES)" BUDGET_MARGIN=$(INPUT_BUDGET_MARGIN) \
+	$(PNR_RUN) scripts/input_budget.tcl)
 	$(call target_bad,ir_over,\
 	python3 scripts/ir_sum.py tests/targets/ir/carrier_high/report.json tests/targets/ir/top/report.json)
 	$(call target_bad,ir_not_run,\
 	python3 scripts/ir_sum.py tests/targets/ir/carrier/report.json tests/targets/ir/top_no_ir/report.json)
 	@echo "targets: every bad input failed as expected"
 .PHONY: targets-bad
+
+# Earliest arrival at the partition's inputs in the flat top at FF, against the partition's
+# minimum input delays, in both modes
+input-budget: target-estimate-$(TARGET_PARTITION) target-estimate-$(TARGET_TOP)
+	@status=0; for mode in $(TARGET_MODES); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory input-budget-$$mode || status=1; \
+	done; exit $$status
+
+input-budget-%:
+	$(call target_run,input_budget_$*,earliest inputs of $(TARGET_PARTITION) in $* mode ($(TARGET_STAGE)),\
+	TECH_DIR=$(TECH_DIR) TIMING_VIEW=flat MODE=$* CORNER=FF DESIGN_TOP=$(TARGET_TOP) \
+	NETLISTS="$(TARGET_FLAT_NETLISTS)" SPEFS="$(TARGET_FLAT_SPEFS)" SDC_FILE=constraints/$(TARGET_TOP).$*.sdc \
+	CLOCK_TREE_BUILT=$(TARGET_TREE) PARASITICS="$(TARGET_PARASITICS)" PARTITION_MASTER=$(TARGET_PARTITION) \
+	PARTITION_SDC=$(INPUT_BUDGET_SDC_$*) INSTANCES="$(TARGET_INSTANCES)" BUDGET_MARGIN=$(INPUT_BUDGET_MARGIN) \
+	$(PNR_RUN) scripts/input_budget.tcl)
+INPUT_BUDGET_SDC_func ?= constraints/$(TARGET_PARTITION).func.sdc
+INPUT_BUDGET_SDC_shift ?= constraints/$(TARGET_PARTITION).shift.sdc
+.PHONY: input-budget
