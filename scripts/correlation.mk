@@ -3,7 +3,7 @@
 CORRELATION_LEVELS := pucch_carrier pucch_rx
 CORRELATION_LAYOUT ?= $(BUILD)
 CORRELATION_DIR = $(BUILD)/correlation
-CORRELATION_LOG_LINES := '^(rc table|path correlation):'
+CORRELATION_LOG_LINES := '^(rc table|rc spread|path correlation):'
 correlation_final = $(CORRELATION_LAYOUT)/$(1)/final/final
 correlation_block_lefs = $(if $(filter pucch_rx,$(1)),$(CORRELATION_LAYOUT)/pucch_carrier/views/pucch_carrier.lef)
 correlation_block_libs = $(if $(filter pucch_rx,$(1)),$(CORRELATION_LAYOUT)/pucch_carrier/views/pucch_carrier_ss.lib)
@@ -22,7 +22,7 @@ RC_COMMIT ?= $(shell git rev-parse --short HEAD)
 # paths
 PATH_TOLERANCE ?= 10
 PATH_COUNT ?= 1000
-PATH_RC_TCL ?= $(TECH_DIR)/rc.tcl
+path_rc_tcl = $(or $(PATH_RC_TCL),$(if $(filter pucch_rx,$(1)),$(TECH_DIR)/rc_$(1).tcl,$(TECH_DIR)/rc.tcl))
 path_spef = $(or $(PATH_SPEF),$(call correlation_final,$(1)).spef)
 path_sdc = $(or $(PATH_SDC),constraints/$(1).func.sdc)
 
@@ -86,7 +86,7 @@ $(CORRELATION_DIR)/$(1)/paths/estimate.json: FORCE
 	TECH_DIR=$(TECH_DIR) SIDE=estimate RESULT_DIR=$$(@D) \
 	STAGE_DB=$(CORRELATION_LAYOUT)/$(1)/route/8_global_route.odb SDC_FILE=$(call path_sdc,$(1)) \
 	BLOCK_LEFS="$(call correlation_block_lefs,$(1))" BLOCK_LIBS="$(call correlation_block_libs,$(1))" \
-	RC_TCL=$(PATH_RC_TCL) PATH_COUNT=$(PATH_COUNT) $(PNR_RUN) scripts/path_correlation.tcl)
+	RC_TCL=$(call path_rc_tcl,$(1)) PATH_COUNT=$(PATH_COUNT) $(PNR_RUN) scripts/path_correlation.tcl)
 
 $(CORRELATION_DIR)/$(1)/paths/extracted.json: $(CORRELATION_DIR)/$(1)/paths/estimate.json
 	$$(call correlation_run,paths_extracted_$(1),the same pairs of $(1) on extracted wires,\
@@ -150,3 +150,20 @@ path-correlation-bad: $(CORRELATION_BAD_FILES)/paths/extracted.json
 	@echo "correlation: every bad input of the path correlation failed as expected"
 
 .PHONY: rc-table-bad path-correlation-bad
+
+# Spread of the partition's unit values over several routed layouts, each measured by
+# rc-table-pucch_carrier into a folder of its own (CORRELATION_DIR): NAME=FOLDER for each
+RC_SPREAD_LAYOUTS ?=
+rc_spread_args = $(foreach layout,$(RC_SPREAD_LAYOUTS),--layout $(firstword $(subst =, ,$(layout))) \
+	$(lastword $(subst =, ,$(layout)))/pucch_carrier/wires.tsv $(lastword $(subst =, ,$(layout)))/pucch_carrier/openrcx.spef)
+
+rc-spread:
+	$(call correlation_run,rc_spread,spread of the unit values over $(words $(RC_SPREAD_LAYOUTS)) layouts,\
+	python3 scripts/rc_spread.py $(rc_spread_args) --show $(RC_CALIBRATION) --out $(CORRELATION_DIR)/rc_spread.tsv)
+
+# Write the centre of that spread as the calibration that tech.py reads
+rc-spread-calibration:
+	$(call correlation_run,rc_spread_calibration,calibration at the centre of $(words $(RC_SPREAD_LAYOUTS)) layouts,\
+	python3 scripts/rc_spread.py $(rc_spread_args) --out $(CORRELATION_DIR)/rc_spread.tsv \
+	--write-calibration $(RC_CALIBRATION) --target "make rc-spread-calibration")
+.PHONY: rc-spread rc-spread-calibration

@@ -177,7 +177,25 @@ def error_pct(value, reference):
     return 100.0 * (value - reference) / reference
 
 
-def table_rows(signal, clock, held):
+def priced(nets, parasitics, kind, held):
+    """A kind's nets priced by the held values of their layers and vias, as the global-route
+    estimate prices them, over their routed length: (R, C), or None where a value is missing."""
+    chosen = [name for name, (net_kind, _) in nets.items() if net_kind == kind and name in parasitics]
+    resistance = capacitance = length = 0.0
+    for name in chosen:
+        for key, amount in nets[name][1].items():
+            if not amount:
+                continue
+            if key not in held or (key in LAYERS and held[key][1] is None):
+                return None
+            resistance += amount * held[key][0]
+            if key in LAYERS:
+                capacitance += amount * held[key][1]
+                length += amount
+    return (resistance / length, capacitance / length) if length else None
+
+
+def table_rows(signal, clock, held, nets=None, parasitics=None):
     """Rows of name, held (R, C), extracted R, extracted C and share of the signal length."""
     rows = []
     for layer, fitted in signal["layers"].items():
@@ -185,6 +203,10 @@ def table_rows(signal, clock, held):
     for name, data in (("signal", signal), ("clock", clock)):
         rows.append((name, held.get(name), data["resistance_total"] / data["length"],
                      data["capacitance_total"] / data["length"], None))
+    # The clock priced by its layers, as the router prices it from the global route on
+    if nets is not None:
+        rows.append(("clk/lyr", priced(nets, parasitics, "clock", held), clock["resistance_total"] / clock["length"],
+                     clock["capacitance_total"] / clock["length"], None))
     return rows
 
 
@@ -296,14 +318,14 @@ def main():
                   f"C {c_other:.4f} against {c_base:.4f} ({error_pct(c_other, c_base):+.1f}%)")
 
     for path in args.show:
-        print_table(table_rows(signal, clock, read_values(path)), args.tolerance, path)
+        print_table(table_rows(signal, clock, read_values(path), nets, parasitics), args.tolerance, path)
     if args.write_calibration:
         if not args.layout or not args.kit:
             fail("a calibration needs --layout to name its run and --kit to compare with")
         write_calibration(args.write_calibration, signal, clock, args.source, args.layout, args.target,
                           read_rc_tcl(args.kit))
     if args.hold:
-        failures = print_table(table_rows(signal, clock, read_values(args.hold)), args.tolerance, args.hold)
+        failures = print_table(table_rows(signal, clock, read_values(args.hold), nets, parasitics), args.tolerance, args.hold)
         for failure in failures:
             print(f"rc table: {failure}, beyond {args.tolerance:g}%")
         if failures:
