@@ -203,8 +203,9 @@ def table_rows(signal, clock, held, nets=None, parasitics=None):
     for name, data in (("signal", signal), ("clock", clock)):
         rows.append((name, held.get(name), data["resistance_total"] / data["length"],
                      data["capacitance_total"] / data["length"], None))
-    # The clock priced by its layers, as the router prices it from the global route on
-    if nets is not None:
+    # The clock priced by its layers and vias, as the router prices it from the global route on,
+    # where the held values give the vias (rc.tcl does, a calibration file does not)
+    if nets is not None and any(name in held for name in CUTS):
         rows.append(("clk/lyr", priced(nets, parasitics, "clock", held), clock["resistance_total"] / clock["length"],
                      clock["capacitance_total"] / clock["length"], None))
     return rows

@@ -41,20 +41,21 @@ output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# links to the top's registers in the band
+# links to the top's registers in the band; no input arrives before 30 ps after the mean clock
+# arrival, less than the earliest that the routed top gives (the plan's minimum input delays)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# scan shift at 100 MHz
+# scan shift at 100 MHz, with the functional mode's minimum input delays
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
