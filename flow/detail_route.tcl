@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/route.tcl
 set ::clock_tree_built 1
 load_stage 8_global_route
+keep_net_layers
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $tech(CLOCK_MIN_ROUTING_LAYER)-$MAX_ROUTING_LAYER

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_stage 9_detail_route
 set_propagated_clock [all_clocks]
 free_scan_enable
+keep_net_layers
 set flow_dir [file dirname [info script]]
 
 # Time the layout on the final stage's own extraction and as sign-off times it. OpenRCX

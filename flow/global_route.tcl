@@ -18,13 +18,7 @@ foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENT {
 space_long_nets
 plain_partition_clock_nets
 
-# Keep the band's grid streams on the layers that their pins and the band leave them
-if {[info exists STREAM_LAYERS] && [info exists ::env(NET_LAYERS_HOOK)] && $::env(NET_LAYERS_HOOK) ne ""} {
-    set layer_nets [stream_nets]
-    set layer_range $STREAM_LAYERS
-    source $::env(NET_LAYERS_HOOK)
-    puts "global route: [llength $layer_nets] stream nets kept to $STREAM_LAYERS"
-}
+keep_net_layers
 global_route -congestion_report_file [stage_path 8_global_route].congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -124,3 +124,26 @@ proc plain_partition_clock_nets {} {
     }
     puts "route: $cleared clock nets into the partitions at the default spacing"
 }
+
+# Keep the band's grid streams and the long north-south nets on the layers that the level gives
+# them, in every stage that routes, since the ranges live in the session and not in the database
+proc keep_net_layers {} {
+    global STREAM_LAYERS LONG_WIRE_ROUTING
+    if {![info exists ::env(NET_LAYERS_HOOK)] || $::env(NET_LAYERS_HOOK) eq ""} { return }
+    set groups {}
+    if {[info exists STREAM_LAYERS]} {
+        lappend groups stream $STREAM_LAYERS [stream_nets]
+    }
+    if {[info exists LONG_WIRE_ROUTING]} {
+        set long {}
+        foreach net [[ord::get_db_block] getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL" && [$rule getName] eq "long_wire"} { lappend long [$net getName] }
+        }
+        lappend groups long $LONG_WIRE_ROUTING $long
+    }
+    foreach {kind layer_range layer_nets} $groups {
+        source $::env(NET_LAYERS_HOOK)
+        puts "route: [llength $layer_nets] $kind nets kept to $layer_range"
+    }
+}
