@@ -20,24 +20,20 @@ proc fill_cells {} {
     return [lsort -unique $cells]
 }
 
-# Give signal nets whose pins lie more than LONG_WIRE_SPAN apart north to south a rule of double
-# spacing. At the top such nets cross a partition, where no repeater can stand, and at the kit's
-# minimum pitch their far ends broke the slew limit on OpenRCX's wires. The width stays the
-# minimum, because OpenRCX prices a wider wire like a narrow one and the kit allows no double width.
-proc space_long_nets {} {
-    global LONG_WIRE_SPAN LONG_WIRE_LAYERS
-    if {![info exists LONG_WIRE_SPAN]} { return }
+# List the signal nets whose pins lie more than LONG_WIRE_SPAN apart north to south. At the top
+# such nets cross a partition, where no repeater can stand.
+proc long_nets {} {
+    global LONG_WIRE_SPAN
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    create_ndr -name long_wire -spacing [list $LONG_WIRE_LAYERS *2]
-    set spaced 0
+    set found {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
         set low {}
         set high {}
         foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} { set y [[[$iterm getInst] getBBox] yMin] }
+            lassign [$iterm getAvgXY] placed x y
+            if {!$placed} { set y [[[$iterm getInst] getBBox] yMin] }
             if {$low eq "" || $y < $low} { set low $y }
             if {$high eq "" || $y > $high} { set high $y }
         }
@@ -46,11 +42,9 @@ proc space_long_nets {} {
             if {$low eq "" || $y < $low} { set low $y }
             if {$high eq "" || $y > $high} { set high $y }
         }
-        if {$low eq "" || ($high - $low) < $LONG_WIRE_SPAN * $dbu} { continue }
-        assign_ndr -ndr long_wire -net [$net getName]
-        incr spaced
+        if {$low ne "" && ($high - $low) >= $LONG_WIRE_SPAN * $dbu} { lappend found [$net getName] }
     }
-    puts "route: $spaced nets over $LONG_WIRE_SPAN um north to south take double spacing"
+    return $found
 }
 
 # Collect the nets of each grid stream that a partition takes from the band: from the partition's
@@ -128,19 +122,14 @@ proc plain_partition_clock_nets {} {
 # Keep the band's grid streams and the long north-south nets on the layers that the level gives
 # them, in every stage that routes, since the ranges live in the session and not in the database
 proc keep_net_layers {} {
-    global STREAM_LAYERS LONG_WIRE_ROUTING
+    global STREAM_LAYERS LONG_WIRE_ROUTING LONG_WIRE_SPAN
     if {![info exists ::env(NET_LAYERS_HOOK)] || $::env(NET_LAYERS_HOOK) eq ""} { return }
     set groups {}
     if {[info exists STREAM_LAYERS]} {
         lappend groups stream $STREAM_LAYERS [stream_nets]
     }
     if {[info exists LONG_WIRE_ROUTING]} {
-        set long {}
-        foreach net [[ord::get_db_block] getNets] {
-            set rule [$net getNonDefaultRule]
-            if {$rule ne "NULL" && [$rule getName] eq "long_wire"} { lappend long [$net getName] }
-        }
-        lappend groups long $LONG_WIRE_ROUTING $long
+        lappend groups long $LONG_WIRE_ROUTING [long_nets]
     }
     foreach {kind layer_range layer_nets} $groups {
         source $::env(NET_LAYERS_HOOK)

@@ -221,6 +221,25 @@ def main():
         "estimate_rc": read_spef(args.estimate_spef) if args.estimate_spef else {},
         "extracted_rc": read_spef(args.extracted_spef) if args.extracted_spef else {},
     }
+    # How far the detailed router kept the layers of the global routes on the paths' nets
+    same_main = counted = 0
+    overlap = total_length = 0.0
+    for net, guide in context["guides"].items():
+        routed = context["wires"].get(net)
+        if not routed:
+            continue
+        metal = {key: value for key, value in routed[1].items() if key.startswith("M")}
+        length = sum(metal.values())
+        if length < 20 or not sum(guide.values()):
+            continue
+        counted += 1
+        scale = length / sum(guide.values())
+        overlap += sum(min(metal.get(layer, 0.0), scale * value) for layer, value in guide.items())
+        total_length += length
+        same_main += layer_mix(guide).split()[:1] == layer_mix(metal).split()[:1]
+    if counted:
+        print(f"path correlation: {same_main} of {counted} nets of 20 um or more on the paths keep the main layer of "
+              f"their global route, and {100 * overlap / total_length:.1f}% of their routed length lies on its layers")
     print(f"path correlation: the {args.worst} largest errors")
     for row in sorted(rows, key=lambda row: -abs(row[0]))[:args.worst]:
         error, estimated_delay, extracted_delay, _, _, start, end, estimate, other = row
