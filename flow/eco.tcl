@@ -74,10 +74,12 @@ proc router_markers {report} {
 set repair_margin $ECO_SETUP_MARGIN
 set markers [router_markers [stage_path 9_detail_route].drc.rpt]
 for {set eco_round 1} {1} {incr eco_round} {
-    lassign [time_extracted $eco_round] setup hold
-    puts [format "eco: round %d extracted, setup %.1f ps, hold %.1f ps, %d router markers" \
-        $eco_round $setup $hold $markers]
-    if {($setup >= $ECO_SETUP_MARGIN && $hold >= 0 && $markers == 0) || $eco_round > $ECO_ROUNDS} { break }
+    lassign [time_extracted $eco_round] setup hold limits
+    puts [format "eco: round %d extracted, setup %.1f ps, hold %.1f ps, %d limits broken, %d router markers" \
+        $eco_round $setup $hold $limits $markers]
+    if {($setup >= $ECO_SETUP_MARGIN && $hold >= 0 && $limits == 0 && $markers == 0) || $eco_round > $ECO_ROUNDS} {
+        break
+    }
     if {$eco_round > 1 && $setup < $ECO_SETUP_MARGIN} {
         set repair_margin [expr {$repair_margin + $ECO_SETUP_MARGIN - $setup}]
     }

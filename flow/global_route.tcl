@@ -15,6 +15,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+space_long_nets
 plain_partition_clock_nets
 
 keep_net_layers

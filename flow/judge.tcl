@@ -23,8 +23,8 @@ read_spef $::env(JUDGE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-puts [format "judge: %s setup %.1f ps, hold %.1f ps" $suffix \
-    [worst_slack -max] [worst_slack -min]]
+puts [format "judge: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance limits broken" $suffix \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # Write the corner's reports where a stage asks for them
 if {[info exists ::env(JUDGE_REPORTS)] && $::env(JUDGE_REPORTS) ne ""} {

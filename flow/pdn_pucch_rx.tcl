@@ -18,8 +18,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH_M6_M7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $PDN_CUT_PITCH_M8_M9
 
-# Join each partition's M6 supply pins to the M7 straps above it
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $PARTITION_MASTER
+# Join each partition's M6 supply pins to the M7 straps above it. The halo keeps the top's M5 and
+# M6 straps 2 um off the partitions' edges, where the partitions' pins are reached: straps that
+# ended 0.2 um above the mirrored partitions' pins left the router M4 and M5 markers there.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $PARTITION_MASTER \
+    -halo [concat $MACRO_PLACE_HALO $MACRO_PLACE_HALO]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH_M6_M7
 
 # Join the band macros' M4 rails to the M5 straps that cross them

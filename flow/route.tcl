@@ -47,6 +47,20 @@ proc long_nets {} {
     return $found
 }
 
+# Give the long nets a rule of double spacing on the layers named. At the default spacing their
+# far ends broke the slew limit on OpenRCX's wires (top-route-9); the width stays the kit's,
+# since OpenRCX prices a wider wire like a narrow one.
+proc space_long_nets {} {
+    global LONG_WIRE_SPACED
+    if {![info exists LONG_WIRE_SPACED]} { return }
+    create_ndr -name long_wire -spacing [list $LONG_WIRE_SPACED *2]
+    set nets [long_nets]
+    foreach name $nets {
+        assign_ndr -ndr long_wire -net $name
+    }
+    puts "route: [llength $nets] long nets take double spacing on $LONG_WIRE_SPACED"
+}
+
 # Collect the nets of each grid stream that a partition takes from the band: from the partition's
 # pins back through the top's buffers to the port
 proc stream_nets {} {
@@ -77,8 +91,8 @@ proc stream_nets {} {
     return [lmap net $nets { $net getName }]
 }
 
-# Setup at SS and the least hold over SS, TT and FF of an extracted layout, each corner timed in
-# a session of its own as sign-off times it, the three side by side
+# Setup at SS, the least hold over SS, TT and FF and the broken slew and capacitance limits of an
+# extracted layout, each corner timed in a session of its own as sign-off times it, side by side
 proc judge_corners {def spef} {
     set ::env(JUDGE_DEF) $def
     set ::env(JUDGE_SPEF) $spef
@@ -88,18 +102,21 @@ proc judge_corners {def spef} {
     }
     set setup ""
     set hold ""
+    set limits 0
     foreach corner {SLOW TYPICAL FAST} {
         set output [read $sessions($corner)]
         if {[catch {close $sessions($corner)} message]} { error "timing session at $corner: $message" }
-        if {![regexp {judge: (\w+) setup (-?[\d.]+) ps, hold (-?[\d.]+) ps} $output -> suffix corner_setup corner_hold]} {
+        if {![regexp {judge: (\w+) setup (-?[\d.]+) ps, hold (-?[\d.]+) ps, (\d+) slew and (\d+) capacitance} \
+                $output -> suffix corner_setup corner_hold slews loads]} {
             error "no timing from the session at $corner: [string range $output end-300 end]"
         }
-        puts "judge: $suffix setup $corner_setup ps, hold $corner_hold ps"
+        puts "judge: $suffix setup $corner_setup ps, hold $corner_hold ps, $slews slew and $loads capacitance limits broken"
         if {$corner eq "SLOW"} { set setup $corner_setup }
         if {$hold eq "" || $corner_hold < $hold} { set hold $corner_hold }
+        incr limits [expr {$slews + $loads}]
         dict set ::judged $suffix [list $corner_setup $corner_hold]
     }
-    return [list $setup $hold]
+    return [list $setup $hold $limits]
 }
 
 # Route the clock nets into the partitions' clock pins at the default spacing. The tree gives its
