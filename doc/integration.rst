@@ -269,8 +269,8 @@ snapped and a core margin of 0.54 um on each side, the partition measures 202.18
 .. image:: images/pucch_carrier_routed.png
    :width: 300
 
-The picture shows the routed partition of run carrier-route-4, which carrier-release-1 rebuilt
-unchanged, with its eight SRAM macros in a row along the edge away from the band.
+The picture shows the routed partition of run carrier-route-5 (fourth full pass), drawn without its
+power grid, with its eight SRAM macros in a row along the edge away from the band.
 
 The partitions stand in two rows and two columns. P0 (carrier 0) and P1 form the north row in R0,
 and P2 and P3 the south row, mirrored about the x axis, so that each partition's link edge faces the
@@ -378,8 +378,9 @@ tool                 version      used for
 sign-off command     1.6d         the sign-off of each level, with OpenROAD, Yosys
                                   and Verilator, which it calls itself
 KLayout              0.30.12      merging the GDS, as a Python module
-OpenROAD             26Q2         extraction of the final layouts (OpenRCX), pictures
-                                  of the routed levels
+OpenROAD             26Q2         extraction of the routed layouts (OpenRCX), their
+                                  timing in the ECO and the final stage (OpenSTA),
+                                  pictures of the routed levels
 Python               3.11.7       the project's scripts
 ===================  ===========  ==================================================
 

@@ -167,3 +167,16 @@ layouts of the clean-checkout runs carrier-release-1 and top-release-1, which eq
 carrier-route-4 and top-route-7. They matched all 1,000 pairs at each level and gave the same
 figures: 999 of 1,000 paths within 10% of extraction in the partition and 966 of 1,000 at the top,
 and each exited 2 for its misses.
+
+Fourth full pass
+----------------
+
+The correlation target now times the top with the top's own values (``rc_pucch_rx.tcl``), which
+are the values that the top is built with. The third pass's 966 of 1,000 for top-route-7 had been
+taken with the partition's values; with the top's own, the same comparison gives 852.
+``make path-correlation-pucch_carrier`` finds all 1,000 paths of carrier-route-5 within 10% (p1
+-1.3% to p99 +3.9%, largest +6.3%), and ``make path-correlation-pucch_rx`` 898 of top-route-9
+(p1 -27.7% to p99 +15.6%). The script now also says how much of the paths' wire keeps the layers
+of its global route: 71.5% in the partition and 60.0% in the top (54.3% in top-route-7). Estimating
+by the extraction rules instead of the per-layer table was tried on the global routes of
+carrier-route-4 and top-route-8 (record "Fourth full pass"), and the table was kept.

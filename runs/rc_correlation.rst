@@ -241,3 +241,15 @@ Release 1.0
 clean-checkout runs carrier-release-1 and top-release-1, which equal those of carrier-route-4 and
 top-route-7. They gave the same misses and exited 1 for them: the partition's M5 at +6.1% in C,
 and the top's M3 at +8.2% and M7 at +21.3% in C and the clock wire at -7.7% in R.
+
+Fourth full pass
+----------------
+
+The partition's values are now the centre of their spread over rc-correlation-1, rc-correlation-2
+and carrier-route-4 (``make rc-spread-calibration``, record "Fourth full pass"). On carrier-route-5
+``make rc-table-pucch_carrier`` holds every layer within 2.3% (M5 +2.3% in C), and the values lie
+within 3.0% of all four layouts. The table also prices each level's clock nets by the held values
+of their layers and vias, as the global-route estimate prices them (row ``clk/lyr``): within 1.7%
+in R, and 13% to 21% high in C. The top's values, fitted on top-route-8, miss on top-route-9 (M3,
+M5, M6 and M7 in C, M7 by -19.7%), because its long nets changed from double to default spacing
+after the fit. The misses stand in the pending list (``rc_calibration``).

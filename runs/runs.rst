@@ -35,6 +35,9 @@ top-route-6         [7]       pucch_rx             GDS             -1.1         
 top-route-7         e061e3d   pucch_rx             GDS, sign-off   +10.1     0.0       +12.1  4 edges   0     40,613 routed   171,822
 carrier-release-1   730b060   pucch_carrier        GDS, release    +4.8      0.0       +7.5   3 edges   0     71,224 routed   23,837
 top-release-1       730b060   pucch_rx             GDS, release    +10.1     0.0       +12.1  4 edges   0     40,613 routed   171,822
+carrier-route-5     0653dea   pucch_carrier        GDS, sign-off   +2.7      0.0       +3.9   0 [9]     0     71,319 routed   23,832
+top-route-8         [8]       pucch_rx             GDS, fit        -10.9               +12.1  0 [9]     9
+top-route-9         0653dea   pucch_rx             GDS, sign-off   +1.3      0.0       +11.7  0 [9]     11    41,207 routed   171,624
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -50,6 +53,14 @@ extraction at the final stage. top-route-4 ran on the second pass's partition vi
 RTL.
 [7] A working tree between fce2a15 and e061e3d: the long nets' rule on M4 to M7 and the north pin
 groups of 301ae91.
+[8] The flow of 748b0b9 with the top's earlier unit values, the long nets at double spacing on M7
+and the streams kept to M4 to M7; its ECO did not yet count the router's markers.
+[9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8) and 173 (top-route-9)
+edges use the share of tracks that the layer adjustments keep for pin access.
+
+From carrier-route-5 on, the ECO and the final stage time the layout with OpenSTA on OpenRCX's
+extraction, one corner a session, as sign-off does, and the DRC column counts the detailed
+router's markers left after the ECO.
 
 From carrier-route-4 on, the final stage extracts with OpenRCX, as sign-off does; earlier final
 figures are on the router's own extraction. The overflow counts gcell edges one track
@@ -63,8 +74,8 @@ that of the flow; carrier-route-2 and top-route-2 are on the RTL freeze, b79e328
 Each run has its record in this folder: "First synthesis of the carrier partition",
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
-"Third full pass", "Unit wire values against extraction", "Path delay before and after routing"
-and "Release 1.0 from a clean checkout".
+"Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
+"Release 1.0 from a clean checkout" and "Fourth full pass".
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of
