@@ -166,6 +166,31 @@ latest clock gate is reached at 262 ps, against 234 ps in carrier-route-4, and t
 17 ps later than in the third pass. The partition was not built again for it, and the check
 stays failed.
 
+Sign-off of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole run of ``signoff/pucch_carrier.toml`` on carrier-route-5 failed one check, since
+the partition's port table still declared a minimum input delay of 0:
+
+::
+
+    FAIL  sdc          18 of 20 items passed
+            fail input_delay/func: cfg_carrier[0], cfg_carrier[1], cfg_cell_id[0] and 123 more:
+            [0.03, 0.45] ns against the mean clock arrival at SS (min at most 0, max at least 0.45)
+
+The table now declares the 30 ps that the plan derives. The second run, with ``--record``, on the
+same layout (both modes, every corner, 57 minutes at ``-j 8``), ended:
+
+::
+
+    SIGNOFF PASS pucch_carrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+Its figures: setup +2.7 ps and hold +3.9 ps, 60.8 mW, 62,023 synthesized cells and 541,613 um
+of wire (``runs/signoff.csv``). The partition was built again from commit 0653dea into an empty
+folder, synthesis included, and gave the same ``final.def`` byte for byte.
+The partition's routed utilization is 58.9% at 71,319 cells, with 2.0% SLVT.
+
 Top
 ---
 
@@ -277,8 +302,8 @@ Sign-off of top-route-9
 
 The whole run of ``signoff/pucch_rx.toml`` on top-route-9 (with ``--record``, on the partition's
 sign-off run) was stopped after 27 minutes, in its DRC and timing-audit checks, once two checks
-had failed. The 17 checks that had ended before it passed (among them slack, 36 of 36, lvs, ir,
-power, gatesim, bench and equiv), so it recorded no figures:
+had failed. The other 20 checks that had ended by then passed (among them slack, 36 of 36, lvs,
+ir, power, gatesim, bench and equiv), and the run recorded no figures:
 
 ::
 

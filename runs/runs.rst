@@ -38,6 +38,7 @@ top-release-1       730b060   pucch_rx             GDS, release    +10.1     0.0
 carrier-route-5     0653dea   pucch_carrier        GDS, sign-off   +2.7      0.0       +3.9   0 [9]     0     71,319 routed   23,832
 top-route-8         [8]       pucch_rx             GDS, fit        -10.9               +12.1  0 [9]     9
 top-route-9         0653dea   pucch_rx             GDS, sign-off   +1.3      0.0       +11.7  0 [9]     11    41,207 routed   171,624
+top-route-10        b77896a   pucch_rx             GDS             +9.6      0.0       +10.5  2 edges   0     40,791 routed   171,509
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
