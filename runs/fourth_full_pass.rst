@@ -18,18 +18,21 @@ change                                   reason
 layout and synthesis at 8 threads by     release 1.0 was built at 8, and the stages give the
 default, sign-off at 12                  same layout again only at the same count
 partition unit values at the centre of   M5's capacitance moved by 6% between layouts of the
-four layouts                             same netlist, so one fit cannot hold it
+three layouts                            same netlist, so one fit cannot hold it
 ECO and final stage timed on OpenRCX in  the router's extraction read the partition 10 ps
-one OpenSTA session a corner             better to 14 ps worse than sign-off, and its timer
-                                         with several corners loaded counted the port budgets
+one OpenSTA session a corner, the ECO    better to 14 ps worse than sign-off, and its timer
+aiming at zero                           with several corners loaded counted the port budgets
                                          from another mean clock arrival
 minimum input delays of 30 ps (links,    1,880 of 3,594 hold buffers sat on input ports
 control) and 25 ps (scan)                with budgets of 0 ps
-long top nets at double spacing and the  the router drew the double width as TAPER (minimum
-kit's width on M6 and M7                 width), and OpenRCX prices width like the minimum
-band's streams kept to M4 to M7          the detailed router moved them to M2
+long top nets at double spacing and the  the router drew the double width at the kit's width,
+kit's width, kept to M6 and M7           and OpenRCX prices width like the minimum; the global
+                                         route took some down to M5 and M3
+band's streams kept to M3 to M7          the detailed router moved them to M2
 clock nets into the partitions' clock    the one gcell edge left over capacity was a clock
 pins at the default spacing              net's double spacing beside a partition's clock pin
+top's M5 and M6 straps 2 um off the      straps that ended 0.2 um above the mirrored
+partitions                               partitions' pins left router markers there
 top unit values fitted on top-route-8    the rules they were fitted under had changed
 pictures without the power mesh          the M8 and M9 mesh covered the top
 =======================================  ====================================================
@@ -224,14 +227,25 @@ final, extracted                       +10.1 / +12.1   -10.9 / +12.1   +1.3 / +1
 
 top-route-10 gives the long nets double spacing on M7 again, keeps them to M6 and M7 and the
 streams to M3 to M7, and gives the partitions' grid in the top's power plan a 2 um halo, so that
-the top's M5 and M6 straps stop 2.4 um above the mirrored partitions' edge, as in top-route-7.
+the top's M5 and M6 straps stop 2.4 um above the mirrored partitions' edge (2.1 um in
+top-route-7).
 Its detailed route ended with no marker (its third iteration), and on OpenRCX it met setup at
 +9.6 ps and hold at +10.5 ps with no slew or capacitance limit broken, so the ECO repaired
 nothing. Its global route ends with two gcell edges one track over, both over P0 at x = 90.6 um,
 where a long net kept to M6 and M7 steps sideways and no horizontal track is free above the
 partition; detailed routing found its way. 46 tracks of the reserve are used on 46 edges.
-top-route-10 was built in a folder of its own after top-route-9's sign-off had shown its misses,
-and no sign-off run was made on it in this pass.
+top-route-10 was built in a folder of its own after top-route-9's sign-off had shown its misses.
+No whole sign-off run was made on it in this pass. A run of the three checks that top-route-9
+failed or that its changes touch ended:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PARTIAL pucch_rx (not signed off): 3 passed
+
+with setup +9.6 ps and hold +10.5 ps, as the final stage judged them.
 
 On top-route-9 the detailed route left -24.3 ps on OpenRCX, at the grid streams of carriers 1
 and 3. One round of the router's repair brought it to +1.3 ps, and two more rounds, run for the
@@ -356,8 +370,8 @@ checkpoint figures).
 Not done in this pass
 ---------------------
 
-- A sign-off run of top-route-10, and the project's own checks that ``make signoff`` runs on it
-  (flat timing, scan shift, reset, floorplan).
+- A whole sign-off run of top-route-10, and the project's own checks that ``make signoff`` runs
+  on it (flat timing, scan shift, reset, floorplan).
 - Top unit values that hold from one top to the next: fitted on top-route-8, they miss on
   top-route-9 and top-route-10.
 - The two gcell edges over their tracks above P0 in top-route-10's global route.
