@@ -248,7 +248,8 @@ failed or that its changes touch ended:
 with setup +9.6 ps and hold +10.5 ps, as the final stage judged them. The project's own checks on
 top-route-10 and carrier-route-5 pass: the top's floorplan check, the scan shift through all 92
 chains, no unknown control output after reset, and flat timing across the hierarchy, whose worst
-figures are setup +3.5 ps at SS and hold +4.1 ps at FF (``make flat-timing``, 0 of 8 negative).
+figures are setup +3.5 ps at SS and hold +4.1 ps at FF (``make flat-timing``, 0 of 8 negative),
+and the partition's final netlist is proved equal to its RTL.
 
 On top-route-9 the detailed route left -24.3 ps on OpenRCX, at the grid streams of carriers 1
 and 3. One round of the router's repair brought it to +1.3 ps, and two more rounds, run for the
@@ -373,8 +374,7 @@ checkpoint figures).
 Not done in this pass
 ---------------------
 
-- A whole sign-off run of top-route-10, and one ``make signoff`` over both levels with the
-  equivalence of the final netlist.
+- A whole sign-off run of top-route-10, and one ``make signoff`` over both levels.
 - Top unit values that hold from one top to the next: fitted on top-route-8, they miss on
   top-route-9 and top-route-10.
 - The two gcell edges over their tracks above P0 in top-route-10's global route.
