@@ -246,7 +246,8 @@ failed or that its changes touch ended:
     SIGNOFF PARTIAL pucch_rx (not signed off): 3 passed
 
 with setup +9.6 ps and hold +10.5 ps, as the final stage judged them. A second run of the
-``drc`` and ``lvs`` checks passed lvs (7 of 7 items). The project's own checks on
+``drc`` and ``lvs`` checks passed lvs (7 of 7 items); its drc check had not ended after 36
+minutes and was stopped, so the top's DRC on top-route-10 is not judged. The project's own checks on
 top-route-10 and carrier-route-5 pass: the top's floorplan check, the scan shift through all 92
 chains, no unknown control output after reset, and flat timing across the hierarchy, whose worst
 figures are setup +3.5 ps at SS and hold +4.1 ps at FF (``make flat-timing``, 0 of 8 negative),
