@@ -24,6 +24,10 @@ set cts_limits {}
 if {[info exists ::env(CTS_LIMITS_HOOK)] && $::env(CTS_LIMITS_HOOK) ne ""} {
     source $::env(CTS_LIMITS_HOOK)
 }
+# A level may set the largest span of a register cluster under one leaf buffer
+if {[info exists CTS_CLUSTER_DIAMETER]} {
+    lappend cts_limits -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+}
 clock_tree_synthesis -root_buf $tech(CLOCK_ROOT_BUFFER) -buf_list $tech(CLOCK_BUFFERS) {*}$cts_limits
 set_propagated_clock [all_clocks]
 
