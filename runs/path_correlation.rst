@@ -180,3 +180,19 @@ taken with the partition's values; with the top's own, the same comparison gives
 of its global route: 71.5% in the partition and 60.0% in the top (54.3% in top-route-7). Estimating
 by the extraction rules instead of the per-layer table was tried on the global routes of
 carrier-route-4 and top-route-8 (record "Fourth full pass"), and the table was kept.
+
+Fifth full pass
+---------------
+
+On top-route-11, built with the top's values fitted on top-route-10, ``make
+path-correlation-pucch_rx`` finds 932 of the 1,000 worst paths within 10% (p1 -4.7%, p50 +2.5%,
+p99 +14.9%, largest +23.9%; top-route-10: 939), and on carrier-route-6 ``make
+path-correlation-pucch_carrier`` finds 999 (p1 -1.3% to p99 +4.7%, largest +10.3%). Every
+large miss at the top is estimated slow: the partitions' scan inputs and the grid streams of
+carriers 1 and 3, long wires along the band whose extracted capacitance per um lies 20% to 40%
+below the mean of their layer, and wires that the detailed router moved off the layers of their
+global route (62.1% of the length of the paths' long nets keeps them). With the signal layers
+now within 5%, what remains is each wire's own surroundings, which one value a layer cannot hold.
+The partition's one miss is a grid input wire that the global route put on M5 and the detailed
+router on M3. The rows stay in the pending list (``path_correlation``), with top-route-10's 939
+as the top's best figure.

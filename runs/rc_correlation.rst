@@ -253,3 +253,15 @@ of their layers and vias, as the global-route estimate prices them (row ``clk/ly
 in R, and 13% to 21% high in C. The top's values, fitted on top-route-8, miss on top-route-9 (M3,
 M5, M6 and M7 in C, M7 by -19.7%), because its long nets changed from double to default spacing
 after the fit. The misses stand in the pending list (``rc_calibration``).
+
+Fifth full pass
+---------------
+
+The top's values were fitted on top-route-10, the first top built under its final routing rules,
+and held on top-route-11, the next one built under them (record "Fifth full pass"). ``make
+rc-table-pucch_rx`` on top-route-11 holds every signal layer within 4.8% (M3 +4.8% in C, the rest
+within 2.1%) and the signal value within 1.3%. The partition's values, the centre of the fourth
+pass's four layouts, hold every layer of carrier-route-6 within 3.3%. The clock misses at the top:
+its single value, fitted on top-route-10's tree, reads R -7.3% on top-route-11's smaller tree, and
+priced by its layers (``clk/lyr``) it reads R -1.8% and C +14.8% (partition: -1.6% and +17.2%).
+Those rows stay in the pending list (``rc_calibration``); no signal layer does.

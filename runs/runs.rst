@@ -39,6 +39,8 @@ carrier-route-5     0653dea   pucch_carrier        GDS, sign-off   +2.7      0.0
 top-route-8         [8]       pucch_rx             GDS, fit        -10.9               +12.1  0 [9]     9
 top-route-9         0653dea   pucch_rx             GDS, sign-off   +1.3      0.0       +11.7  0 [9]     11    41,207 routed   171,624
 top-route-10        b77896a   pucch_rx             GDS             +9.6      0.0       +10.5  2 edges   0     40,791 routed   171,509
+carrier-route-6     af0cd94   pucch_carrier        GDS, sign-off   +1.4      0.0       +8.1   0 [9]     0     70,491 routed   23,780
+top-route-11        b204272   pucch_rx             GDS             +6.3      0.0       +10.1  0 [9]     0     41,311 routed   171,598
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -56,8 +58,9 @@ RTL.
 groups of 301ae91.
 [8] The flow of 748b0b9 with the top's earlier unit values, the long nets at double spacing on M7
 and the streams kept to M4 to M7; its ECO did not yet count the router's markers.
-[9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8) and 173 (top-route-9)
-edges use the share of tracks that the layer adjustments keep for pin access.
+[9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8), 173 (top-route-9)
+and 26 (top-route-11) edges use the share of tracks that the layer adjustments keep for pin
+access.
 
 From carrier-route-5 on, the ECO and the final stage time the layout with OpenSTA on OpenRCX's
 extraction, one corner a session, as sign-off does, and the DRC column counts the detailed
@@ -76,7 +79,7 @@ Each run has its record in this folder: "First synthesis of the carrier partitio
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
 "Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
-"Release 1.0 from a clean checkout" and "Fourth full pass".
+"Release 1.0 from a clean checkout", "Fourth full pass" and "Fifth full pass".
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of
