@@ -349,9 +349,11 @@ unchanged. A row that the runs do not close says so.
        ends; with the table mended it passes. The second half is not met: the first pass of the
        top's global route in top-release-1 leaves three gcell edges one track over capacity at or
        in the band, and the repair's incremental route ends with one edge over. Detailed routing
-       finished with no violation, and the routing and DRC checks of top-release-1 pass. Listed
-       as ``global_route_band`` in ``signoff/pending``.
-     - open: one gcell edge over at global route
+       finished with no violation, and the routing and DRC checks of top-release-1 pass. In
+       release 1.1 (run top-release-2, the layout of top-route-11, record "Fifth full pass") the
+       top's global route ends with no gcell edge over its tracks, in the band or elsewhere; 26
+       edges use the share of tracks that the layer adjustments keep for pin access.
+     - closed in release 1.1: no gcell edge over its tracks
    * - R7
      - The timing and constraint checks of carrier-release-1 and top-release-1 with propagated
        clocks, both modes at every corner, and the ``clock-tree-pucch_carrier`` and

@@ -9,8 +9,8 @@ macros. The datapath runs on ``clk`` at 1105.92 MHz (904.2 ps) and the APB slave
 receiver interface, and the sizes and budgets are derived in the PUCCH receiver plan.
 
 Both levels passed the sign-off command's release runs (``--release``), in both modes at every
-corner, built by one ``make signoff`` from a clean checkout of release 1.0 (runs carrier-release-1
-and top-release-1). Every measured figure stands in one table (Figures), and the project's own
+corner, built by one ``make signoff`` from a clean checkout of release 1.1 (runs carrier-release-2
+and top-release-2). Every measured figure stands in one table (Figures), and the project's own
 targets that are still missed are listed under Open items.
 
 Hand-off
@@ -248,7 +248,7 @@ chains            clock       ports of pucch_rx           owner
 That makes 4 x 20 + 12 = 92 chains. No chain is longer than 1,000 flops: a partition's 18,543
 scan flops lie in chains of 927 or 928, the top's 5,724 ``clk`` flops in chains 80 to 90 of 520
 or 521, and its 93 ``pclk`` flops in chain 91 (``scan_chains.txt`` of each level's placement
-folder, runs carrier-release-1 and top-release-1). At 100 MHz the longest chain shifts in
+folder, runs carrier-release-2 and top-release-2). At 100 MHz the longest chain shifts in
 9.28 us. The chains are stitched
 after placement by location, with the flops of one clock gate kept together, and each starts and
 ends at the flop nearest its pins among those clocked straight from the clock port. The partitions'
@@ -264,12 +264,14 @@ Floorplan
 The partition's core holds its eight 256x128 SRAMs in a row along the edge away from the band and
 is about square at 56% utilization. At the RTL freeze its 11,430 um2 of cells with scan and
 11,236 um2 of macros need (11,430 + 11,236) / 0.56 = 40,475 um2 of core. With the rows and sites
-snapped and a core margin of 0.54 um on each side, the partition measures 202.18 x 202.50 um.
+snapped and a core margin of 0.54 um on each side, the partition measured 202.18 x 202.50 um; sized
+from the synthesized area since the fourth full pass, it measures 202.18 x 202.23 um.
 
 .. image:: images/pucch_carrier_routed.png
    :width: 300
 
-The picture shows the routed partition of run carrier-route-5 (fourth full pass), drawn without its
+The picture shows the routed partition of release 1.1 (run carrier-release-2, the layout of
+carrier-route-6), drawn without its
 power grid, with its eight SRAM macros in a row along the edge away from the band.
 
 The partitions stand in two rows and two columns. P0 (carrier 0) and P1 form the north row in R0,
@@ -286,8 +288,8 @@ ring                    4 um, snapped up                            4.05 um
 centre channel          at most 10 um, snapped down                 9.99 um
 band                    50 um, snapped down                         49.95 um
 die width               4.05 + 202.18 + 9.99 + 202.18 + 4.05        422.44 um
-die height              4.05 + 202.50 + 49.95 + 202.50 + 4.05       463.05 um
-die area                422.44 x 463.05                             195,610 um2
+die height              4.05 + 202.23 + 49.95 + 202.23 + 4.05       462.51 um
+die area                422.44 x 462.51                             195,384 um2
 ======================  ==========================================  ===============
 
 The centre channel holds no rows above or below the band and carries the streams of carriers 1
@@ -387,25 +389,26 @@ Python               3.11.7       the project's scripts
 Figures
 -------
 
-The figures come from release 1.0's clean-checkout runs, one ``make signoff`` on a fresh clone of
-commit 730b060 with an empty build folder (record "Release 1.0 from a clean checkout"). The
+The figures come from release 1.1's clean-checkout runs, one ``make signoff`` on a fresh clone of
+commit 3849b9e with an empty build folder (record "Release 1.1 from a clean checkout"). The
 sign-off command's runs of both levels, with ``--release``, in both modes at every corner, ended
-SIGNOFF PASS. They rebuilt the layouts of the third full pass (runs carrier-route-4 and
-top-route-7) to the same netlists, DEF and partition views, and gave the same figures. A later
-pass replaces the rows of this section and nothing else.
+SIGNOFF PASS. They rebuilt the layouts of the fifth full pass (runs carrier-route-6 and
+top-route-11) to the same netlists, DEF and partition views, and gave the same figures. A later
+pass replaces the rows of this section and nothing else; release 1.0's figures stand in the
+release notes.
 
 ===================  =============  ========  ======================================================
 run                  level          commit    note
 ===================  =============  ========  ======================================================
-carrier-release-1    pucch_carrier  730b060   whole sign-off run with ``--release``, the partition's
+carrier-release-2    pucch_carrier  3849b9e   whole sign-off run with ``--release``, the partition's
                                               RTL of the freeze (b79e328), layout equal to
-                                              carrier-route-4
-top-release-1        pucch_rx       730b060   whole sign-off run with ``--release`` on the views of
-                                              carrier-release-1, with the testbench's workload run,
-                                              coverage and mutants; layout equal to top-route-7
+                                              carrier-route-6
+top-release-2        pucch_rx       3849b9e   whole sign-off run with ``--release`` on the views of
+                                              carrier-release-2, with the testbench's workload run,
+                                              coverage and mutants; layout equal to top-route-11
 ===================  =============  ========  ======================================================
 
-The top's RTL of top-release-1 registers the partitions' status outputs before the soft buffer
+The top's RTL of top-release-2 registers the partitions' status outputs before the soft buffer
 (a53063c) and keeps each slot and pivot entry of the Cholesky engine in a register of its own
 (0fdf649). An equivalence proof showed the engine's change to be the same logic.
 
@@ -425,47 +428,47 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - partition sign-off verdict
      - SIGNOFF PASS with ``--release``, 29 checks passed, both modes at every corner
      - PASS
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - top sign-off verdict
      - SIGNOFF PASS with ``--release``, 30 checks passed, both modes at every corner
      - PASS
-     - top-release-1
+     - top-release-2
      -
      -
    * - partition slack, final stage
-     - setup +4.8 ps at SS (TNS 0), hold +7.5 ps at FF, the least over the corners
+     - setup +1.4 ps at SS (TNS 0), hold +8.1 ps at FF, the least over the corners
      - 0 or more
-     - carrier-release-1
+     - carrier-release-2
      - S
      -
    * - partition slack, sign-off slack check
-     - setup +2.6 ps, hold +7.4 ps
+     - setup +1.4 ps, hold +8.1 ps
      - 0 or more
-     - carrier-release-1
+     - carrier-release-2
      - S
      -
    * - top slack, final stage
-     - setup +10.1 ps at SS (TNS 0), hold +12.1 ps
+     - setup +6.3 ps at SS (TNS 0), hold +10.1 ps
      - 0 or more
-     - top-release-1
+     - top-release-2
      - S, P
      -
    * - top slack, sign-off slack check
-     - setup +11.3 ps, hold +12.1 ps
+     - setup +6.3 ps, hold +10.1 ps
      - 0 or more
-     - top-release-1
+     - top-release-2
      - S, P
      -
    * - flat slack of the die in ``func``
-     - setup +10.1 ps at SS, hold +7.5 ps at FF
+     - setup +8.0 ps at SS, hold +8.0 ps at FF
      - 0 or more
      - both
      - S
      -
    * - flat slack of the die in ``shift``
-     - setup +159.7 ps at SS, hold +7.5 ps
+     - setup +188.5 ps at SS, hold +8.0 ps
      - 0 or more
      - both
      - S
@@ -477,107 +480,107 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
      -
      -
    * - layout stages against the margin rows in force before this pass
-     - partition short of four rows with every prediction within 24.1 ps, top short of two with its
-       placement's prediction 30.3 ps off
+     - partition met every row with every prediction within 4.2 ps; top short of two rows, its
+       clock-tree stage's prediction 32.6 ps off
      - every row met, predictions within 25 ps
-     - both
+     - carrier-route-6, top-route-11
      -
      - ``margin_table``
    * - partition ``clk`` insertion at SS, skew
-     - 303 to 328 ps, 24.4 ps
+     - 294.6 to 322.3 ps, 27.7 ps
      - at most 340 ps and 40 ps
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - partition registers on port paths
-     - 579 registers, within 11.1 ps of the mean
+     - 581 registers, within 13.8 ps of the mean
      - within 30 ps
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - top ``clk`` tree to the partition clock pins
-     - 226 to 234 ps
+     - 187.0 to 201.8 ps
      -
-     - top-release-1
+     - top-release-2
      -
      -
    * - top ``clk`` insertion to its own registers, skew
-     - 512 to 549 ps, 37.4 ps
+     - 484.9 to 517.6 ps, 32.7 ps
      - pin arrival plus partition insertion, within 30 ps
-     - top-release-1
+     - top-release-2
      -
      -
    * - top ``pclk`` insertion
-     - 355 to 370 ps
+     - 342.7 to 347.1 ps
      -
-     - top-release-1
+     - top-release-2
      -
      -
    * - flat ``clk`` insertion to every register of the die
-     - 512 to 549 ps
+     - 465.1 to 517.6 ps
      -
      - both
      -
      -
    * - top registers on paths to and from the partition pins
-     - within 11.5 ps of the mean
+     - within 10.8 ps of the mean
      - within 30 ps
-     - top-release-1
+     - top-release-2
      -
      -
    * - die outline
-     - 422.44 x 463.05 um (195,610 um2)
+     - 422.44 x 462.51 um (195,384 um2)
      - at most 195,620 um2
-     - top-release-1
+     - top-release-2
      -
      -
    * - partition outline
-     - 202.18 x 202.50 um (40,941 um2)
+     - 202.18 x 202.23 um (40,886 um2)
      - at most 40,950 um2
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - centre channel and band, measured
-     - 9.984 um, 49.944 um
+     - 9.984 um, 49.992 um
      - channel at most 10 um
-     - top-release-1
+     - top-release-2
      -
      -
    * - partition utilization
-     - 56.5% at the floorplan, 58.9% routed
+     - 56.6% at the floorplan, 58.8% routed
      - 56% at the floorplan, within 1 point
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - cells, fill and taps left out
-     - 71,224 a partition, 40,613 at the top, 4 x 71,224 + 40,613 = 325,509 in all
+     - 70,491 a partition, 41,311 at the top, 4 x 70,491 + 41,311 = 323,275 in all
      - first estimate about 126,000 in all
      - both
      -
      -
    * - SLVT share
-     - 2.6% partition, 27.8% top, 5.8% of all cells
+     - 4.9% partition, 10.5% top
      - at most 28% at each level
      - both
      -
      -
    * - routing
-     - no violation after detailed routing, with 3 gcell edges (partition) and 4 (top) one track
-       over capacity after the global route
+     - no violation after detailed routing, and no gcell edge over its tracks after the global route
+       at either level (26 edges of the top use the pin-access reserve)
      -
      - both
      -
      -
    * - unit R and C against OpenRCX
-     - partition within 5% on every layer but M5's capacitance (+6.1%), top within 5% on every
-       layer but M3's capacitance (+8.2%), M7's capacitance (+21.3%) and the clock wire's
-       resistance (-7.7%)
+     - every signal layer within 5%: partition within 3.3%, top within 4.8%; the clock wire misses
+       (top's single value R -7.3%, the clock priced by its layers C +14.8% top and +17.2%
+       partition)
      - within 5%
      - both
      -
      - ``rc_calibration``
    * - 1,000 worst paths, global-route estimate within 10% of the extraction
-     - 999 partition, 966 top
+     - 999 partition, 932 top
      - all 1,000
      - both
      -
@@ -603,35 +606,35 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - partition final netlist against the RTL
      - equal
      - equal
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - partition power at the workload (mW)
      - 60.5, of which the eight SRAMs 44.9
      -
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - partition IR drop
-     - 0.56% on VDD, 0.61% on VSS
+     - 0.48% on VDD, 0.51% on VSS
      - 1.0% a rail
-     - carrier-release-1
+     - carrier-release-2
      -
      -
    * - top power at the workload (mW)
-     - 264.6 for the whole die, each partition at the 60.5 of its own run
+     - 264.4 for the whole die, each partition at the 60.5 of its own run
      -
-     - top-release-1
+     - top-release-2
      - P
      -
    * - top IR drop
-     - 1.59% on VDD, 1.75% on VSS
+     - 1.60% on VDD, 1.75% on VSS
      - 2.0% a rail
-     - top-release-1
+     - top-release-2
      - P
      -
    * - two levels' IR drop added
-     - 2.15% on VDD, 2.37% on VSS (``make ir-sum``)
+     - 2.08% on VDD, 2.26% on VSS (``make ir-sum``)
      - 3% a rail
      - both
      - P
@@ -639,25 +642,25 @@ counted at one node (P). An open item names its row in ``signoff/pending``.
    * - slot cleared after its last element
      - 64,989 cycles
      - at most 80,000 cycles
-     - top-release-1
+     - top-release-2
      -
      -
    * - whitening round trip
      - 257 cycles
      - at most 280 cycles
-     - top-release-1
+     - top-release-2
      -
      -
    * - RTL coverage
      - lines 98.4%, branches 96.3%
      - 90% each
-     - top-release-1
+     - top-release-2
      -
      -
    * - mutants caught at the top
      - 96.7% over all modules, 80% in control logic
      - 85%, 70%
-     - top-release-1
+     - top-release-2
      -
      -
 
@@ -667,19 +670,21 @@ Each routed level holds these cells, counted by kind on the final netlists:
 cells of the routed level                partition        top's own
 =======================================  ===============  ===============
 flops                                    18,543           5,817
-inverters behind QN flops                7,041            2,927
+inverters behind QN flops                7,022            2,690
 clock gates                              107              36
-logic                                    36,759           23,038
-timing repair buffers                    3,576            6,192
-port buffers                             583              754
-clock tree                               1,021            294
-hold buffers                             3,594            1,555
-total                                    71,224           40,613
+logic                                    36,818           23,738
+timing repair buffers                    3,437            6,809
+port buffers                             591              755
+clock tree                               751              278
+hold buffers                             3,222            1,188
+total                                    70,491           41,311
 =======================================  ===============  ===============
 
-The partition's hold buffers fell from 12,430 in run carrier-route-2 (flow 836a319) to 3,594,
-because each scan chain now keeps the flops of one clock gate together, and its routed utilization
-fell from 60.9% to 58.9% with them.
+The partition's hold buffers fell from 12,430 in run carrier-route-2 (flow 836a319) to 3,594 in
+release 1.0, because each scan chain keeps the flops of one clock gate together, and to 3,222 in
+release 1.1, because its input links carry minimum input delays derived from the routed top; its
+routed utilization fell from 60.9% to 58.8% with them (``scripts/cell_breakdown.py`` on the final
+netlists).
 
 Open items
 ----------
@@ -693,30 +698,22 @@ them is a check of the sign-off command, and none kept either level from SIGNOFF
 
    * - item
      - cause and next step
-   * - ``margin_table``
-     - The rows that the third pass was judged on came from earlier builds (carrier-route-1 and
-       top-route-2). The flow's estimates moved with the calibrated wire values and the final
-       stage's OpenRCX extraction, so the table now holds rows built from carrier-route-4 and
-       top-route-7. The release runs rebuilt those layouts unchanged, so they do not judge the
-       rows; the next pass that changes a layout does.
    * - ``rc_calibration``
-     - The partition's M5 capacitance varies between layouts of the same netlist by more than one
-       fit can hold within 5%. At the top, the long north-south nets took double spacing on M7
-       after the fit, which halved their coupling. A fit on top-route-7 left M2's capacitance and
-       the clock's resistance over 5% and one pin 2 ps over the slew limit, so it was not kept.
-       ``make rc-table-pucch_carrier`` and ``make rc-table-pucch_rx`` give the table.
+     - Every signal layer lies within 5% at both levels; the clock wire does not. The top's single
+       clock value was fitted on a larger tree than the release's and reads R -7.3%. The
+       global-route estimate prices clock wires by their layers, and those read C +14.8% at the top
+       and +17.2% in the partition, because a clock wire has fewer neighbours than the signal wires
+       that set each layer's value, and the router takes one value per layer for both. ``make
+       rc-table-pucch_carrier`` and ``make rc-table-pucch_rx`` give the table.
    * - ``path_correlation``
-     - The top's 34 paths beyond 10% are estimated too fast, and each runs on a long wire: the
-       partitions' scan inputs down 212 um of M7, and the streams of carriers 1 and 3 along 110 to
-       130 um of dense M4 and M6 in the band. The estimate prices the double-width M7 nets at half
-       their extracted resistance, and the detailed router moved stream wires from M6 to M4 or M2.
-       The partition's one path beyond, at +10.0%, starts at an input port. ``make
-       path-correlation-pucch_carrier`` and ``make path-correlation-pucch_rx`` give the figures.
-   * - ``global_route_band``
-     - Review finding R6 asks for a global route of the top with no overflow in the band. The
-       first pass of the top's global route leaves four gcell edges one track over capacity,
-       three of them at or in the band (two at (236, 206) um on its south edge, one at
-       (130, 247) um), and one at (317, 256) um on a clock leaf net; after the repair's
-       incremental route one edge is over. Detailed routing left no violation, and the routing
-       and DRC checks pass (run top-release-1). The next step is more room for the band's wires
-       at those points, judged at global route.
+     - The top's 68 paths beyond 10% are estimated slow: the partitions' scan inputs and the
+       streams of carriers 1 and 3, long wires along the band whose extracted capacitance per um
+       lies 20% to 40% below their layer's mean, and wires that the detailed router moved off the
+       layers of their global route. The partition's one path beyond, at +10.3%, is a grid input
+       wire moved from M5 to M3. ``make path-correlation-pucch_carrier`` and ``make
+       path-correlation-pucch_rx`` give the figures.
+   * - ``margin_table``
+     - The top's placement and clock-tree checkpoints do not foretell its routed WNS, which the
+       repairs at the global route and the ECO bring to their targets; the fifth pass missed two
+       of the fourth pass's top rows. The top's rows now come from top-route-11, which the release
+       rebuilt unchanged, so no independent pass has judged them. The partition's rows held.

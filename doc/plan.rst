@@ -704,7 +704,12 @@ clock-pin slew                                at most 60 ps at typical
 
 The routed partition of run carrier-route-4 reaches its registers in 303 to
 328 ps at SS, with 24.4 ps of skew, and its 579 registers on port paths lie
-within 11.1 ps of the mean (``make clock-tree-pucch_carrier``). The top's tree
+within 11.1 ps of the mean (``make clock-tree-pucch_carrier``). In
+carrier-route-5 the last register came at 344.6 ps, over the budget; with the
+register clusters under each leaf buffer limited to a span of 40 um, the tree
+builder's setting that the record "Fifth full pass" chose, carrier-route-6
+reaches its registers in 294.6 to 322.3 ps, with 27.7 ps of skew and its 581
+registers on port paths within 13.8 ps of the mean. The top's tree
 of run top-route-7 reaches the partition pins in 226 to 234 ps and its own
 registers in 512 to 549 ps (37.4 ps of skew), and flat, every register of the
 die is reached in 512 to 549 ps. In run top-route-2, with the clocks over the

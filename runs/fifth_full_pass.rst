@@ -17,8 +17,8 @@ change                                   reason
 =======================================  ====================================================
 partition's register clusters up to 40   the last register was clocked 344.6 ps after the
 um under one leaf buffer                 clock pin, over the plan's 340 ps
-top's unit values fitted on top-route-10 the values of top-route-8 came before the layer
-                                         ranges, the M7 spacing and the grid's halo
+top's unit values fitted on              the values of top-route-8 came before the layer
+top-route-10                             ranges, the M7 spacing and the grid's halo
 top's pin-access reserve 0.05 on M6 and  two long nets swapped M7 columns over P0 across an
 0 on M7                                  edge with no horizontal track
 =======================================  ====================================================
@@ -34,20 +34,20 @@ latency at the clock-tree stage runs about 28 ps above the final stage's extract
 both carrier-route-4 and carrier-route-5, so the register clusters were tried at that stage
 alone, on carrier-route-5's placement, by the builder's report (latest register, ps):
 
-=====================================  ===========  =============
-setting                                leaf buffers latest, ps
-=====================================  ===========  =============
-default (carrier-route-5)              1,023        373.4
-cluster of at most 24 registers        1,189        365.4
-cluster of at most 20 registers        1,188        386.7
-cluster of at most 32 registers        811          395.7
-cluster span at most 30 um             1,024        366.4
-cluster span at most 40 um             626          348.5
-cluster span at most 50 um             1,021        375.0
-cluster span at most 60 um             1,020        355.8
-leaf buffers BUFx8                     889          392.5
-gate copies allowed                    1,208        373.4
-=====================================  ===========  =============
+=====================================  ============  =============
+setting                                leaf buffers  latest, ps
+=====================================  ============  =============
+default (carrier-route-5)              1,023         373.4
+cluster of at most 24 registers        1,189         365.4
+cluster of at most 20 registers        1,188         386.7
+cluster of at most 32 registers        811           395.7
+cluster span at most 30 um             1,024         366.4
+cluster span at most 40 um             626           348.5
+cluster span at most 50 um             1,021         375.0
+cluster span at most 60 um             1,020         355.8
+leaf buffers BUFx8                     889           392.5
+gate copies allowed                    1,208         373.4
+=====================================  ============  =============
 
 The builder does not answer these settings smoothly: the cluster size and span change how it
 groups the registers under the gates, and the latency moves by up to 40 ps either way between

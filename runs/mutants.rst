@@ -49,7 +49,7 @@ crowded-PRB run, and deadlines on both slot parities. None of them reaches insid
 ==================  ===================  ==============  =========
 level               all modules          control logic   bars
 ==================  ===================  ==============  =========
-``pucch_carrier``   28 of 30 (93.3%)     20 of 20        85%, 70%
+``pucch_carrier``   27 of 30 (90.0%)     20 of 20        85%, 70%
 ``pucch_rx``        29 of 30 (96.7%)     15 of 20        85%, 70%
 ==================  ===================  ==============  =========
 
@@ -71,3 +71,51 @@ The remaining survivors change nothing that a port can show, by the reasoning be
 
 The twelve runs took 34.5 s together in the compiled simulator once the user table was loaded with a
 faster pclk outside the workload run (41 s before).
+
+Survivors in release 1.1
+------------------------
+
+The list above names its lines as the RTL of commit e9f83fb had them; the RTL has since gained the
+status registers and the engine's entries, which moved some lines. These are the survivors as the
+release's own runs report them (carrier-release-2 and top-release-2 at commit 3849b9e, record
+"Release 1.1 from a clean checkout"), with the lines of that commit:
+
+==================  ===================  ==============  =========
+level               all modules          control logic   bars
+==================  ===================  ==============  =========
+``pucch_carrier``   27 of 30 (90.0%)     20 of 20        85%, 70%
+``pucch_rx``        29 of 30 (96.7%)     16 of 20        85%, 70%
+==================  ===================  ==============  =========
+
+=========  ======================================  ===============================================
+level      survivor as the run names it            reasoning above
+=========  ======================================  ===============================================
+partition  1: ``shift_transform.sv:538``,          ``shift_transform.sv:531`` of e9f83fb
+           ``user_subcarrier[0]`` stuck at 1 in
+           the reset branch
+partition  16: ``shift_transform.sv:688``,         ``shift_transform.sv:681`` of e9f83fb
+           ``pipe_empty`` inverted in the logic
+           of ``used``
+partition  21: ``shift_transform.sv:203``, bit 5   ``shift_transform.sv:201`` of e9f83fb
+           of the index constant of
+           ``ncs[4 * symbol +: 4]``
+top        3: ``twiddle_mac.sv:55``, ``freeze``    ``twiddle_mac.sv:55``
+           stuck at 0 in the logic of
+           ``swap_in``
+top        90: ``cholesky_engine.sv:149``,          ``cholesky_engine.sv:149``
+           ``finishing`` stuck at 0 in the logic
+           of ``release_now``
+top        92: ``combine_lane.sv:93``, row 7's     ``combine_lane.sv:93``
+           data load stuck at 1
+top        108: ``twiddle_mac.sv:161``,            ``twiddle_mac.sv:161``
+           ``pick_load`` stuck at 1
+top        109: ``shift_transform.sv:155``,        none: this draw is new. It freezes the
+           ``result_valid`` stuck at 1 in          pipeline during any refused store request in
+           ``estimate_mode && result_valid``, in   estimate mode, with or without a result
+           the logic of ``freeze``                 waiting. Why no run shows it was not traced;
+                                                   it stays listed
+=========  ======================================  ===============================================
+
+The mutant that the e9f83fb list names at ``combine_ctrl.sv:504`` was not drawn in these runs. The
+draw is not the same from run to run: the partition's ``--record`` run of carrier-route-6 set
+mutants 1 and 27 aside by the command's rule and drew others in their place, and caught 28 of 30.

@@ -40,7 +40,9 @@ top-route-8         [8]       pucch_rx             GDS, fit        -10.9        
 top-route-9         0653dea   pucch_rx             GDS, sign-off   +1.3      0.0       +11.7  0 [9]     11    41,207 routed   171,624
 top-route-10        b77896a   pucch_rx             GDS             +9.6      0.0       +10.5  2 edges   0     40,791 routed   171,509
 carrier-route-6     af0cd94   pucch_carrier        GDS, sign-off   +1.4      0.0       +8.1   0 [9]     0     70,491 routed   23,780
-top-route-11        b204272   pucch_rx             GDS             +6.3      0.0       +10.1  0 [9]     0     41,311 routed   171,598
+top-route-11        b204272   pucch_rx             GDS, sign-off   +6.3      0.0       +10.1  0 [9]     0     41,311 routed   171,598
+carrier-release-2   3849b9e   pucch_carrier        GDS, release    +1.4      0.0       +8.1   0 [9]     0     70,491 routed   23,780
+top-release-2       3849b9e   pucch_rx             GDS, release    +6.3      0.0       +10.1  0 [9]     0     41,311 routed   171,598
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -79,8 +81,13 @@ Each run has its record in this folder: "First synthesis of the carrier partitio
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
 "Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
-"Release 1.0 from a clean checkout", "Fourth full pass" and "Fifth full pass".
+"Release 1.0 from a clean checkout", "Fourth full pass", "Fifth full pass" and "Release 1.1 from a
+clean checkout".
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of
 carrier-route-4 and top-route-7 equal, so their figures are the same.
+
+carrier-release-2 and top-release-2 are one ``make signoff`` with ``--release`` on a fresh clone of
+3849b9e, whose commit is that of the whole repository. They rebuilt the layouts of
+carrier-route-6 and top-route-11 equal, so their figures are the same.
