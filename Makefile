@@ -191,31 +191,35 @@ signoff:
 
 # continuous integration: the sources and the layout in two streams
 ci-sources:
-	@echo "ci: sources, benches and mutants"
-	$(MAKE) cases-check
-	$(MAKE) margins-bad
-	$(MAKE) apb-bad
-	$(MAKE) signoff-design-carrier
-	$(MAKE) signoff-design-top
-	$(MAKE) unit
+	@echo "ci: sources, benches and mutants (independent steps: each runs, the summary judges)"
+	-scripts/ci_step.sh cases-check $(MAKE) cases-check
+	-scripts/ci_step.sh margins-bad $(MAKE) margins-bad
+	-scripts/ci_step.sh apb-bad $(MAKE) apb-bad
+	-scripts/ci_step.sh signoff-design-carrier $(MAKE) signoff-design-carrier
+	-scripts/ci_step.sh signoff-design-top $(MAKE) signoff-design-top
+	-scripts/ci_step.sh unit $(MAKE) unit
 
 ci-layout:
 	@echo "ci: partition through placement"
-	$(MAKE) synth-carrier
-	$(MAKE) $(PLACED_CARRIER).odb
-	$(MAKE) check-stage-carrier
-	$(MAKE) floorplan-check-carrier
-	$(MAKE) early-carrier
+	scripts/ci_step.sh synth-carrier $(MAKE) synth-carrier
+	scripts/ci_step.sh place-carrier $(MAKE) $(PLACED_CARRIER).odb
+	scripts/ci_step.sh check-stage-carrier $(MAKE) check-stage-carrier
+	scripts/ci_step.sh floorplan-check-carrier $(MAKE) floorplan-check-carrier
+	scripts/ci_step.sh early-carrier $(MAKE) early-carrier
 	@echo "ci: equivalence of the placed partition"
-	$(MAKE) equiv-carrier EQUIV_NETLIST=$(PLACED_CARRIER).v \
+	scripts/ci_step.sh equiv-placed-carrier $(MAKE) equiv-carrier EQUIV_NETLIST=$(PLACED_CARRIER).v \
 		EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_placed
 	@echo "ci: partition views, then the top's synthesis and early constraints"
-	$(MAKE) views-$(CARRIER)
-	$(MAKE) synth-top
-	$(MAKE) early-top
+	scripts/ci_step.sh views-carrier $(MAKE) views-$(CARRIER)
+	scripts/ci_step.sh synth-top $(MAKE) synth-top
+	scripts/ci_step.sh early-top $(MAKE) early-top
 
+# Both branches run to their end; the summary names each step's status and time, repeats the
+# tail of any failed step's log at the end, and gives the verdict.
 ci:
-	$(MAKE) -j2 --output-sync=line ci-sources ci-layout
+	rm -rf $(BUILD)/ci
+	$(MAKE) -j2 --output-sync=line ci-sources ci-layout; status=$$?; \
+		scripts/ci_summary.sh && test $$status -eq 0
 	@echo "ci: done"
 .PHONY: ci ci-sources ci-layout
 
