@@ -189,19 +189,15 @@ signoff:
 	exit $$status
 .PHONY: signoff equiv-final-carrier
 
-# continuous integration: benches, the sign-off command's source checks and the layout in three
-# streams. The first two streams' steps all run, and the summary judges them.
-ci-benches:
-	@echo "ci: generated cases, bad inputs of the own checks, unit benches"
+# continuous integration: the sources and the layout in two streams
+ci-sources:
+	@echo "ci: sources, benches and mutants (independent steps: each runs, the summary judges)"
 	-scripts/ci_step.sh cases-check $(MAKE) cases-check
 	-scripts/ci_step.sh margins-bad $(MAKE) margins-bad
 	-scripts/ci_step.sh apb-bad $(MAKE) apb-bad
-	-scripts/ci_step.sh unit $(MAKE) unit
-
-ci-sources:
-	@echo "ci: sources, benches, coverage and mutants with the sign-off command"
 	-scripts/ci_step.sh signoff-design-carrier $(MAKE) signoff-design-carrier
 	-scripts/ci_step.sh signoff-design-top $(MAKE) signoff-design-top
+	-scripts/ci_step.sh unit $(MAKE) unit
 
 ci-layout:
 	@echo "ci: partition through placement"
@@ -218,14 +214,14 @@ ci-layout:
 	scripts/ci_step.sh synth-top $(MAKE) synth-top
 	scripts/ci_step.sh early-top $(MAKE) early-top
 
-# All three streams run to their end; the summary names each step's status and time, repeats the
+# Both branches run to their end; the summary names each step's status and time, repeats the
 # tail of any failed step's log at the end, and gives the verdict.
 ci:
 	rm -rf $(BUILD)/ci
-	$(MAKE) -j3 --output-sync=line ci-benches ci-sources ci-layout; status=$$?; \
+	$(MAKE) -j2 --output-sync=line ci-sources ci-layout; status=$$?; \
 		scripts/ci_summary.sh && test $$status -eq 0
 	@echo "ci: done"
-.PHONY: ci ci-benches ci-sources ci-layout
+.PHONY: ci ci-sources ci-layout
 
 clean:
 	rm -rf $(BUILD)/$(CARRIER) $(BUILD)/$(TOP) $(TECH_DIR)
