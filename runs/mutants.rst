@@ -119,3 +119,29 @@ top        109: ``shift_transform.sv:155``,        none: this draw is new. It fr
 The mutant that the e9f83fb list names at ``combine_ctrl.sv:504`` was not drawn in these runs. The
 draw is not the same from run to run: the partition's ``--record`` run of carrier-route-6 set
 mutants 1 and 27 aside by the command's rule and drew others in their place, and caught 28 of 30.
+
+How close the partition stands to its bar
+-----------------------------------------
+
+The partition's count of 30 depends on the command's own analyses, not only on the bench. Five of
+its drawn mutants change nothing that a run can show: 16 and 21 by the reasoning above, and 1
+(``shift_transform.sv:538``), 17 (a data bit of the ``used`` memory's write) and 27
+(``shift_transform.sv:490``, ``list_request`` in the logic of ``wdata_load``), which the command
+either proves equivalent, sets aside by its rule for RAM pins, or, when that analysis does not end in
+time, counts as survivors. Runs of the mutation check on the partition with the RTL and bench of
+release 1.1, all with the same draw:
+
+=====================================  ===========================================  ==========
+run                                    mutants 1, 17 and 27                         caught
+=====================================  ===========================================  ==========
+carrier-route-6 (``--record``)         1 and 27 set aside, 17 not a survivor        28 of 30
+carrier-release-2 (``--release``)      1 survived; 17 and 27 not survivors          27 of 30
+``make ci`` on clean clones (three)    1 and 27 set aside, 17 not a survivor        28 of 30
+``--only mutants`` with 14 busy cores  1 and 27 set aside, 17 not a survivor        28 of 30
+``--only mutants`` on two cores        1 and 17 proved, 27 set aside                28 of 30
+=====================================  ===========================================  ==========
+
+Should all three analyses fail to end, the count would be 25 of 30, under the bar of 26. No run
+here has shown that, and no test can catch these five mutants, since their changes never reach a
+port; a better draw is not sought with another seed. This stays a weakness of the partition's
+mutation check, which a slower machine could turn into a failure.
