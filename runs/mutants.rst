@@ -136,12 +136,14 @@ run                                    mutants 1, 17 and 27                     
 =====================================  ===========================================  ==========
 carrier-route-6 (``--record``)         1 and 27 set aside, 17 not a survivor        28 of 30
 carrier-release-2 (``--release``)      1 survived; 17 and 27 not survivors          27 of 30
-``make ci`` on clean clones (three)    1 and 27 set aside, 17 not a survivor        28 of 30
+``make ci`` on clean clones (four)     1 and 27 set aside, 17 not a survivor        28 of 30
+``make ci`` in three streams (busier)  1 survived, 27 set aside, 17 not a survivor   27 of 30
 ``--only mutants`` with 14 busy cores  1 and 27 set aside, 17 not a survivor        28 of 30
 ``--only mutants`` on two cores        1 and 17 proved, 27 set aside                28 of 30
 =====================================  ===========================================  ==========
 
-Should all three analyses fail to end, the count would be 25 of 30, under the bar of 26. No run
-here has shown that, and no test can catch these five mutants, since their changes never reach a
+Both runs that counted mutant 1 as a survivor ran beside other heavy work (the release's whole
+sign-off and a busier CI). Should all three analyses fail to end, the count would be 25 of 30, under
+the bar of 26. No run here has shown that, and no test can catch these five mutants, since their changes never reach a
 port; a better draw is not sought with another seed. This stays a weakness of the partition's
 mutation check, which a slower machine could turn into a failure.
