@@ -199,20 +199,23 @@ ci-sources:
 	-scripts/ci_step.sh signoff-design-top $(MAKE) signoff-design-top
 	-scripts/ci_step.sh unit $(MAKE) unit
 
+# The layout's stream runs at a lower priority, so that the sign-off command's proofs on mutants,
+# which count a mutant as a survivor when they do not end in time, get the cores first.
+CI_LAYOUT_NICE ?= nice -n 10
 ci-layout:
 	@echo "ci: partition through placement"
-	scripts/ci_step.sh synth-carrier $(MAKE) synth-carrier
-	scripts/ci_step.sh place-carrier $(MAKE) $(PLACED_CARRIER).odb
-	scripts/ci_step.sh check-stage-carrier $(MAKE) check-stage-carrier
-	scripts/ci_step.sh floorplan-check-carrier $(MAKE) floorplan-check-carrier
-	scripts/ci_step.sh early-carrier $(MAKE) early-carrier
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh synth-carrier $(MAKE) synth-carrier
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh place-carrier $(MAKE) $(PLACED_CARRIER).odb
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh check-stage-carrier $(MAKE) check-stage-carrier
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh floorplan-check-carrier $(MAKE) floorplan-check-carrier
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh early-carrier $(MAKE) early-carrier
 	@echo "ci: equivalence of the placed partition"
-	scripts/ci_step.sh equiv-placed-carrier $(MAKE) equiv-carrier EQUIV_NETLIST=$(PLACED_CARRIER).v \
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh equiv-placed-carrier $(MAKE) equiv-carrier EQUIV_NETLIST=$(PLACED_CARRIER).v \
 		EQUIV_DIR=$(BUILD)/$(CARRIER)/equiv_placed
 	@echo "ci: partition views, then the top's synthesis and early constraints"
-	scripts/ci_step.sh views-carrier $(MAKE) views-$(CARRIER)
-	scripts/ci_step.sh synth-top $(MAKE) synth-top
-	scripts/ci_step.sh early-top $(MAKE) early-top
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh views-carrier $(MAKE) views-$(CARRIER)
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh synth-top $(MAKE) synth-top
+	$(CI_LAYOUT_NICE) scripts/ci_step.sh early-top $(MAKE) early-top
 
 # Both branches run to their end; the summary names each step's status and time, repeats the
 # tail of any failed step's log at the end, and gives the verdict.
