@@ -136,7 +136,7 @@ run                                    mutants 1, 17 and 27                     
 =====================================  ===========================================  ==========
 carrier-route-6 (``--record``)         1 and 27 set aside, 17 not a survivor        28 of 30
 carrier-release-2 (``--release``)      1 survived; 17 and 27 not survivors          27 of 30
-``make ci`` on clean clones (four)     1 and 27 set aside, 17 not a survivor        28 of 30
+``make ci`` on clean clones (five)     1 and 27 set aside, 17 not a survivor        28 of 30
 ``make ci`` in three streams (busier)  1 survived, 27 set aside, 17 not a survivor   27 of 30
 ``--only mutants`` with 14 busy cores  1 and 27 set aside, 17 not a survivor        28 of 30
 ``--only mutants`` on two cores        1 and 17 proved, 27 set aside                28 of 30
