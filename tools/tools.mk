@@ -20,6 +20,8 @@ NET_LAYERS_HOOK := tools/hooks/net_layers.tcl
 # simulation
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
+# run and build threads of one simulation
+SIM_THREAD_FLAGS = --threads $(1) --build-threads $(1)
 NETLIST_SIM = env SIM_RUN="$(SIM_RUN)" THREADS=$(THREADS) tools/netlist_sim.sh
 
 # equivalence
