@@ -15,6 +15,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include scripts/hold.mk
+include scripts/power.mk
 include scripts/handoff.mk
 include scripts/correlation.mk
 include scripts/wire_probe.mk
