@@ -143,7 +143,39 @@ carrier-release-2 (``--release``)      1 survived; 17 and 27 not survivors      
 =====================================  ===========================================  ==========
 
 Both runs that counted mutant 1 as a survivor ran beside other heavy work (the release's whole
-sign-off and a busier CI). Should all three analyses fail to end, the count would be 25 of 30, under
-the bar of 26. No run here has shown that, and no test can catch these five mutants, since their changes never reach a
-port; a better draw is not sought with another seed. This stays a weakness of the partition's
-mutation check, which a slower machine could turn into a failure.
+sign-off and a busier CI).
+
+What bounds these analyses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``patience`` key of the sign-off configuration was tried on the partition to give these
+analyses more time. It does not reach them. Each analysis is one run of ABC's ``pdr`` under a limit
+of CPU time (``prlimit --cpu=18`` here, from the size of the model), and each mutated bench run
+under a CPU limit of its own (``ulimit -S -t``, ten seconds plus five times the run's time without
+a mutant, 17 to 40 s). ``patience`` multiplies only the wall-clock time-outs around them, which
+never bind in this check. A run of ``--only mutants`` with ``patience = 3`` on a machine loaded
+with two layout runs and a simulation (load average 17, 15 cores) wrote the same limits into
+every command line (the ``.cmd`` files in ``mutants/proofs`` and ``mutants/bench0``). The
+partition's configuration therefore sets no ``patience``.
+
+The logs of the analyses give the CPU time that each took against its limit of 18 s:
+
+=====================================  ==============================  ===============================
+mutant                                 carrier-route-6 (``--record``)  ``--only mutants``, load 17
+=====================================  ==============================  ===============================
+1 (``shift_transform.sv:538``)         proved in 14.6 s, set aside     proved in 15.3 s, set aside
+17 (``used`` memory's write data)      proved in 0.02 s, equivalent    proved in 0.02 s, equivalent
+27 (``shift_transform.sv:490``)        proved in 0.5 s, set aside      proved in 0.4 s, set aside
+=====================================  ==============================  ===============================
+
+Only mutant 1 stands near its limit, at 81% to 85% of it, and only its verdict has moved between
+runs. Mutants 17 and 27 end in under 3 s, including the strict second query that decides between
+equivalent and set aside. The partition's count therefore rests on mutant 1 alone: 28 of 30 when
+its analysis ends and 27 when it does not, both over the bar of 26. The earlier reading, that all
+three could fail together and give 25, does not hold on these logs.
+
+The loaded run also shows what happens to a mutant that stalls the bench. Its run is ended either
+by the bench's watchdog (200,000 cycles, about 17 s of CPU in ``full_prb``) or by the run's CPU
+limit (19 s for ``full_prb``), and the check counts both as caught. Under load the CPU limit came
+first in nine mutants (verdict ``hung``). The check took 5 minutes, as before, so CI keeps its
+time.
