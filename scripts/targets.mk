@@ -64,7 +64,11 @@ target-estimate-$(1): $(if $(filter place,$(TARGET_STAGE)),target-placed-$(1))
 endef
 $(foreach level,$(TARGET_PARTITION) $(TARGET_TOP),$(eval $(call target_estimate_rules,$(level))))
 
-# Utilization, outline, channels and SLVT share of each level
+# the partition's hold buffers once routed: half of release 1.1's 3,222 (carrier-route-6)
+TARGET_HOLD_BUFFERS := 1611
+target_hold_limit = $(if $(and $(filter $(TARGET_PARTITION),$(1)),$(filter final,$(TARGET_STAGE))),$(TARGET_HOLD_BUFFERS))
+
+# Utilization, outline, channels, SLVT share and hold buffers of each level
 define target_level_rules
 targets-$(1):
 	$$(call target_run,targets_floorplan_$(1),floorplan targets of $(1) at the scan swap,\
@@ -72,7 +76,7 @@ targets-$(1):
 	$(PNR_RUN) scripts/targets.tcl)
 	$$(call target_run,targets_$(1),floorplan and SLVT targets of $(1) ($(TARGET_STAGE)),\
 	LEVEL=$(1) TECH_DIR=$(TECH_DIR) TARGET_DEF=$(call target_def,$(1)) BLOCK_LEFS="$(call target_block_lefs,$(1))" \
-	UTILIZATION_REPORT_ONLY=1 $(PNR_RUN) scripts/targets.tcl)
+	UTILIZATION_REPORT_ONLY=1 HOLD_BUFFER_LIMIT=$(call target_hold_limit,$(1)) $(PNR_RUN) scripts/targets.tcl)
 .PHONY: targets-$(1)
 endef
 $(foreach level,$(TARGET_PARTITION) $(TARGET_TOP),$(eval $(call target_level_rules,$(level))))
@@ -213,3 +217,10 @@ input-budget-%:
 INPUT_BUDGET_SDC_func ?= constraints/$(TARGET_PARTITION).func.sdc
 INPUT_BUDGET_SDC_shift ?= constraints/$(TARGET_PARTITION).shift.sdc
 .PHONY: input-budget
+
+# The routed partition held to no hold buffer at all, which must fail
+targets-bad-hold:
+	$(call target_bad,hold_buffers,\
+	LEVEL=$(TARGET_PARTITION) TECH_DIR=$(TECH_DIR) TARGET_DEF=$(BUILD)/$(TARGET_PARTITION)/final/final.def BLOCK_LEFS= \
+	UTILIZATION_REPORT_ONLY=1 HOLD_BUFFER_LIMIT=0 $(PNR_RUN) scripts/targets.tcl)
+.PHONY: targets-bad-hold

@@ -65,6 +65,15 @@ puts [format "targets: %d standard cells, %d SLVT, %d fill and tap cells left ou
 set limit [format %g [expr {100 * $SLVT_MAX_SHARE}]]
 target slvt_share_pct [format %.1f $share] $limit [expr {$share <= $limit}]
 
+# Count the hold buffers of a routed level against its limit
+if {[info exists ::env(HOLD_BUFFER_LIMIT)] && $::env(HOLD_BUFFER_LIMIT) ne ""} {
+    set hold 0
+    foreach inst $cells {
+        if {[string match hold* [$inst getName]]} { incr hold }
+    }
+    target hold_buffers $hold $::env(HOLD_BUFFER_LIMIT) [expr {$hold <= $::env(HOLD_BUFFER_LIMIT)}]
+}
+
 if {$level eq "pucch_carrier"} {
     # Utilization of the core by cells, taps and macros, as the floorplan sizes it
     set used 0.0

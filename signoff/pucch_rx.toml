@@ -6,6 +6,12 @@ design = "design.json"
 # default time-out of 60 minutes in its first whole run.
 patience = 3
 
+# Release 1.2: the die's power at the workload at least 15% below release 1.1's 264.4 mW
+# (top-release-2), each partition counted by its own run
+[[goal]]
+figure = "power_mw"
+max = 224.7
+
 [files]
 synth = "build/pucch_rx/synth/synth.v"
 def = "build/pucch_rx/final/final.def"
