@@ -919,6 +919,115 @@ and the clock tree's insertion stable across corners. After placement the
 partition held 12.3% SLVT cells and the top 17.7% (runs carrier-place-4 and
 top-place-4).
 
+Power
+-----
+
+The sign-off power of release 1.1 at the workload is 264.4 mW for the die
+(run top-route-11, which counts each partition by its own run, carrier-route-6).
+A partition draws 60.5 mW and the top's own cells 22.4 mW. The record "Power at
+release 1.1" breaks these figures down by unit and class. Its main facts are
+below.
+
+=========================================== =============== ===============
+class (mW, workload, TT)                    partition       top's own
+=========================================== =============== ===============
+SRAM array, the specification's fixed       20.0            3.8
+figure per macro
+SRAM clock pins                             23.8            8.9
+SRAM other pins and leakage                 1.1             0.4
+registers                                   9.0             5.8
+clock tree                                  4.3             3.0
+other logic, clock gates and hold buffers   2.4             0.5
+level                                       60.5            22.4
+=========================================== =============== ===============
+
+The 256x128 macro's Liberty charges its clock pin 1.345 pJ on each edge,
+whatever its chip enable, so a macro whose clock runs every cycle draws
+2.976 mW at 1105.92 MHz before it is ever accessed. On the workload the
+ingest's four macros are enabled in 13.2% of the cycles, the estimate store's
+in 1.1% to 1.2%, the top's soft buffers in 0.3% and the user table in 1.5%
+(activity of the sign-off runs). The clock pins of macros that are idle are
+therefore 97.3 mW, 36.8% of the die's power. These figures rest on the SRAMs'
+typical-only abstract model and are estimates.
+
+Measures
+~~~~~~~~
+
+=================================== ============= ==================================================
+measure                             saving (die)  decision
+=================================== ============= ==================================================
+each SRAM's clock gated by its      about 97 mW   taken: the only measure that reaches the target
+chip enable                                       alone, for 35 clock gates
+address and data held still while   below 1 mW    not taken: the sign-off power charges nothing
+the macro is idle                                 to the macros' bus pins, and the nets that drive
+                                                  them are part of 2.4 mW of other logic, so a
+                                                  hold register or gate on 136 pins a macro costs
+                                                  more area and input delay than it saves
+clock gates on wide registers that  up to 20 mW   not taken in this release: a partition's 5,275
+seldom load                                       ungated registers draw 7.2 mW, and a register
+                                                  behind a gate about a tenth as much, but each
+                                                  new gate adds a gated branch that the tree must
+                                                  balance within its 340 ps budget
+threshold voltage recovered by      under 2 mW    not taken: leakage is 1.1 mW a partition at TT,
+slack                                             and the partition closes with 1.4 ps of setup
+                                                  slack at sign-off
+fewer leaf buffers in the tree      under 1 mW    not taken: the cluster span was chosen for
+                                                  insertion, and the builder answers it irregularly
+=================================== ============= ==================================================
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``sram_256x128``, ``sram_256x64``, ``sram_256x32``) drives
+its macro's clock through a ``clock_gate`` whose enable is the wrapper's chip
+enable and whose test enable is ``scan_en``, like every other gate. The macro's
+``ce_in`` still takes the chip enable, and the wrapper's read tracking and read
+data flops stay on ``clk``. The macro acts only on an edge with ``ce_in``
+high, so an edge that the gate removes changes nothing, and ``rd_out`` holds
+its value between reads as before.
+
+The expected saving is 2.976 mW times the idle share of each macro: 10.3 mW for
+the ingest's macros and 11.8 mW for the store's, 22.1 mW a partition, and
+8.9 mW for the top's three, so the die should draw about 167 mW at the
+workload, 37% below release 1.1 and well inside the target of 15%. The gates
+themselves draw about 0.5 uW each.
+
+The costs are these.
+
+* Timing of the enable. The chip enable must settle before the rising edge at
+  the gate's clock pin, which comes one gate delay ahead of the macro's clock,
+  less the gate's setup. The worst ``ce_in`` setup slack on carrier-route-6 is
+  220.4 ps at SS, so the enable path keeps well over 100 ps.
+* Hold at the macro inputs. The macro's clock now passes the gate. Where the
+  tree places the gate's clock pin at the arrival of the registers, the macro
+  is clocked about one gate delay later than before, and its inputs (worst
+  hold slack +8.1 ps on ``wd_in``, 346 hold buffers) need that much more
+  delay. You read this at the clock-tree stage against the hold buffer
+  target below.
+* Insertion and skew. The targets count registers, not macros. The 8 gates of
+  a partition sit under the tree's leaves next to their macros and add no
+  register to a gated branch.
+* Area. An ICGx1 is 0.26 um2, so 8 a partition and 3 at the top.
+* Test. In ``shift`` the test enable keeps every macro clocked, and the
+  macros take writes that mean nothing, as they did before. Macros are not in
+  the chains. Under reset a gate opens exactly when the chip enable is high,
+  which is when the macro acted before. The testbench is unchanged, so every
+  run, the workload included, judges the new RTL and netlists. Stuck at 1,
+  the enable only costs power. Stuck at 0, the macro is never written, and
+  the runs fail.
+* IR. The lower current lowers the drop at both levels.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Carrier-route-6 holds 3,222 hold buffers (``make hold-buffers-pucch_carrier``):
+1,314 on the grid inputs, 290 on the link inputs, 935 on scan data inputs,
+346 on SRAM inputs and 297 between functional flops. The grid inputs arrive
+at the mean clock arrival with a minimum delay of 0, because they come from
+the die's ports, and their registers sit behind the ingest's port clock gate,
+later than the mean. The target of release 1.2 is half of 3,222, at most
+1,611.
+
 How the plan is checked
 -----------------------
 
