@@ -47,7 +47,7 @@ set_output_delay {*}$clk_edge -min 0 $link_outputs
 # configuration, status and the registered reset
 set control_inputs [get_ports {cfg_* rst_n}]
 set_input_delay {*}$clk_edge -max 450 $control_inputs
-set_input_delay {*}$clk_edge -min 30 $control_inputs
+set_input_delay {*}$clk_edge -min 25 $control_inputs
 set_output_delay {*}$clk_edge -max 450 [get_ports stat_*]
 set_output_delay {*}$clk_edge -min 0 [get_ports stat_*]
 
@@ -56,6 +56,6 @@ set_output_delay {*}$clk_edge -min 0 [get_ports stat_*]
 # the chains start and end at flops next to their pins.
 set scan_inputs [get_ports {scan_in*}]
 set_input_delay {*}$clk_edge -max 650 $scan_inputs
-set_input_delay {*}$clk_edge -min 25 $scan_inputs
+set_input_delay {*}$clk_edge -min 20 $scan_inputs
 set_output_delay {*}$clk_edge -max 700 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]

@@ -36,7 +36,7 @@ set scan_inputs [get_ports {scan_in*}]
 set_input_delay {*}$clk_edge -max 4000 [concat $grid_inputs $link_inputs $control_inputs $scan_inputs]
 set_input_delay {*}$clk_edge -min 0 $grid_inputs
 set_input_delay {*}$clk_edge -min 30 $link_inputs
-set_input_delay {*}$clk_edge -min 30 $control_inputs
-set_input_delay {*}$clk_edge -min 25 $scan_inputs
+set_input_delay {*}$clk_edge -min 25 $control_inputs
+set_input_delay {*}$clk_edge -min 20 $scan_inputs
 set_output_delay {*}$clk_edge -max 4000 [all_outputs]
 set_output_delay {*}$clk_edge -min 0 [all_outputs]

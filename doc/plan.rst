@@ -655,24 +655,27 @@ the partition's registers, less a margin of 10 ps. The margin covers hold
 inside a partition, which reads 4 to 6 ps worse in flat timing than alone,
 and the small moves of the top's tree between builds. Each group takes the
 earliest arrival over its pins and the four partitions, rounded down to 5 ps.
-The arrivals below are those of run top-route-7 in flat timing.
+The arrivals below are those of run top-route-7 in flat timing, which set the
+first budgets, and of run top-route-11 (release 1.1), on which the control and
+scan inputs kept only 9.1 and 5.4 ps, so their budgets came down to 25 and
+20 ps for release 1.2.
 
-=============================================  ==================  ===========
-inputs                                         earliest arrival    minimum
-                                               (ps)                delay (ps)
-=============================================  ==================  ===========
-``grid_valid``, ``grid_data``, ``grid_tag``    7.3                 0
-links (``user_*``, ``cov_ready``,              40.8                30
+=============================================  ============  ============  ===========
+inputs                                         earliest,     earliest,     minimum
+                                               top-route-7   top-route-11  delay (ps)
+                                               (ps)          (ps)
+=============================================  ============  ============  ===========
+``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          0
+links (``user_*``, ``cov_ready``,              40.8          43.8          30
 ``whiten_*``, ``result_ready``)
-``cfg_*``, ``rst_n``                           41.9                30
-``scan_in``                                    36.1                25
-=============================================  ==================  ===========
+``cfg_*``, ``rst_n``                           41.9          39.1          25
+``scan_in``                                    36.1          30.4          20
+=============================================  ============  ============  ===========
 
 The grid inputs come from the die's ports, whose own minimum delay is 0, so
 their budget stays 0. The same minimum delays hold in ``shift``.
 ``make input-budget`` times the flat top at FF in both modes and fails where a
-group's budget is later than its earliest arrival, and says where less than the
-margin is left.
+group keeps less than the margin of 10 ps below its earliest arrival.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

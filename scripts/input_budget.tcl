@@ -89,19 +89,18 @@ foreach instance $instances {
     }
 }
 
-# Hold each group's budget to its earliest arrival. The plan derives a budget as that arrival
-# less its margin, and a group that keeps less than the margin is named.
+# Hold each group's budget to its earliest arrival less the plan's margin
 foreach group [dict keys $groups] {
     lassign [dict get $worst $group] relative port
     set budget [dict get $budgets $group]
     set left [expr {$relative - $budget}]
-    set verdict [expr {$left < 0 ? "FAIL" : ($left < $margin ? "PASS, under the margin" : "PASS")}]
-    if {$left < 0} { incr failures }
+    set verdict [expr {$left < 0 ? "FAIL" : ($left < $margin ? "FAIL, under the margin" : "PASS")}]
+    if {$left < $margin} { incr failures }
     puts [format "input budget: %-8s earliest %6.1f ps at %s, budget %s ps, %.1f ps left, %s" \
         $group $relative $port $budget $left $verdict]
 }
 if {$failures} {
-    puts "input budget: $failures groups over their earliest arrival"
+    puts "input budget: $failures groups keep less than the margin of $margin ps"
     exit 1
 }
-puts "input budget: every group within its earliest arrival"
+puts "input budget: every group keeps the margin of $margin ps"

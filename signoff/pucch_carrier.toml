@@ -42,7 +42,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 # links to the top's registers in the band; no input arrives before 30 ps after the mean clock
-# arrival, less than the earliest that the routed top gives (the plan's minimum input delays)
+# arrival, less than the earliest that the routed top gives (the plan's minimum input delays).
+# The SDC budgets the control and scan inputs earlier still, at 25 and 20 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
