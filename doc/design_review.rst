@@ -32,6 +32,14 @@ Row R18 comes from the first routed run of the top. It is a timing fault
 rather than a review case, but it changes the latency of the partitions'
 status at the top, so it is reviewed and listed the same way.
 
+Rows R19 to R23 come from the review of the plan's section Power, made
+before the RTL changed: each SRAM macro clocked through a clock gate that its
+chip enable opens. The cases on scan shift, reset and an unknown enable,
+glitches on the gated clock, the macro's read path, the simulators' order of
+a gated macro and a gated register on one edge, synthesis, equivalence, port
+registers, IR drop and the saving's arithmetic held up. The gate's drive, its
+place in the tree and what both do to hold and to the enable's setup did not.
+
 The last column names the test or run that covers each finding. A row is
 closed only when that run passes on the RTL and layout that are signed off.
 
@@ -305,6 +313,75 @@ closed only when that run passes on the RTL and layout that are signed off.
        workload run prints ``FIGURE slot_cycles 64989``, one cycle more than
        before. The soft buffer's unit testbench passes unchanged.
 
+   * - R19
+     - ``clock_gate`` instantiates the kit's ICGx1. Driving a macro's 25 fF
+       clock pin with 5 fF of wire, it gives 165 to 197 ps of slew at TT and
+       267 to 320 ps at SS, against the plan's 60 ps for a clock pin and past
+       the end of the macro's clock slew table (227 ps), with 181 to 213 ps
+       of delay at SS. Nothing in the flow repairs it, since ICG cells are
+       barred from repair, and the sign-off command's clock slew item counts
+       flop pins only.
+     - high
+     - The scan swap stage gives each gate whose output clocks an SRAM the
+       kit's ICGx8DC (27 ps of slew at TT, 49 ps of delay at SS), and fails
+       unless every macro has one. The RTL keeps ICGx1, whose model the
+       testbench holds. The clock-tree check reports the slew at every SRAM
+       clock pin against 60 ps.
+     - ``make clock-tree-pucch_carrier`` and ``make clock-tree-pucch_rx``
+       with the SRAM slew target met, the sign-off command's slew items,
+       and ``make equiv-final-carrier`` on the swapped gates.
+   * - R20
+     - The plan said the insertion and skew targets count registers, not
+       macros, and put each gate under the tree's leaves. The clock-tree
+       check judges flops and SRAMs together, so a macro clocked one gate
+       delay after a leaf (308.5 ps mean at SS) arrives at 357 ps even
+       behind ICGx8DC, over the 340 ps insertion and the 40 ps skew.
+     - high
+     - The gate's clock pin must arrive one gate delay ahead of the flops'
+       mean, so that the macro lands among the flops at every corner. The
+       plan now says so, and the clock-tree stage is judged by the SRAM row
+       of the clock-tree check before routing.
+     - ``make clock-tree-pucch_carrier`` (insertion at most 340 ps and skew
+       at most 40 ps over flops and SRAMs) on the routed partition, and the
+       top's own and flat views.
+   * - R21
+     - With the macro's clock one gate delay late at FF and the macro's
+       50 ps of hold, the 1,104 SRAM inputs of a partition (worst hold slack
+       +8.1 ps on ``wd_in``) fall short: about 2,800 to 3,700 more hold
+       buffers behind ICGx1, 520 behind ICGx5, 140 behind ICGx8DC, against a
+       target of 1,611 in all.
+     - high
+     - Balanced as in R20, and with the strong gate of R19, the macro keeps
+       its clock arrival, and the SRAM input class of the hold buffer count
+       is read at the clock-tree stage.
+     - ``make hold-buffers-pucch_carrier`` with the SRAM input class, the
+       hold buffer target in ``make targets``, and the sign-off command's
+       hold at FF.
+   * - R22
+     - The plan claimed well over 100 ps for the chip enable's setup. The
+       estimate store's enable is combinational and has 228.1 ps at the
+       macro's ``ce_in`` at SS (sign-off of carrier-route-6). A balanced
+       gate is clocked one gate delay earlier and needs 68.6 ps of enable
+       setup, so behind ICGx1 only about 14 ps would be left.
+     - medium
+     - With ICGx8DC about 228 - 49 - 19 = 160 ps is left. The plan gives this
+       arithmetic and its source.
+     - The sign-off command's setup at SS in ``func``, with the worst slack
+       at the gates' ``ENA`` pins read in the pass's record.
+   * - R23
+     - The plan gave the power target without its source, named no reason
+       for changing the frozen RTL, cited a record that had not landed, and
+       said that ``rd_out`` holds between reads, which the kit's own macro
+       model does not do (it drives X on an idle edge).
+     - low
+     - The target is the release's own (15% below release 1.1's 264.4 mW).
+       The RTL freeze section names the record "Power at release 1.1" and
+       this review as the reason. The sentence on ``rd_out`` now says that
+       the wrapper loads its read data only in the cycle after a read, so
+       nothing reads ``rd_out`` between reads.
+     - The bench, gate-level and mutation checks of the sign-off runs of
+       release 1.2 at both levels, and ``signoff lock``.
+
 Closing runs
 ------------
 
@@ -404,3 +481,6 @@ unchanged. A row that the runs do not close says so.
        port, the bench check of the same run (``workload``) and the soft buffer's unit testbench in
        the continuous-integration run of commit 0ce925b.
      - closed
+   * - R19 to R23
+     - Open until the runs of release 1.2 named in their rows.
+     - open

@@ -25,6 +25,20 @@ again only for a reason that a sign-off report, a review finding or a failing
 test gives, and the commit that changes it names that reason. The freeze is
 declared by the commit that adds this section.
 
+Changes since the freeze:
+
+============================================ ===================================================
+change                                       reason
+============================================ ===================================================
+partitions' status outputs registered at     setup misses of run top-route-2 (review row R18)
+the top
+each SRAM's clock gated by its chip enable   the sign-off power reports of runs carrier-route-6
+(release 1.2)                                and top-route-11, broken down in the record "Power
+                                             at release 1.1": the clock pins of idle SRAMs draw
+                                             97.3 mW of the die's 264.4 mW. Reviewed in rows
+                                             R19 to R23.
+============================================ ===================================================
+
 Processing of a slot
 --------------------
 
@@ -986,35 +1000,48 @@ its macro's clock through a ``clock_gate`` whose enable is the wrapper's chip
 enable and whose test enable is ``scan_en``, like every other gate. The macro's
 ``ce_in`` still takes the chip enable, and the wrapper's read tracking and read
 data flops stay on ``clk``. The macro acts only on an edge with ``ce_in``
-high, so an edge that the gate removes changes nothing, and ``rd_out`` holds
-its value between reads as before.
+high, so an edge that the gate removes changes nothing. The wrapper loads its
+read data flop only in the cycle after a read, so nothing reads ``rd_out``
+between reads.
+
+``clock_gate`` instantiates the kit's ICGx1, which is too weak for a macro's
+25 fF clock pin (about 200 ps of slew at TT, review row R19). The layout's
+scan swap stage therefore gives each gate whose output clocks an SRAM the
+kit's ICGx8DC, with 27 ps of slew at TT and 49 ps of delay at SS, and fails
+unless every macro has one. The RTL keeps ICGx1, whose model the testbench
+holds, and both cells have the same function.
 
 The expected saving is 2.976 mW times the idle share of each macro: 10.3 mW for
 the ingest's macros and 11.8 mW for the store's, 22.1 mW a partition, and
 8.9 mW for the top's three, so the die should draw about 167 mW at the
-workload, 37% below release 1.1 and well inside the target of 15%. The gates
-themselves draw about 0.5 uW each.
+workload, 37% below release 1.1. The target of release 1.2 is 15% below
+release 1.1, at most 224.7 mW. The gates themselves draw about 0.5 uW each.
 
 The costs are these.
 
-* Timing of the enable. The chip enable must settle before the rising edge at
-  the gate's clock pin, which comes one gate delay ahead of the macro's clock,
-  less the gate's setup. The worst ``ce_in`` setup slack on carrier-route-6 is
-  220.4 ps at SS, so the enable path keeps well over 100 ps.
-* Hold at the macro inputs. The macro's clock now passes the gate. Where the
-  tree places the gate's clock pin at the arrival of the registers, the macro
-  is clocked about one gate delay later than before, and its inputs (worst
-  hold slack +8.1 ps on ``wd_in``, 346 hold buffers) need that much more
-  delay. You read this at the clock-tree stage against the hold buffer
-  target below.
-* Insertion and skew. The targets count registers, not macros. The 8 gates of
-  a partition sit under the tree's leaves next to their macros and add no
-  register to a gated branch.
-* Area. An ICGx1 is 0.26 um2, so 8 a partition and 3 at the top.
+* Place in the tree. The clock-tree check judges insertion and skew over the
+  flops and the SRAMs together (at most 340 ps and 40 ps at SS), so each
+  gate's clock pin must arrive one gate delay ahead of the flops' mean, and
+  its macro then lands among the flops (review row R20). On carrier-route-6
+  the SRAMs arrived at 305.2 to 311.9 ps and the flops at 294.6 to 322.3 ps.
+* Hold at the macro inputs. A macro clocked one gate delay late would need
+  that much more delay on each of its 138 inputs (worst hold slack +8.1 ps on
+  ``wd_in`` on carrier-route-6, 346 hold buffers), about 140 more buffers a
+  partition behind ICGx8DC (review row R21). With the gate balanced the
+  macro keeps its arrival, and you read the SRAM input class of the hold
+  buffer count at the clock-tree stage.
+* Timing of the enable. The estimate store's chip enable is combinational
+  from four request flops and the address multiplexer, and has 228.1 ps of
+  setup slack at ``ce_in`` at SS (sign-off of carrier-route-6). A balanced
+  gate is clocked 49 ps earlier and needs 68.6 ps of enable setup against
+  the macro's 50 ps, so about 228 - 49 - 19 = 160 ps is left (review row
+  R22).
+* Area. An ICGx8DC is 0.70 um2, so 8 a partition and 3 at the top.
 * Test. In ``shift`` the test enable keeps every macro clocked, and the
   macros take writes that mean nothing, as they did before. Macros are not in
-  the chains. Under reset a gate opens exactly when the chip enable is high,
-  which is when the macro acted before. The testbench is unchanged, so every
+  the chains. Every chip enable comes from reset registers through logic
+  that masks the registers without a reset, so a gate opens under reset
+  exactly when the macro acted before. The testbench is unchanged, so every
   run, the workload included, judges the new RTL and netlists. Stuck at 1,
   the enable only costs power. Stuck at 0, the macro is never written, and
   the runs fail.
