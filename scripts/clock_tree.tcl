@@ -96,6 +96,19 @@ dict for {clock kinds} $arrivals {
     }
 }
 
+# Hold every SRAM clock pin to the plan's clock-pin slew, at this corner
+set macro_slews {}
+foreach pin $pins {
+    if {[sink_kind $pin] eq "srams"} {
+        lappend macro_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+}
+if {[llength $macro_slews]} {
+    lassign [lindex [lsort -real -index 0 $macro_slews] end] slew worst
+    puts [format "clock: %d SRAM clock pins, slowest slew %.1f ps at %s" [llength $macro_slews] $slew $worst]
+    target sram_clock_slew $slew $::env(SRAM_SLEW_LIMIT)
+}
+
 # Hold the top's own registers to the partitions' registers, through the partitions' pins
 if {$view eq "flat"} {
     dict for {clock kinds} $arrivals {

@@ -84,8 +84,10 @@ $(foreach level,$(TARGET_PARTITION) $(TARGET_TOP),$(eval $(call target_level_rul
 # Clock insertion and skew at slow corner, the partition alone, the top with the partition's views and flat
 # the partition's insertion budget at SS, clock pin to registers (the plan's clock insertion)
 TARGET_INSERTION_PS := 340
+# the slew at an SRAM's clock pin, the plan's clock-pin slew at typical, held at SS
+TARGET_SRAM_SLEW_PS := 60
 TARGET_CLOCK_ENV = TECH_DIR=$(TECH_DIR) CORNER=SS PARTITION_MASTER=$(TARGET_PARTITION) SCAN_ENABLE=scan_en \
-	INSERTION_LIMIT=$(TARGET_INSERTION_PS) \
+	INSERTION_LIMIT=$(TARGET_INSERTION_PS) SRAM_SLEW_LIMIT=$(TARGET_SRAM_SLEW_PS) \
 	CLOCK_TREE_BUILT=$(TARGET_TREE) PARASITICS="$(TARGET_PARASITICS)"
 TARGET_FLAT_NETLISTS = $(call target_netlist,$(TARGET_PARTITION)) $(call target_netlist,$(TARGET_TOP))
 TARGET_FLAT_SPEFS = $(call target_spef,$(TARGET_TOP)) \
@@ -224,3 +226,11 @@ targets-bad-hold:
 	LEVEL=$(TARGET_PARTITION) TECH_DIR=$(TECH_DIR) TARGET_DEF=$(BUILD)/$(TARGET_PARTITION)/final/final.def BLOCK_LEFS= \
 	UTILIZATION_REPORT_ONLY=1 HOLD_BUFFER_LIMIT=0 $(PNR_RUN) scripts/targets.tcl)
 .PHONY: targets-bad-hold
+
+# The routed partition's SRAM clock pins held to 20 ps of slew, which must fail
+clock-tree-bad-slew: target-estimate-$(TARGET_PARTITION)
+	$(call target_bad,sram_slew,\
+	$(TARGET_CLOCK_ENV) SRAM_SLEW_LIMIT=20 LEVEL=$(TARGET_PARTITION) TIMING_VIEW=own DESIGN_TOP=$(TARGET_PARTITION) CLOCK_PORTS=clk \
+	NETLISTS=$(call target_netlist,$(TARGET_PARTITION)) SPEFS=$(call target_spef,$(TARGET_PARTITION)) \
+	SDC_FILE=constraints/$(TARGET_PARTITION).func.sdc $(PNR_RUN) scripts/clock_tree.tcl)
+.PHONY: clock-tree-bad-slew
