@@ -3,6 +3,7 @@
 module estimate_store (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // whitening writes, first priority
     input  logic         whiten_req,
@@ -78,21 +79,23 @@ module estimate_store (
         assign ce = access && addr[8] == 1'(pair);
 
         sram_256x128 u_low (
-            .clk   (clk),
-            .ce    (ce),
-            .we    (write),
-            .addr  (addr[7:0]),
-            .wdata (wdata[127:0]),
-            .rdata (rdata_low[pair])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ce      (ce),
+            .we      (write),
+            .addr    (addr[7:0]),
+            .wdata   (wdata[127:0]),
+            .rdata   (rdata_low[pair])
         );
 
         sram_256x128 u_high (
-            .clk   (clk),
-            .ce    (ce),
-            .we    (write),
-            .addr  (addr[7:0]),
-            .wdata (wdata[255:128]),
-            .rdata (rdata_high[pair])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ce      (ce),
+            .we      (write),
+            .addr    (addr[7:0]),
+            .wdata   (wdata[255:128]),
+            .rdata   (rdata_high[pair])
         );
     end
 

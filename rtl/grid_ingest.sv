@@ -358,12 +358,13 @@ module grid_ingest (
     for (genvar p = 0; p < 2; p++) begin : g_pair
         for (genvar h = 0; h < 2; h++) begin : g_half
             sram_256x128 u_sram (
-                .clk   (clk),
-                .ce    (pair_write[p] | pair_read[p]),
-                .we    (pair_write[p]),
-                .addr  (pair_write[p] ? wr_addr : rd_addr),
-                .wdata (wr_data[128 * h +: 128]),
-                .rdata (pair_rdata[p][128 * h +: 128])
+                .clk     (clk),
+                .scan_en (scan_en),
+                .ce      (pair_write[p] | pair_read[p]),
+                .we      (pair_write[p]),
+                .addr    (pair_write[p] ? wr_addr : rd_addr),
+                .wdata   (wr_data[128 * h +: 128]),
+                .rdata   (pair_rdata[p][128 * h +: 128])
             );
         end
     end

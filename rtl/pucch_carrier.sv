@@ -321,6 +321,7 @@ module pucch_carrier
     estimate_store u_store (
         .clk          (clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .whiten_req   (whiten_req),
         .whiten_addr  (whiten_addr),
         .whiten_wdata (whiten_wdata),

@@ -461,6 +461,7 @@ module pucch_rx (
     user_sched u_user_sched (
         .clk           (clk),
         .rst_n         (top_rst_n),
+        .scan_en       (scan_en),
         .table_request (table_request),
         .table_write   (table_write),
         .table_index   (table_index),
@@ -489,6 +490,7 @@ module pucch_rx (
     soft_buffer u_soft_buffer (
         .clk             (clk),
         .rst_n           (top_rst_n),
+        .scan_en         (scan_en),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_data     (result_data),

@@ -3,6 +3,7 @@
 module soft_buffer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // result ports
     input  logic [3:0]  result_valid,
@@ -357,12 +358,13 @@ module soft_buffer (
         assign address = write_here ? write_address : lowest_address[parity];
 
         sram_256x64 u_buffer (
-            .clk   (clk),
-            .ce    (write_here || read_here),
-            .we    (write_here),
-            .addr  (address),
-            .wdata (write_data),
-            .rdata (buffer_rdata[parity])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ce      (write_here || read_here),
+            .we      (write_here),
+            .addr    (address),
+            .wdata   (write_data),
+            .rdata   (buffer_rdata[parity])
         );
     end
 

@@ -2,6 +2,7 @@
 
 module sram_256x128 (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         ce,
     input  logic         we,
     input  logic [7:0]   addr,
@@ -11,9 +12,18 @@ module sram_256x128 (
 
     logic [127:0] macro_rdata;
     logic         read_pending;
+    logic         macro_clk;
+
+    // clock the macro only when it is accessed
+    clock_gate u_gate (
+        .clk     (clk),
+        .en      (ce),
+        .test_en (scan_en),
+        .gclk    (macro_clk)
+    );
 
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

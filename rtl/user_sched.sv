@@ -3,6 +3,7 @@
 module user_sched (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // register accesses to the table
     input  logic        table_request,
@@ -48,12 +49,13 @@ module user_sched (
     logic        next_found;
 
     sram_256x32 u_table (
-        .clk   (clk),
-        .ce    (memory_ce),
-        .we    (memory_we),
-        .addr  (memory_address),
-        .wdata (table_wdata),
-        .rdata (memory_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (memory_ce),
+        .we      (memory_we),
+        .addr    (memory_address),
+        .wdata   (table_wdata),
+        .rdata   (memory_rdata)
     );
 
     // round robin: the first pending carrier after the last one served

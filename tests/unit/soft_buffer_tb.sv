@@ -34,6 +34,7 @@ module soft_buffer_tb;
     soft_buffer dut (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .result_valid    (result_valid),
         .result_ready    (result_ready),
         .result_data     (result_data),
