@@ -44,6 +44,69 @@ read_constraints
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Lift each SRAM's clock gate up the tree while that brings its macro nearer the flops' mean.
+# The builder hangs a gate that clocks one macro from a leaf, so the macro came a gate delay,
+# about 60 ps at SS, after the flops.
+proc slow_arrival {pin} {
+    set scene [lindex [sta::scenes] 0]
+    sta::with_output_to_variable text { report_arrival -scene [$scene name] -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set master [[$iterm getInst] getMaster]
+        if {![string match BUF* [$master getName]]} { return NULL }
+        return [[[$iterm getInst] findITerm A] getNet]
+    }
+    return NULL
+}
+proc gate_above {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { return NULL }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+set flop_mean [mean_clock_arrival clk [[lindex [sta::scenes] 0] name]]
+foreach macro [find_instances fakeram*] {
+    set pin [get_pins [[$macro findITerm clk] getName /]]
+    set inst [gate_above [[$macro findITerm clk] getNet]]
+    if {$inst eq "NULL"} { error "cts: no clock gate above [$macro getName]" }
+    set offset [expr {[slow_arrival $pin] - $flop_mean}]
+    set lifts 0
+    while {$lifts < 3} {
+        set clock_pin [$inst findITerm CLK]
+        set here [$clock_pin getNet]
+        set above [driver_input $here]
+        if {$above eq "NULL"} { break }
+        $clock_pin disconnect
+        $clock_pin connect $above
+        estimate_parasitics -placement
+        set lifted [expr {[slow_arrival $pin] - $flop_mean}]
+        if {abs($lifted) >= abs($offset)} {
+            $clock_pin disconnect
+            $clock_pin connect $here
+            estimate_parasitics -placement
+            break
+        }
+        set offset $lifted
+        incr lifts
+    }
+    puts [format "cts: %s lifted %d levels, macro %+.1f ps from the flops' mean of %.1f ps" \
+        [$inst getName] $lifts $offset $flop_mean]
+}
+
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > [stage_path 7_cts].latency.rpt
 

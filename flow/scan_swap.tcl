@@ -41,6 +41,29 @@ set left [find_instances DFF*]
 if {[llength $left] > 0} {
     error "scan swap: [llength $left] flops left plain, such as [[lindex $left 0] getName] ([[[lindex $left 0] getMaster] getName])"
 }
+# Drive each SRAM's clock pin from a strong clock gate. The wrappers instantiate the kit's
+# ICGx1, which gives the macro's 25 fF clock pin about 200 ps of slew at TT.
+set macro_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set macro_gates 0
+foreach inst [find_instances ICGx1_ASAP7_75t_R] {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} { continue }
+    set macros 0
+    foreach iterm [$gated getITerms] {
+        if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} { incr macros }
+    }
+    if {!$macros} { continue }
+    if {![$inst swapMaster $macro_gate]} {
+        error "scan swap: [$inst getName] can't take [$macro_gate getName]"
+    }
+    incr macro_gates
+}
+set macro_count [llength [find_instances fakeram*]]
+if {$macro_gates != $macro_count} {
+    error "scan swap: $macro_gates macro clock gates for $macro_count macros"
+}
+
 global_connect
 puts "scan swap: $swapped flops now SDFH, enable on [$enable_net getName]"
+puts "scan swap: $macro_gates macro clock gates now [$macro_gate getName]"
 save_stage 3_scan_swap
