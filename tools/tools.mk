@@ -16,6 +16,7 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 ROUTE_ECO_HOOK := tools/hooks/route_eco.tcl
 CTS_LIMITS_HOOK := tools/hooks/cts_limits.tcl
 NET_LAYERS_HOOK := tools/hooks/net_layers.tcl
+HOLD_REPAIR_HOOK := tools/hooks/hold_repair.tcl
 
 # simulation
 SIM_TOOL := poppy
