@@ -115,7 +115,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin 0
+repair_hold $HOLD_MARGIN 0
 detailed_placement
 check_placement -verbose
 

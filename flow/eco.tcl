@@ -45,7 +45,7 @@ proc repair_round {setup_margin} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin $setup_margin
+    repair_hold $::eco_hold_margin $setup_margin
     detailed_placement
     global_route -end_incremental
     filler_placement [fill_cells]
@@ -67,23 +67,29 @@ proc router_markers {report} {
     return $count
 }
 
-# Aim the repair at ECO_SETUP_MARGIN on its own wires, then judge each round on the extraction.
-# Where the extraction still misses, the next round aims higher by the amount missed, so the
-# target holds on the extraction that sign-off times, whatever the repair's own wires read. The
-# router's rounds keep a count of their own in a global named round, so the loop names its own.
+# Aim the repair at ECO_SETUP_MARGIN and HOLD_MARGIN on its own wires, then judge each round on
+# the extraction. Where the extraction still misses, the next round aims higher by the amount
+# missed, so the targets hold on the extraction that sign-off times, whatever the repair's own
+# wires read. The router's rounds keep a count of their own in a global named round, so the loop
+# names its own.
 set repair_margin $ECO_SETUP_MARGIN
+set ::eco_hold_margin $HOLD_MARGIN
 set markers [router_markers [stage_path 9_detail_route].drc.rpt]
 for {set eco_round 1} {1} {incr eco_round} {
     lassign [time_extracted $eco_round] setup hold limits
     puts [format "eco: round %d extracted, setup %.1f ps, hold %.1f ps, %d limits broken, %d router markers" \
         $eco_round $setup $hold $limits $markers]
-    if {($setup >= $ECO_SETUP_MARGIN && $hold >= 0 && $limits == 0 && $markers == 0) || $eco_round > $ECO_ROUNDS} {
+    if {($setup >= $ECO_SETUP_MARGIN && $hold >= $HOLD_MARGIN && $limits == 0 && $markers == 0) || $eco_round > $ECO_ROUNDS} {
         break
     }
     if {$eco_round > 1 && $setup < $ECO_SETUP_MARGIN} {
         set repair_margin [expr {$repair_margin + $ECO_SETUP_MARGIN - $setup}]
     }
-    puts [format "eco: round %d repairs with a setup margin of %.1f ps" $eco_round $repair_margin]
+    if {$eco_round > 1 && $hold < $HOLD_MARGIN} {
+        set ::eco_hold_margin [expr {$::eco_hold_margin + $HOLD_MARGIN - $hold}]
+    }
+    puts [format "eco: round %d repairs with margins of %.1f ps for setup and %.1f ps for hold" \
+        $eco_round $repair_margin $::eco_hold_margin]
     set markers [repair_round $repair_margin]
 }
 if {$markers} { puts "eco: $markers router markers left after the last round" }

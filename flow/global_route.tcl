@@ -27,7 +27,7 @@ puts [format "global route: setup %.1f ps, hold %.1f ps before repair" [sta::wor
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $HOLD_MARGIN -setup_margin 0
+repair_hold $HOLD_MARGIN 0
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_path 8_global_route].congestion_final.rpt
 estimate_parasitics -global_routing

@@ -8,6 +8,33 @@ proc free_scan_enable {} {
     unset_case_analysis [get_ports $::SCAN_ENABLE]
 }
 
+# Options of hold repair that the tool layer gives, else none
+proc hold_repair_options {} {
+    set hold_options {}
+    if {[info exists ::env(HOLD_REPAIR_HOOK)] && $::env(HOLD_REPAIR_HOOK) ne ""} {
+        source $::env(HOLD_REPAIR_HOOK)
+    }
+    return $hold_options
+}
+
+# Repair hold with the technology's hold cells alone. The other buffers are barred for the
+# repair, since the LVT and SLVT ones give less delay for their area and leak more, and the
+# hold cells are freed for it even where the don't-use list bars them elsewhere.
+proc repair_hold {hold_margin setup_margin} {
+    global tech
+    set options [hold_repair_options]
+    set barred {}
+    foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+        if {[get_name $cell] ni $tech(HOLD_BUFFERS)} { lappend barred $cell }
+    }
+    set freed [get_lib_cells [lmap name $tech(HOLD_BUFFERS) { string cat */ $name }]]
+    set_dont_use $barred
+    unset_dont_use $freed
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
+    unset_dont_use $barred
+    set_dont_use $tech(DONT_USE_CELLS)
+}
+
 # Filler and decap cells of every threshold voltage, because a row's fillers must match its neighbours
 proc fill_cells {} {
     global tech

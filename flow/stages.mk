@@ -102,10 +102,10 @@ $(LAYOUT_BUILD)/$(1)/views/$(1)_ff.lib: $(LAYOUT_BUILD)/$(1)/final/final.odb flo
 	$(call layout_run,$(1),abstract_timing,8_abstract_timing_ff,VIEW_CORNER=FAST)
 
 # Route stages
-$(call route_stage,$(1),7_cts,place/6_detail_place,cts,$(CTS_LIMITS_HOOK),CTS_LIMITS_HOOK=$(CTS_LIMITS_HOOK))
-$(call route_stage,$(1),8_global_route,route/7_cts,global_route,$(NET_LAYERS_HOOK),NET_LAYERS_HOOK=$(NET_LAYERS_HOOK))
+$(call route_stage,$(1),7_cts,place/6_detail_place,cts,$(CTS_LIMITS_HOOK) $(HOLD_REPAIR_HOOK),CTS_LIMITS_HOOK=$(CTS_LIMITS_HOOK) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK))
+$(call route_stage,$(1),8_global_route,route/7_cts,global_route,$(NET_LAYERS_HOOK) $(HOLD_REPAIR_HOOK),NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK))
 $(call route_stage,$(1),9_detail_route,route/8_global_route,detail_route,$(NET_LAYERS_HOOK),NET_LAYERS_HOOK=$(NET_LAYERS_HOOK))
-$(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK) $(NET_LAYERS_HOOK) flow/extract.tcl flow/judge.tcl,ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) EXTRACT_RUN="$(EXTRACT_RUN)")
+$(call route_stage,$(1),10_eco,route/9_detail_route,eco,$(ROUTE_ECO_HOOK) $(NET_LAYERS_HOOK) $(HOLD_REPAIR_HOOK) flow/extract.tcl flow/judge.tcl,ROUTE_ECO_HOOK=$(ROUTE_ECO_HOOK) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) HOLD_REPAIR_HOOK=$(HOLD_REPAIR_HOOK) EXTRACT_RUN="$(EXTRACT_RUN)")
 
 $(LAYOUT_BUILD)/$(1)/final/final.sha: FORCE $(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).odb
 	$$(call stamp,$(LAYOUT_BUILD)/$(1)/route/$(FINISH_FROM_$(1)).def flow/common.tcl flow/route.tcl flow/finish.tcl flow/extract.tcl flow/judge.tcl flow/$(1).cfg flow/$(1).route.cfg)
