@@ -985,6 +985,10 @@ seldom load                                       ungated registers draw 7.2 mW,
                                                   behind a gate about a tenth as much, but each
                                                   new gate adds a gated branch that the tree must
                                                   balance within its 340 ps budget
+hold buffers repaired only where    under 0.2 mW  taken for area and routing rather than power:
+the margin is missed, RVT only                    the die's 14,076 hold buffers draw 0.2 mW, and
+                                                  the partition's fall from 3,222 to about 1,400
+                                                  (see Hold buffers below)
 threshold voltage recovered by      under 2 mW    not taken: leakage is 1.1 mW a partition at TT,
 slack                                             and the partition closes with 1.4 ps of setup
                                                   slack at sign-off
@@ -1051,12 +1055,37 @@ Hold buffers
 ~~~~~~~~~~~~
 
 Carrier-route-6 holds 3,222 hold buffers (``make hold-buffers-pucch_carrier``):
-1,314 on the grid inputs, 290 on the link inputs, 935 on scan data inputs,
-346 on SRAM inputs and 297 between functional flops. The grid inputs arrive
-at the mean clock arrival with a minimum delay of 0, because they come from
-the die's ports, and their registers sit behind the ingest's port clock gate,
-later than the mean. The target of release 1.2 is half of 3,222, at most
-1,611.
+1,644 on the partition's input ports (1,239 of them on ``grid_data``), 935 on
+scan data inputs, 346 on SRAM inputs and 297 between functional flops. The
+target of release 1.2 is half of that, at most 1,611.
+
+Most of them were not needed. By default the router's hold repair also pads
+ends that already meet the hold margin, and it does so again at every stage.
+At global route carrier-route-6 had 3 ends under the margin of 5 ps (worst
++1.3 ps), and the repair still inserted 1,473 buffers. The path from
+``grid_data[100]`` to ``u_ingest.in_data[100]`` took four buffers at the clock
+tree and two more at global route, and ended with +49.8 ps of hold slack at
+FF, where three RVT BUFx2 would have left it over the margin. The flow now
+repairs only the ends that miss the margin, with the RVT BUFx2 to BUFx4 of the
+technology's hold list alone (an LVT BUFx2 leaks ten times as much and gives
+16% less delay for its area), and the routed ECO holds the extracted hold
+slack to the margin rather than to zero. A trial on the netlist of release
+1.1 routed with 1,420 hold buffers: 44 on SRAM inputs, 257 on scan data, 21
+between flops and 1,098 on input ports.
+
+The input ports keep most of what is left. A port path has no common clock
+path with its register, so its hold check spans the tree's whole early to
+late spread (160.7 to 190.2 ps at FF on ``grid_data[100]``), plus 10 ps of
+uncertainty and the flop's hold time, and each bit needs about three BUFx2.
+The grid registers sit within 2 ps of the mean arrival, so a register moved
+earlier in the tree would save less than half a buffer a bit within the
+skew limit. Scan links between flops of different clock gates get little
+credit from the common path, and 110 of the 545 such links keep a buffer.
+
+The kit's HB delay cells would halve the count again (905 in a trial, 751 of
+them HB) for less area and leakage per ps of delay. The kit's configuration
+bars them to ease congestion, and the sign-off decks were not run on them,
+so they are not used.
 
 How the plan is checked
 -----------------------
