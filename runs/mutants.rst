@@ -179,3 +179,37 @@ by the bench's watchdog (200,000 cycles, about 17 s of CPU in ``full_prb``) or b
 limit (19 s for ``full_prb``), and the check counts both as caught. Under load the CPU limit came
 first in nine mutants (verdict ``hung``). The check took 5 minutes, as before, so CI keeps its
 time.
+
+Release 1.2: the SRAM clock gates and sign-off 1.6d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.2 puts a clock gate in front of each SRAM, and the machine's sign-off command
+is now version 1.6d. Two runs of ``--only mutants`` on the partition, on a machine that was also
+routing the partition with eight threads (load average 6 to 9, 15 cores), both drew the same 30
+mutants, set 27 others aside by the command's rule for RAM pins, unused reads and scan mode, and
+caught 27 of 30, over the bar of 26:
+
+=====================================  =============================  ==============================
+analysis (``mutants/proofs``)          ``patience = 3`` (a copy of    the partition's configuration
+                                       the configuration outside the  (no ``patience``)
+                                       repository)
+=====================================  =============================  ==============================
+1 (``shift_transform.sv:538``)         cut at 18 s of CPU, empty log  cut at 18 s of CPU, empty log
+16 (``shift_transform.sv:688``)        cut at 18 s of CPU in ``pdr``  cut at 18 s of CPU in ``pdr``
+17 (``used`` memory's write data)      proved in 0.01 s, equivalent   proved in 0.02 s, equivalent
+21 (``shift_transform.sv:203``)        cut at 18 s of CPU in ``pdr``  cut at 18 s of CPU in ``pdr``
+27 (``shift_transform.sv:490``)        proved in 0.70 s, set aside    proved in 0.64 s, set aside
+survivors                              1, 16 and 21                   1, 16 and 21
+time of the check                      293 s                          364 s
+=====================================  =============================  ==============================
+
+Version 1.6d also runs its analysis on mutants 16 and 21, which earlier versions left to the
+reasoning above, and none of the three ends within its limit. ``patience`` still does not reach
+that limit: with ``patience = 3`` every command line holds the same ``prlimit --cpu=18`` (the seven
+analyses of ``spread*``) and ``--cpu=20`` (the 52 proofs of ``proof*``) as without it, and the
+bench runs keep their own CPU limits of 16 to 26 s. So the partition's proofs cannot be given more
+time through the configuration, and its configuration sets no ``patience``: the three undecided
+analyses are counted as survivors, and the count of 27 of 30 does not depend on them ending. The
+three changes are the ones the reasoning above finds invisible at every port. Mutants whose bench
+run stalls were ended by the CPU limit or the watchdog and counted as caught (verdict ``hung``: 10
+and 11 of the 30).
