@@ -986,8 +986,8 @@ seldom load                                       ungated registers draw 7.2 mW,
                                                   new gate adds a gated branch that the tree must
                                                   balance within its 340 ps budget
 hold buffers repaired only where    under 0.2 mW  taken for area and routing rather than power:
-the margin is missed, RVT only                    the die's 14,076 hold buffers draw 0.2 mW, and
-                                                  the partition's fall from 3,222 to about 1,400
+the margin is missed, with RVT                    the die's 14,076 hold buffers draw 0.2 mW, and
+buffers and the kit's hold cells                  the partition's fall from 3,222 to about 1,100
                                                   (see Hold buffers below)
 threshold voltage recovered by      under 2 mW    not taken: leakage is 1.1 mW a partition at TT,
 slack                                             and the partition closes with 1.4 ps of setup
@@ -1082,10 +1082,23 @@ earlier in the tree would save less than half a buffer a bit within the
 skew limit. Scan links between flops of different clock gates get little
 credit from the common path, and 110 of the 545 such links keep a buffer.
 
-The kit's HB delay cells would halve the count again (905 in a trial, 751 of
-them HB) for less area and leakage per ps of delay. The kit's configuration
-bars them to ease congestion, and the sign-off decks were not run on them,
-so they are not used.
+On the RTL of release 1.2, with its SRAM clock gates, repair with the RVT
+buffers alone routed the partition with 1,777 hold buffers, over the target:
+1,129 on input ports, 376 on scan data, 252 on SRAM inputs and 20 between
+flops (``make hold-buffers-pucch_carrier`` on that run's ECO stage). Each
+port bit still took about three BUFx2. The kit's RVT hold cells HB1xp67 to
+HB4xp67 give more delay for their area than a BUFx2, so hold repair now takes
+them beside the buffers. The kit's configuration bars every xp cell, these
+too, and the technology set-up keeps them barred for synthesis and every
+other repair, freeing them for hold repair alone. A trial routed with 1,088:
+531 on input ports, 294 on scan data, 243 on SRAM inputs and 20 between
+flops. The sign-off command's DRC and LVS judge the layouts that hold them.
+
+The SRAM inputs gain their buffers after the clock tree (6 there, 243 at the
+routed ECO), where the extracted macros' clock arrives about 15 ps after
+their input registers' at FF; bringing the macros earlier in the tree would
+take most of them, at the cost of the skew that the clock-tree check judges
+over flops and SRAMs together, and was not tried.
 
 How the plan is checked
 -----------------------
