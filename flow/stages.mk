@@ -24,6 +24,8 @@ block_lefs_pucch_carrier :=
 block_libs_pucch_carrier :=
 block_lefs_pucch_rx := build/pucch_carrier/views/pucch_carrier.lef
 block_libs_pucch_rx := build/pucch_carrier/views/pucch_carrier_ss.lib
+# The top is laid out with the grid streams budgeted tighter than at sign-off (see the file)
+SDC_pucch_rx := flow/pucch_rx.layout.sdc
 
 # Run one stage script for a level
 define layout_run

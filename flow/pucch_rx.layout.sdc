@@ -1,0 +1,18 @@
+# Top layout constraints: the sign-off constraints of the functional mode, with the grid streams
+# budgeted 35 ps earlier than sign-off budgets them.
+#
+# The top's layout times each partition by its timing view, which holds no derate inside the
+# partition: the 5% derates of the partition's clock path (about 320 ps) and of its path from the
+# grid pins to the ingest registers (about 180 ps, hold cells included) count in flat timing and
+# not in the view. On top-route-13 the grid streams met setup by +4.3 to +5.9 ps on the views and
+# missed by -24.7 to -23.1 ps flat (make flat-timing), 29.0 ps apart on every one of these paths,
+# so the layout keeps 35 ps more on them. Sign-off and the flat check use the constraints alone.
+source constraints/pucch_rx.func.sdc
+set_input_delay {*}$clk_edge -max [expr {360 + 35}] $grid_inputs
+
+# The plan's minimum input delays of a partition leave 10 ps between the earliest arrival at its
+# pins and its budget, but the partition's views ask only for the budget less the partition's own
+# hold slack, and the top's hold repair stops there: on top-route-13 the links kept 7.9 ps and the
+# control inputs 6.9 ps (make input-budget). Checks clocked at the partitions' clock pins therefore
+# take 10 ps more hold uncertainty in the top's layout.
+set_clock_uncertainty -hold [expr {10 + 10}] [get_pins {u_carrier*/clk}]
