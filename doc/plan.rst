@@ -670,24 +670,37 @@ inside a partition, which reads 4 to 6 ps worse in flat timing than alone,
 and the small moves of the top's tree between builds. Each group takes the
 earliest arrival over its pins and the four partitions, rounded down to 5 ps.
 The arrivals below are those of run top-route-7 in flat timing, which set the
-first budgets, and of run top-route-11 (release 1.1), on which the control and
+first budgets, of run top-route-11 (release 1.1), on which the control and
 scan inputs kept only 9.1 and 5.4 ps, so their budgets came down to 25 and
-20 ps for release 1.2.
+20 ps for release 1.2, and of run top-route-15 (the sixth full pass).
 
-=============================================  ============  ============  ===========
-inputs                                         earliest,     earliest,     minimum
-                                               top-route-7   top-route-11  delay (ps)
-                                               (ps)          (ps)
-=============================================  ============  ============  ===========
-``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          0
-links (``user_*``, ``cov_ready``,              40.8          43.8          30
+=============================================  ============  ============  ============  ===========
+inputs                                         earliest,     earliest,     earliest,     minimum
+                                               top-route-7   top-route-11  top-route-15  delay (ps)
+                                               (ps)          (ps)          (ps)
+=============================================  ============  ============  ============  ===========
+``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          28.1          0
+links (``user_*``, ``cov_ready``,              40.8          43.8          54.5          30
 ``whiten_*``, ``result_ready``)
-``cfg_*``, ``rst_n``                           41.9          39.1          25
-``scan_in``                                    36.1          30.4          20
-=============================================  ============  ============  ===========
+``cfg_*``, ``rst_n``                           41.9          39.1          45.1          25
+``scan_in``                                    36.1          30.4          34.4          20
+=============================================  ============  ============  ============  ===========
 
 The grid inputs come from the die's ports, whose own minimum delay is 0, so
 their budget stays 0. The same minimum delays hold in ``shift``.
+
+A partition's timing views ask the top only for what the partition's own hold
+repair left, which can lie below the budget, so the top's hold repair alone
+does not keep the margin: on top-route-13 the links kept 7.9 ps and the
+control inputs 6.9 ps, and on top-route-14 the grid inputs 8.3 ps. The views
+also hold no derate inside the partition, and the grid streams, whose paths
+inside the partition are long (about 180 ps at SS with their hold cells),
+met setup by +4.3 ps on the views but missed by -24.7 ps in flat timing on
+top-route-13. The top is therefore laid out with its own constraints
+(``flow/pucch_rx.layout.sdc``): the sign-off constraints, with the grid
+streams 35 ps earlier for setup and 20 ps earlier for hold, and 10 ps more
+hold uncertainty at the partitions' clock pins. Sign-off and the flat and
+budget checks use the sign-off constraints alone.
 ``make input-budget`` times the flat top at FF in both modes and fails where a
 group keeps less than the margin of 10 ps below its earliest arrival.
 
