@@ -13,6 +13,12 @@ corner, built by one ``make signoff`` from a clean checkout of release 1.1 (runs
 and top-release-2). Every measured figure stands in one table (Figures), and the project's own
 targets that are still missed are listed under Open items.
 
+Release 1.2 is in preparation and has not been released. Its RTL gates each SRAM's clock by the
+macro's chip enable, and its sixth full pass (runs carrier-route-8 and top-route-15, record
+"Sixth full pass") passed both levels' sign-off runs with ``--record``. The figures below stay
+those of release 1.1 until the clean-checkout run of release 1.2 is made; the pass's own figures
+stand in its record and in the README.
+
 Hand-off
 --------
 
@@ -270,9 +276,8 @@ from the synthesized area since the fourth full pass, it measures 202.18 x 202.2
 .. image:: images/pucch_carrier_routed.png
    :width: 300
 
-The picture shows the routed partition of release 1.1 (run carrier-release-2, the layout of
-carrier-route-6), drawn without its
-power grid, with its eight SRAM macros in a row along the edge away from the band.
+The picture shows the routed partition of the sixth full pass (run carrier-route-8, on the RTL
+of release 1.2, which has not been released yet), drawn without its power grid, with its eight SRAM macros in a row along the edge away from the band.
 
 The partitions stand in two rows and two columns. P0 (carrier 0) and P1 form the north row in R0,
 and P2 and P3 the south row, mirrored about the x axis, so that each partition's link edge faces the
