@@ -213,3 +213,11 @@ analyses are counted as survivors, and the count of 27 of 30 does not depend on 
 three changes are the ones the reasoning above finds invisible at every port. Mutants whose bench
 run stalls were ended by the CPU limit or the watchdog and counted as caught (verdict ``hung``: 10
 and 11 of the 30).
+
+The partition's ``--record`` run on carrier-route-8 (record "Sixth full pass", beside the top's
+layout runs) and the sources' stream of ``make ci`` on a clean clone of the pass drew the same
+mutants and caught 27 of 30 with the same three survivors; in the ``--record`` run the logs of
+mutants 1 and 16 are empty and that of mutant 21 stops at 13.5 s of ``pdr``'s own clock, each cut
+at the CPU limit. The top's ``--record`` run on top-route-15 caught 29 of 30 over all modules,
+with the survivors of release 1.1 (3, 90, 92, 108 and 109). The release run of 1.2, whose count
+the release is judged on, has not been made.
