@@ -15,16 +15,16 @@ pucch_carrier,timed_endpoints,76802
 pucch_carrier,wire_length_um,546868
 pucch_rx,bench_slot_cycles,64989
 pucch_rx,bench_whiten_round_trip,257
-pucch_rx,cell_area_um2,6042.89
-pucch_rx,core_area_um2,194429
-pucch_rx,die_area_um2,195384
+pucch_rx,cell_area_um2,5846.48
+pucch_rx,core_area_um2,194657
+pucch_rx,die_area_um2,195612
 pucch_rx,excepted_endpoints,1288
 pucch_rx,exceptions,14
-pucch_rx,hold_slack_ns,0.010079
+pucch_rx,hold_slack_ns,0.007105
 pucch_rx,max_delays_ns,10.9042
 pucch_rx,period_ns,0.9042
-pucch_rx,power_mw,264.397
-pucch_rx,setup_slack_ns,0.006311
-pucch_rx,synth_cells,32139
-pucch_rx,timed_endpoints,27440
-pucch_rx,wire_length_um,585318
+pucch_rx,power_mw,167.952
+pucch_rx,setup_slack_ns,0.011836
+pucch_rx,synth_cells,32217
+pucch_rx,timed_endpoints,27446
+pucch_rx,wire_length_um,592053
