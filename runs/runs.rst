@@ -43,6 +43,12 @@ carrier-route-6     af0cd94   pucch_carrier        GDS, sign-off   +1.4      0.0
 top-route-11        b204272   pucch_rx             GDS, sign-off   +6.3      0.0       +10.1  0 [9]     0     41,311 routed   171,598
 carrier-release-2   3849b9e   pucch_carrier        GDS, release    +1.4      0.0       +8.1   0 [9]     0     70,491 routed   23,780
 top-release-2       3849b9e   pucch_rx             GDS, release    +6.3      0.0       +10.1  0 [9]     0     41,311 routed   171,598
+carrier-route-7     f5d377f   pucch_carrier        GDS, trial      +15.1     0.0       +4.9   0 [9]     0     69,691 routed   23,679
+top-route-12        f5d377f   pucch_rx             GDS             +8.9      0.0       +4.7   0 [9]     0
+carrier-route-8     e51775b   pucch_carrier        GDS, sign-off   +14.1     0.0       +6.0   0 [9]     0     68,983 routed   23,623
+top-route-13        e51775b   pucch_rx             GDS             +4.7      0.0       +6.1   2 edges   0     40,504 routed   171,523
+top-route-14        6f278fc   pucch_rx             GDS [10]        +8.0      0.0       +5.2   0 [9]     0                     171,806
+top-route-15        523cd4d   pucch_rx             GDS, sign-off   +11.8     0.0       +7.1   0 [9]     0     41,270 routed   171,620
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -60,9 +66,14 @@ RTL.
 groups of 301ae91.
 [8] The flow of 748b0b9 with the top's earlier unit values, the long nets at double spacing on M7
 and the streams kept to M4 to M7; its ECO did not yet count the router's markers.
-[9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8), 173 (top-route-9)
-and 26 (top-route-11) edges use the share of tracks that the layer adjustments keep for pin
-access.
+[9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8), 173 (top-route-9),
+26 (top-route-11), 2 (carrier-route-7), 26 (top-route-12), 6 (carrier-route-8), 22
+(top-route-14) and 1 (top-route-15) edges use the share of tracks that the layer adjustments keep
+for pin access.
+[10] top-route-14 and top-route-15 are laid out with the top's layout constraints
+(``flow/pucch_rx.layout.sdc``), and their flow figures are those of these constraints, which
+budget the grid streams tighter than sign-off; top-route-15's WNS and hold are those of its
+sign-off run.
 
 From carrier-route-5 on, the ECO and the final stage time the layout with OpenSTA on OpenRCX's
 extraction, one corner a session, as sign-off does, and the DRC column counts the detailed
@@ -81,8 +92,8 @@ Each run has its record in this folder: "First synthesis of the carrier partitio
 "Sizing and the number of lanes", "Placement of the carrier partition", "Placement of the top",
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
 "Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
-"Release 1.0 from a clean checkout", "Fourth full pass", "Fifth full pass" and "Release 1.1 from a
-clean checkout".
+"Release 1.0 from a clean checkout", "Fourth full pass", "Fifth full pass", "Release 1.1 from a
+clean checkout", "Power at release 1.1" and "Sixth full pass".
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of
