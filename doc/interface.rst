@@ -297,8 +297,10 @@ later). A slot end of slot ns + 2 (mod 20) opens the parity as usual.
 When a slot ends on a parity that is still open or streaming for another slot,
 the new slot is remembered, with the ``stat_done`` pulses that arrive for it,
 and the parity opens for it as soon as the current stream ends. Its deadline
-count starts then, and every later slot end of that slot restarts it. With
-no slot remembered, a slot end of another slot that arrives in the cycle in
+count runs from its own last slot end, as an open slot's does, and goes on
+when the parity opens. If the count expires first, the slot streams as soon
+as the parity opens for it, with the records taken until its stream starts.
+With no slot remembered, a slot end of another slot that arrives in the cycle in
 which the stream ends opens the parity at once. Records of a remembered slot
 wait at their partitions until the parity opens. One slot can be remembered
 per parity.

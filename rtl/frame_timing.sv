@@ -5,17 +5,17 @@ module frame_timing (
     input  logic        rst_n,
     input  logic        frame_strobe,
     input  logic [16:0] deadline,
-    input  logic [1:0]  timer_start,
-    input  logic [1:0]  timer_stop,
-    output logic [1:0]  timer_expired,
+    input  logic [3:0]  timer_start,
+    input  logic [3:0]  timer_stop,
+    output logic [3:0]  timer_expired,
     output logic        frame_pulse,
     output logic [31:0] frame_count
 );
 
     logic       strobe_in;
     logic       strobe_last;
-    logic [1:0] running;
-    logic [16:0] elapsed [2];
+    logic [3:0]  running;
+    logic [16:0] elapsed [4];
 
     // register the strobe at the port, count rising edges
     always_ff @(posedge clk) begin
@@ -36,26 +36,27 @@ module frame_timing (
         end
     end
 
-    // one deadline timer for each slot parity
+    // two deadline timers for each slot parity
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             running <= '0;
             timer_expired <= '0;
-            elapsed[0] <= '0;
-            elapsed[1] <= '0;
+            for (int timer = 0; timer < 4; timer++) begin
+                elapsed[timer] <= '0;
+            end
         end else begin
-            for (int parity = 0; parity < 2; parity++) begin
-                timer_expired[parity] <= 1'b0;
-                if (timer_start[parity]) begin
-                    running[parity] <= 1'b1;
-                    elapsed[parity] <= 17'd1;
-                end else if (timer_stop[parity]) begin
-                    running[parity] <= 1'b0;
-                end else if (running[parity]) begin
-                    elapsed[parity] <= elapsed[parity] + 17'd1;
-                    if (elapsed[parity] >= deadline) begin
-                        running[parity] <= 1'b0;
-                        timer_expired[parity] <= 1'b1;
+            for (int timer = 0; timer < 4; timer++) begin
+                timer_expired[timer] <= 1'b0;
+                if (timer_start[timer]) begin
+                    running[timer] <= 1'b1;
+                    elapsed[timer] <= 17'd1;
+                end else if (timer_stop[timer]) begin
+                    running[timer] <= 1'b0;
+                end else if (running[timer]) begin
+                    elapsed[timer] <= elapsed[timer] + 17'd1;
+                    if (elapsed[timer] >= deadline) begin
+                        running[timer] <= 1'b0;
+                        timer_expired[timer] <= 1'b1;
                     end
                 end
             end

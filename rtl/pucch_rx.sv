@@ -389,9 +389,9 @@ module pucch_rx (
     logic        frame_pulse;
     logic [31:0] frame_count;
     logic        stream_active;
-    logic [1:0]  timer_start;
-    logic [1:0]  timer_stop;
-    logic [1:0]  timer_expired;
+    logic [3:0]  timer_start;
+    logic [3:0]  timer_stop;
+    logic [3:0]  timer_expired;
 
     apb_bridge u_apb_bridge (
         .pclk           (pclk),

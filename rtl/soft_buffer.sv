@@ -17,10 +17,10 @@ module soft_buffer (
     input  logic [3:0]  stat_done,
     input  logic [4:0]  stat_done_slot [4],
 
-    // deadline timers
-    output logic [1:0]  timer_start,
-    output logic [1:0]  timer_stop,
-    input  logic [1:0]  timer_expired,
+    // deadline timers, {role, parity}
+    output logic [3:0]  timer_start,
+    output logic [3:0]  timer_stop,
+    input  logic [3:0]  timer_expired,
 
     // east edge
     output logic        soft_valid,
@@ -43,6 +43,20 @@ module soft_buffer (
     logic [4:0]  pending_ns [2];
     logic [3:0]  pending_done [2];
     logic [1:0]  expired;
+    logic [1:0]  pending_expired;
+
+    // Each parity has two timers, and its swapped bit selects the one that
+    // counts the open slot. The other counts the remembered slot or the late
+    // window after a stream. They change roles when a remembered slot opens,
+    // so that its count runs on.
+    logic [1:0]  swapped;
+
+    // Records that a carrier can still send for a slot the parity no longer
+    // takes, one flag a carrier and slot number. A flag is set when the slot
+    // streams without the carrier's stat_done, or when the carrier's slot end
+    // is late or repeats one that it has finished. Its stat_done clears it.
+    localparam int SLOTS = 20;
+    logic [SLOTS-1:0] stale [4];
 
     // written flags, one a record address and parity
     logic [255:0] written [2];
@@ -58,7 +72,8 @@ module soft_buffer (
             ns = result_data[p][56:52];
             parity = ns[0];
             accept[p] = open[parity] && (slot_ns[parity] == ns);
-            discard[p] = !accept[p] && closed_valid[parity] && (closed_ns[parity] == ns);
+            discard[p] = !accept[p] && ((closed_valid[parity] && (closed_ns[parity] == ns)) ||
+                                        ((ns < 5'(SLOTS)) && stale[p][ns]));
         end
     end
 
@@ -196,6 +211,8 @@ module soft_buffer (
             late_window <= '0;
             pending <= '0;
             expired <= '0;
+            pending_expired <= '0;
+            swapped <= '0;
             stream_parity <= 1'b0;
             timer_start <= '0;
             timer_stop <= '0;
@@ -205,6 +222,9 @@ module soft_buffer (
                 pending_done[parity] <= '0;
                 written[parity] <= '0;
             end
+            for (int c = 0; c < 4; c++) begin
+                stale[c] <= '0;
+            end
         end else begin
             logic [1:0] open_next;
             logic [4:0] slot_next [2];
@@ -213,47 +233,73 @@ module soft_buffer (
             logic [4:0] pending_ns_next [2];
             logic [3:0] pending_done_next [2];
             logic [1:0] start_next;
-            logic [1:0] window_next;
+            logic [1:0] pending_start;
+            logic [1:0] opened;
+            logic [1:0] swapped_next;
+            logic [3:0] timer_start_next;
+            logic [3:0] timer_stop_next;
             logic [3:0] missed_next;
+            logic [1:0] open_expiry;
+            logic [1:0] other_expiry;
+            logic [SLOTS-1:0] stale_next [4];
+            logic [SLOTS-1:0] stale_set [4];
 
             open_next = open;
             pending_next = pending;
             start_next = '0;
-            window_next = '0;
+            pending_start = '0;
+            opened = '0;
+            swapped_next = swapped;
+            timer_start_next = '0;
+            timer_stop_next = '0;
             missed_next = '0;
             for (int parity = 0; parity < 2; parity++) begin
                 slot_next[parity] = slot_ns[parity];
                 done_next[parity] = done[parity];
                 pending_ns_next[parity] = pending_ns[parity];
                 pending_done_next[parity] = pending_done[parity];
+                open_expiry[parity] = timer_expired[{swapped[parity], 1'(parity)}] &&
+                                      !timer_start[{swapped[parity], 1'(parity)}];
+                other_expiry[parity] = timer_expired[{!swapped[parity], 1'(parity)}] &&
+                                       !timer_start[{!swapped[parity], 1'(parity)}];
             end
-            timer_stop <= '0;
+            for (int c = 0; c < 4; c++) begin
+                stale_next[c] = stale[c];
+                stale_set[c] = '0;
+            end
 
             // start a stream, report the carriers that missed the deadline
             if (start_stream) begin
                 open_next[start_parity] = 1'b0;
                 streaming[start_parity] <= 1'b1;
                 stream_parity <= start_parity;
-                timer_stop[start_parity] <= 1'b1;
+                timer_stop_next[{swapped[start_parity], start_parity}] = 1'b1;
                 expired[start_parity] <= 1'b0;
                 if (expired[start_parity]) begin
                     missed_next = cfg_enable & ~done[start_parity];
                 end
+                for (int c = 0; c < 4; c++) begin
+                    if (!done[start_parity][c] && (slot_ns[start_parity] < 5'(SLOTS))) begin
+                        stale_set[c][slot_ns[start_parity]] = 1'b1;
+                    end
+                end
             end
 
-            // end of a stream, open a slot that waited for this parity
+            // End of a stream. The streamed slot's timer measures the late window,
+            // and a remembered slot opens with its count running on.
             if ((streaming != 2'b00) && !stream_any) begin
                 streaming[stream_parity] <= 1'b0;
                 closed_valid[stream_parity] <= 1'b1;
                 closed_ns[stream_parity] <= slot_ns[stream_parity];
                 late_window[stream_parity] <= 1'b1;
-                window_next[stream_parity] = 1'b1;
+                timer_start_next[{swapped[stream_parity], stream_parity}] = 1'b1;
                 if (pending[stream_parity]) begin
                     open_next[stream_parity] = 1'b1;
                     slot_next[stream_parity] = pending_ns[stream_parity];
                     done_next[stream_parity] = pending_done[stream_parity];
                     pending_next[stream_parity] = 1'b0;
-                    start_next[stream_parity] = 1'b1;
+                    opened[stream_parity] = 1'b1;
+                    swapped_next[stream_parity] = !swapped[stream_parity];
                 end
             end
 
@@ -268,29 +314,37 @@ module soft_buffer (
                     logic ending;
                     logic busy;
                     logic shut;
+                    logic known;
                     parity = stat_slot[c][0];
+                    known = stat_slot[c] < 5'(SLOTS);
                     sending = streaming[parity] || (start_stream && (start_parity == parity));
                     ending = streaming[parity] && !stream_any;
                     busy = open_next[parity] || start_next[parity] || (sending && !ending);
                     shut = sending && (slot_ns[parity] == stat_slot[c]);
                     if (shut) begin
                         missed_next[c] = 1'b1;
+                        if (known) stale_set[c][stat_slot[c]] = 1'b1;
                     end else if ((open_next[parity] || start_next[parity]) && (slot_next[parity] == stat_slot[c])) begin
                         start_next[parity] = 1'b1;
+                        if (known && done_next[parity][c]) stale_set[c][stat_slot[c]] = 1'b1;
                     end else if (closed_valid[parity] && (closed_ns[parity] == stat_slot[c]) &&
                                  (late_window[parity] || busy)) begin
                         missed_next[c] = 1'b1;
+                        if (known) stale_set[c][stat_slot[c]] = 1'b1;
                     end else if (!busy) begin
                         open_next[parity] = 1'b1;
                         slot_next[parity] = stat_slot[c];
                         done_next[parity] = '0;
                         start_next[parity] = 1'b1;
+                        if (known) stale_next[c][stat_slot[c]] = 1'b0;
                     end else begin
                         if (!pending_next[parity] || (pending_ns_next[parity] != stat_slot[c])) begin
                             pending_done_next[parity] = '0;
                         end
                         pending_next[parity] = 1'b1;
                         pending_ns_next[parity] = stat_slot[c];
+                        pending_start[parity] = 1'b1;
+                        if (known) stale_next[c][stat_slot[c]] = 1'b0;
                     end
                 end
             end
@@ -305,28 +359,59 @@ module soft_buffer (
                     end else if (pending_next[parity] && (pending_ns_next[parity] == stat_done_slot[c])) begin
                         pending_done_next[parity][c] = 1'b1;
                     end
+                    if (stat_done_slot[c] < 5'(SLOTS)) begin
+                        stale_next[c][stat_done_slot[c]] = 1'b0;
+                    end
+                end
+            end
+
+            // A set wins over a clear, since a repeated slot end means more records.
+            for (int c = 0; c < 4; c++) begin
+                stale[c] <= stale_next[c] | stale_set[c];
+            end
+
+            // restart the open and remembered slots' counts
+            for (int parity = 0; parity < 2; parity++) begin
+                if (start_next[parity]) begin
+                    timer_start_next[{swapped_next[parity], 1'(parity)}] = 1'b1;
+                end
+                if (pending_start[parity]) begin
+                    timer_start_next[{!swapped_next[parity], 1'(parity)}] = 1'b1;
                 end
             end
 
             open <= open_next;
             pending <= pending_next;
-            timer_start <= start_next | window_next;
+            swapped <= swapped_next;
+            timer_start <= timer_start_next;
+            timer_stop <= timer_stop_next;
             deadline_missed <= missed_next;
 
             // An expiry that meets a restart of the same timer is stale and is
-            // ignored. Once a stream has ended, the timer measures the window in
-            // which a slot end for the streamed slot still counts as late.
+            // ignored. Once a stream has ended, the open slot's timer measures the
+            // window in which a slot end for the streamed slot still counts as late.
+            // A remembered slot whose count has run out opens expired.
             for (int parity = 0; parity < 2; parity++) begin
                 slot_ns[parity] <= slot_next[parity];
                 done[parity] <= done_next[parity];
                 pending_ns[parity] <= pending_ns_next[parity];
                 pending_done[parity] <= pending_done_next[parity];
-                if (timer_expired[parity] && !timer_start[parity]) begin
+                if (open_expiry[parity]) begin
                     if (open[parity]) begin
                         expired[parity] <= 1'b1;
                     end else if (!streaming[parity]) begin
                         late_window[parity] <= 1'b0;
                     end
+                end
+                if (other_expiry[parity] && pending[parity]) begin
+                    pending_expired[parity] <= 1'b1;
+                end
+                if (opened[parity]) begin
+                    expired[parity] <= pending_expired[parity] || (other_expiry[parity] && pending[parity]);
+                    pending_expired[parity] <= 1'b0;
+                end
+                if (pending_start[parity]) begin
+                    pending_expired[parity] <= 1'b0;
                 end
                 if (start_next[parity]) begin
                     expired[parity] <= 1'b0;
