@@ -229,7 +229,7 @@ closed only when that run passes on the RTL and layout that are signed off.
        count started at carrier 0's slot end, so the parity streamed about
        79,800 cycles later without carrier 1, and its 36 records, ready long
        before 80,000 cycles after the slot's last symbol, were dropped.
-       With a skew above 79,950 cycles the late slot end opened the parity
+       With a skew above 79,952 cycles the late slot end opened the parity
        again and the slot was streamed twice.
      - medium
      - The count restarts at each enabled carrier's slot end, so it runs
@@ -307,7 +307,7 @@ closed only when that run passes on the RTL and layout that are signed off.
        status pulses keep their order. Records are not delayed, but they
        follow their slot end by the list fetch and the transform, and come
        before their done pulse. The deadline bound grows by one cycle, to
-       79,950 cycles from the last slot end at the partition's port.
+       79,952 cycles from the last slot end at the partition's port.
      - Routed top with no failing setup path from a partition's status
        port at the slow corner. Every bench run matches the model, and the
        workload run prints ``FIGURE slot_cycles 64989``, one cycle more than

@@ -174,10 +174,12 @@ one cycle ahead of any element that it could not use at once.
 * Within a running slot, from the element after the first up to the element
   with ``last``, ``gridN_ready`` stays at 1 and the partition takes one
   element a cycle.
-* After the element with ``last``, ``gridN_ready`` is 0 for the next cycle.
-* While the partition waits for the first element of a slot, after a reset,
-  after an enable and after each slot, ``gridN_ready`` alternates 1 and 0,
-  because the next element may be a first element that must wait.
+* After the element with ``last``, ``gridN_ready`` alternates as while
+  waiting, starting at 1 in the next cycle.
+* While the partition waits for the first element of a slot, after an enable
+  and after each slot, ``gridN_ready`` alternates 1 and 0, because the next
+  element may be a first element that must wait. After an enable it is 0 in
+  the first cycle.
 * After a first element is taken, ``gridN_ready`` stays at 0 while the
   sequence generator runs and while the pair that the slot targets (pair
   ns[0]) still holds a slot that the transform has not released. With the
@@ -200,7 +202,9 @@ new slot then goes on as usual, except that ``gridN_ready`` was still 1 when
 the new first element arrived, so the element behind it is taken too, and
 the third element waits for the sequence generator instead. A slot of the other parity that the transform
 still holds is not touched. A first element that also carries ``last`` is a
-whole slot of one element.
+whole slot of one element. ``gridN_ready`` then stays 0 while the sequence
+generator runs and the pair is held, and alternates as while waiting after
+that.
 
 Otherwise the partition does not check the order within a slot. Every element
 from a first element up to the next element with ``last`` is written at the
@@ -260,26 +264,36 @@ A carrier has finished the slot when it reports ``stat_done`` for it. A
 disabled carrier counts as finished, and a carrier whose list for the slot is
 empty reports ``stat_done`` right after its list fetch. The parity is streamed
 when every carrier has finished, or when its deadline expires, whichever comes
-first. The stream holds only the addresses that received a record in that
-slot, in increasing address order, one record a cycle with no gap, and
-``soft_last`` is 1 on the last one. Records therefore leave in table order,
-whatever order the lanes produced them in. A slot that received no record
-produces no stream and no ``soft_last``. Only one parity streams at a time,
-and when both are ready in the same cycle, parity 0 goes first.
+first. A carrier that ends the open slot again after its ``stat_done`` for it
+stays finished, so the slot may stream before the second processing's records
+arrive, and those are then dropped. The stream holds only the addresses that
+received a record in that slot, in increasing address order, one record a
+cycle with no gap, and ``soft_last`` is 1 on the last one. Records therefore
+leave in table order, whatever order the lanes produced them in. A slot that
+received no record produces no stream and no ``soft_last``. Only one parity
+streams at a time, and when both are ready in the same cycle, parity 0 goes
+first.
 
 The deadline count of a parity starts at the first ``stat_slot_end`` of its
 open slot and restarts at every later ``stat_slot_end`` of that slot, so it
 runs from the slot's last symbol seen. Only enabled carriers report slot ends,
 so every slot end counts. The DEADLINE register holds the number of cycles
 from the last restart to the stream, and its reset value is 79,800. The count
-expires DEADLINE + 1 cycles after the last restart. At expiry the parity is
-streamed with what has arrived, and the deadline-missed status bit of every
-enabled carrier that had not finished is set. A full stream of 144 records
-then takes at most 148 cycles, so with the reset value the last record leaves
-within 79,950 cycles of the slot's last ``stat_slot_end`` at the partition's
-port, one of them in the top's status register (see Ports of pucch_carrier).
-A carrier that never ends the slot, because its last element never came, does
-not hold the parity open.
+expires DEADLINE + 3 cycles after the last restart. A running count compares
+with the new DEADLINE value from the write on, so a count already past it
+expires at once. At expiry the parity is streamed with what has arrived, and
+the deadline-missed status bit of every enabled carrier that had not finished
+is set. A full stream of 144 records then takes at most 148 cycles, so with
+the reset value the last record leaves within 79,952 cycles of the slot's last
+``stat_slot_end`` at the partition's port, one of them in the top's status
+register (see Ports of pucch_carrier). A record that the soft buffer takes in
+the cycles of the expiry is written first and streamed, and the stream's start
+moves later. Each partition then offers at most one record for each lane, so
+the start moves by at most 20 cycles (see below for a remembered slot). The
+last record then leaves within 79,972 cycles, which still meets the
+requirement of 80,000 cycles. An enabled carrier that never ends the slot has
+not finished it, so the parity streams at its deadline and that carrier's
+deadline-missed bit is set.
 
 A slot end of the slot that its parity is streaming, starts to stream in that
 cycle or streamed last is late, and opens nothing. That carrier's records of
@@ -302,8 +316,11 @@ when the parity opens. If the count expires first, the slot streams as soon
 as the parity opens for it, with the records taken until its stream starts.
 With no slot remembered, a slot end of another slot that arrives in the cycle in
 which the stream ends opens the parity at once. Records of a remembered slot
-wait at their partitions until the parity opens. One slot can be remembered
-per parity.
+wait at their partitions until the parity opens. They then arrive together,
+up to five from each partition, and if the count expires while they arrive,
+they can move the stream's start by at most 48 cycles. One slot can be
+remembered per parity. A carrier must not end a slot of a parity that already
+has one slot open and one remembered.
 
 APB and registers
 -----------------
@@ -414,7 +431,8 @@ raised in the access phase.
 Register writes honour ``pstrb`` byte by byte. These accesses end with
 ``pslverr`` 1, read 0 and change nothing: any address from 0x028 to 0x3FC or
 from 0x800 to 0xFFC, a table write with ``pstrb`` other than 1111, and any
-access while the ``clk`` domain is in reset (see Resets).
+access while the ``clk`` domain is in reset (see Resets). A write to
+FRAME_COUNT or STATUS ends normally and changes nothing.
 
 An event that arrives in the same cycle as a write that clears its bit leaves
 the bit set. ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, taken from a
@@ -428,13 +446,15 @@ effect at once, and a change written while the carrier is enabled is held (and
 read back) until the next disable.
 
 WHITEN_MAX holds the largest N = c_w - c_0 + 1 over every request since reset
-or the last write to it. c_0 is the cycle at whose closing edge a partition's
-first covariance beat is taken at its port, and c_w the cycle in which that
-partition's last whitening beat stands at its port. The count starts after any
-wait for the engine, so every counted request found the engine idle.
+or the last write to it. Any write clears all of it, whatever ``pstrb`` holds.
+c_0 is the cycle at whose closing edge a partition's first covariance beat is
+taken at its port, and c_w the cycle in which that partition's last whitening
+beat stands at its port. The count starts after any wait for the engine, so
+every counted request found the engine idle.
 
 FRAME_COUNT counts the rising edges of ``frame_strobe``, which is registered
-at the port, and wraps at 2^32.
+at the port, and wraps at 2^32. A ``frame_strobe`` that is high when the reset
+ends counts as a rising edge.
 
 User table
 ~~~~~~~~~~
@@ -484,13 +504,14 @@ set (see Transform).
 One table entry serves both slots of a subframe, and the table has one copy.
 Each list fetch reads it from one consistent state. A carrier's list-fetched
 bit (IRQ_STATUS bits 3:0) is set when the odd slot of a subframe has fetched
-its list, and not at the even slot's fetch. You must leave a carrier's
-entries unchanged from its even slot's fetch until that bit is set, and
-rewrite them for the next subframe after the bit is set and before the next
-even slot ends. If the partition drops its odd slot after the even slot's
-fetch (a partial or abandoned slot, see Grid streams), the bit is set with
-the skipped bit instead. If the odd slot never arrives at all, the bit is set
-only at the next odd slot's fetch. Only the first 36 valid entries of a carrier are
+its list, and not at the even slot's fetch. You must leave a carrier's entries
+unchanged from its even slot's fetch until that bit is set, and rewrite them
+for the next subframe after the bit is set and before the next even slot ends.
+If the partition drops its odd slot after the even slot's fetch and before the
+next fetch or disable (a partial or abandoned slot, see Grid streams), the bit
+is set with the skipped bit instead. After a disable, a drop sets the skipped
+bit alone. If the odd slot never arrives at all, the bit is set only at the
+next odd slot's fetch. Only the first 36 valid entries of a carrier are
 processed, and more than 36 sets the carrier's overflow bit. An entry whose
 PRB lies beyond the slot's PRB count produces no record. An entry with a shift
 above 11 or a cover of 3 occupies no bin, and its record (if its PRB lies in
@@ -635,7 +656,7 @@ nothing.
    * - ``stat_list_fetched``
      - pulse when the list of an odd slot has arrived and its last list word
        is written, or with ``stat_skipped`` when a slot is dropped after an
-       even slot's fetch and before the next fetch
+       even slot's fetch and before the next fetch or disable
    * - ``stat_done``, ``stat_done_slot``
      - pulse when every record of the slot has been taken at the result
        port, or at once for an empty list, and its slot number, held until

@@ -894,10 +894,13 @@ The top's deadline count restarts at every enabled carrier's slot end, so it
 runs from the slot's last symbol seen at the top (finding R14 of the PUCCH
 receiver design review), and DEADLINE resets to 79,800 cycles. The top
 registers the partitions' status outputs once before the soft buffer, so a
-full stream of 144 records ends within 1 + 79,800 + 1 + 148 = 79,950 cycles
-of the last slot end at the partition's port. The slot end leaves the
-partition a few cycles after the last element, well within the 50 cycles that
-remain.
+full stream of 144 records ends within 1 + 79,800 + 3 + 148 = 79,952 cycles
+of the last slot end at the partition's port. Records that the soft buffer
+takes in the cycles of the expiry can start the stream up to 20 cycles later
+(PUCCH receiver interface, section Soft-symbol stream), which gives 79,972
+cycles and still meets the 80,000 of the requirements. The slot end leaves
+the partition a few cycles after the last element, well within the 28 cycles
+that remain.
 
 For scale, a slot lasts 0.5 ms, which is 552,960 cycles, and a slot of three
 PRBs is 3 x 84 = 252 elements, so the grid input is busy for less than 0.1% of
