@@ -107,6 +107,87 @@ foreach macro [find_instances fakeram*] {
         [$inst getName] $lifts $offset $flop_mean]
 }
 
+# Regroup each scan chain by leaf clock net, keeping its first and last flops in place. A link
+# between two leaves meets their skew and the derate of their own branches with no logic in the
+# way, and such links took most of the scan hold buffers, while two flops under one leaf share
+# all of their clock path but its last wire. Each flop keeps the net that carried its data to the
+# next scan input, so the inverters and buffers that repair put on the links stay with it.
+proc scan_successor {net} {
+    set frontier [list $net]
+    set found {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach hop $frontier {
+            foreach iterm [$hop getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $iterm
+                } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                    set output [[[$iterm getInst] findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend next $output }
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $found] > 1} { error "cts: [$net getName] reaches [llength $found] scan inputs" }
+    return [lindex $found 0]
+}
+
+proc regroup_scan_chains {} {
+    global SCAN_CHAINS SCAN_PORTS_IN
+    set block [ord::get_db_block]
+    set rewired 0
+    foreach {port range} $SCAN_CHAINS {
+        lassign $range first_chain last_chain
+        for {set index $first_chain} {$index <= $last_chain} {incr index} {
+            set in_bterm [$block findBTerm [format $SCAN_PORTS_IN $index]]
+            if {$in_bterm eq "NULL" || [$in_bterm getNet] eq "NULL"} {
+                error "cts: no net on [format $SCAN_PORTS_IN $index]"
+            }
+
+            # Trace the chain from its scan input, with the net that feeds each scan input
+            set order {}
+            set link [dict create]
+            set net [$in_bterm getNet]
+            while {1} {
+                set si [scan_successor $net]
+                if {$si eq ""} { break }
+                set inst [$si getInst]
+                if {[llength $order]} { dict set link [lindex $order end] [$si getNet] }
+                lappend order $inst
+                if {[llength $order] > 100000} { error "cts: chain $index loops" }
+                set net [[$inst findITerm QN] getNet]
+                if {$net eq "NULL"} { error "cts: [$inst getName] has no QN net" }
+            }
+            if {[llength $order] < 3} { error "cts: chain $index traced to [llength $order] flops" }
+
+            # Group the flops before the last by leaf net, in the order the chain meets each leaf
+            set groups [dict create]
+            foreach inst [lrange $order 0 end-1] {
+                dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+            set regrouped [concat {*}[dict values $groups] [list [lindex $order end]]]
+
+            # Feed each scan input from the link net of the flop now before it
+            for {set i 1} {$i < [llength $regrouped]} {incr i} {
+                set si [[lindex $regrouped $i] findITerm SI]
+                set target [dict get $link [lindex $regrouped [expr {$i - 1}]]]
+                if {[$si getNet] ne $target} {
+                    $si disconnect
+                    $si connect $target
+                    incr rewired
+                }
+            }
+            puts [format "cts: scan chain %d, %d flops under %d leaves" $index [llength $order] [dict size $groups]]
+        }
+    }
+    puts "cts: scan chains regrouped, $rewired links rewired"
+}
+regroup_scan_chains
+estimate_parasitics -placement
+
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > [stage_path 7_cts].latency.rpt
 

@@ -17,9 +17,8 @@ proc hold_repair_options {} {
     return $hold_options
 }
 
-# Repair hold with the technology's hold cells alone. The other buffers are barred for the
-# repair, since the LVT and SLVT ones give less delay for their area and leak more, and the
-# hold cells are freed for it even where the don't-use list bars them elsewhere.
+# Repair hold with the technology's hold buffers alone. The other buffers are barred for the
+# repair, since the LVT and SLVT ones give less delay for their area and leak more.
 proc repair_hold {hold_margin setup_margin} {
     global tech
     set options [hold_repair_options]
@@ -27,9 +26,7 @@ proc repair_hold {hold_margin setup_margin} {
     foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
         if {[get_name $cell] ni $tech(HOLD_BUFFERS)} { lappend barred $cell }
     }
-    set freed [get_lib_cells [lmap name $tech(HOLD_BUFFERS) { string cat */ $name }]]
     set_dont_use $barred
-    unset_dont_use $freed
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$options
     unset_dont_use $barred
     set_dont_use $tech(DONT_USE_CELLS)

@@ -30,13 +30,8 @@ CORNERS = {"SS": "slow", "FF": "fast", "TT": "typical"}
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx12_ASAP7_75t_R",
                  "BUFx16f_ASAP7_75t_R", "BUFx24_ASAP7_75t_R"]
 CLOCK_ROOT_BUFFER = "BUFx24_ASAP7_75t_R"
-# Hold repair takes the kit's RVT hold cells (HB1xp67 to HB4xp67) beside the RVT buffers. The kit's
-# configuration bars every xp cell, the HB cells too, from synthesis and repair; they stay barred
-# there and are freed for hold repair alone.
-HOLD_BUFFERS = ["BUFx2_ASAP7_75t_R", "BUFx3_ASAP7_75t_R", "BUFx4_ASAP7_75t_R",
-                "HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R",
-                "HB4xp67_ASAP7_75t_R"]
-HOLD_CELLS_BARRED = ["HB*xp67_ASAP7_75t_R"]
+# The kit's hold cells (HB1xp67 to HB4xp67) stay out, since its configuration bars every xp cell
+HOLD_BUFFERS = ["BUFx2_ASAP7_75t_R", "BUFx3_ASAP7_75t_R", "BUFx4_ASAP7_75t_R"]
 FILL_CELLS = ["FILLERxp5_ASAP7_75t_R", "FILLER_ASAP7_75t_R", "DECAPx1_ASAP7_75t_R",
               "DECAPx2_ASAP7_75t_R", "DECAPx4_ASAP7_75t_R", "DECAPx6_ASAP7_75t_R",
               "DECAPx10_ASAP7_75t_R"]
@@ -225,7 +220,7 @@ def main():
     for cell in CLOCK_BUFFERS + HOLD_BUFFERS + [TIE_HIGH[0], TIE_LOW[0]]:
         if cell not in cells:
             fail(f"{cell} is in no slow library")
-        if barred(cell, patterns) and not any(fnmatchcase(cell, p) for p in HOLD_CELLS_BARRED):
+        if barred(cell, patterns):
             fail(f"{cell} is on the don't-use list")
     for required in ("SDFHx1_ASAP7_75t_R", "ICGx1_ASAP7_75t_R"):
         if not barred(required, patterns):
