@@ -32,7 +32,7 @@ set clk_edge [at_mean_arrival clk]
 # grid stream from the west edge
 set grid_inputs [get_ports {grid_valid grid_data* grid_tag*}]
 set_input_delay {*}$clk_edge -max 560 $grid_inputs
-set_input_delay {*}$clk_edge -min 15 $grid_inputs
+set_input_delay {*}$clk_edge -min 0 $grid_inputs
 set_output_delay {*}$clk_edge -max 650 [get_ports grid_ready]
 set_output_delay {*}$clk_edge -min 0 [get_ports grid_ready]
 

@@ -34,7 +34,7 @@ set link_inputs [get_ports {user_valid user_data* user_last cov_ready whiten_val
 set control_inputs [get_ports {cfg_* rst_n}]
 set scan_inputs [get_ports {scan_in*}]
 set_input_delay {*}$clk_edge -max 4000 [concat $grid_inputs $link_inputs $control_inputs $scan_inputs]
-set_input_delay {*}$clk_edge -min 15 $grid_inputs
+set_input_delay {*}$clk_edge -min 0 $grid_inputs
 set_input_delay {*}$clk_edge -min 30 $link_inputs
 set_input_delay {*}$clk_edge -min 25 $control_inputs
 set_input_delay {*}$clk_edge -min 20 $scan_inputs

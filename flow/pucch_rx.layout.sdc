@@ -17,9 +17,9 @@ set_input_delay {*}$clk_edge -max [expr {360 + 35}] $grid_inputs
 # take 10 ps more hold uncertainty in the top's layout.
 set_clock_uncertainty -hold [expr {10 + 10}] [get_pins {u_carrier*/clk}]
 
-# The plan asks the routed top for 10 ps above the partitions' minimum delay of their grid inputs.
-# Their views ask for less, since the partition's own hold repair leaves its grid paths with slack
-# over its budget: on top-route-14, u_carrier2/grid_data[194] arrived 8.3 ps after its partition's
-# mean early clock at FF with 17.4 ps of hold slack on the view, against a budget of 0 then. The
-# top's layout therefore takes the grid streams 20 ps earlier.
+# The grid streams come from the die's ports, so the partitions' grid inputs keep a minimum delay
+# of 0, and the plan asks the routed top for 10 ps above it. Their views ask for less, since the
+# partition's own hold repair leaves its grid paths with slack over its budget: on top-route-14,
+# u_carrier2/grid_data[194] arrived 8.3 ps after its partition's mean early clock at FF with 17.4 ps
+# of hold slack on the view. The top's layout therefore takes the grid streams 20 ps earlier.
 set_input_delay {*}$clk_edge -min -20 $grid_inputs

@@ -25,12 +25,11 @@ sdc = ["constraints/pucch_carrier.func.sdc"]
 name = "shift"
 sdc = ["constraints/pucch_carrier.shift.sdc"]
 
-# grid stream: 360 ps outside plus 200 ps of top wiring; no grid input arrives before 15 ps after
-# the mean clock arrival (the plan's minimum input delays)
+# grid stream: 360 ps outside plus 200 ps of top wiring
 [[timing.port]]
 name = ["grid_valid", "grid_data*", "grid_tag*"]
 modes = ["func"]
-input_ns = [0.015, 0.56]
+input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
