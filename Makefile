@@ -74,9 +74,13 @@ $(BUILD)/$(1)/$(6)/synth.v: $(BUILD)/$(1)/$(6)/inputs.sha
 endef
 
 $(eval $(call synth_rules,$(CARRIER),$(CARRIER_FILES),,,0,synth))
-$(eval $(call synth_rules,$(TOP),$(TOP_FILES),$(wildcard $(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF)),$(CARRIER),0,synth))
+$(eval $(call synth_rules,$(TOP),$(TOP_FILES),$(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF),$(CARRIER),0,synth))
 $(eval $(call synth_rules,$(CARRIER),$(CARRIER_FILES),,,1,units))
-$(eval $(call synth_rules,$(TOP),$(TOP_FILES),$(wildcard $(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF)),$(CARRIER),1,units))
+$(eval $(call synth_rules,$(TOP),$(TOP_FILES),$(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF),$(CARRIER),1,units))
+
+# Build the partition's views before the top's inputs are hashed. Without this a make call that
+# also rebuilds the views hashed the old ones and kept a top synthesized against them.
+$(BUILD)/$(TOP)/synth/inputs.sha $(BUILD)/$(TOP)/units/inputs.sha: $(CARRIER_VIEW_LIB) $(CARRIER_VIEW_LEF)
 
 synth-carrier: $(BUILD)/$(CARRIER)/synth/synth.v
 synth-top: $(BUILD)/$(TOP)/synth/synth.v
