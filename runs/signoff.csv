@@ -1,18 +1,18 @@
 name,figure,value
 pucch_carrier,bench_slot_cycles,64989
 pucch_carrier,bench_whiten_round_trip,257
-pucch_carrier,cell_area_um2,12144
+pucch_carrier,cell_area_um2,12186.1
 pucch_carrier,core_area_um2,40504.8
 pucch_carrier,die_area_um2,40940.6
 pucch_carrier,excepted_endpoints,0
 pucch_carrier,exceptions,2
-pucch_carrier,hold_slack_ns,0.005984
+pucch_carrier,hold_slack_ns,0.005173
 pucch_carrier,period_ns,0.9042
-pucch_carrier,power_mw,38.6632
-pucch_carrier,setup_slack_ns,0.014061
+pucch_carrier,power_mw,38.649
+pucch_carrier,setup_slack_ns,0.010416
 pucch_carrier,synth_cells,62231
 pucch_carrier,timed_endpoints,76802
-pucch_carrier,wire_length_um,546868
+pucch_carrier,wire_length_um,548002
 pucch_rx,bench_slot_cycles,64989
 pucch_rx,bench_whiten_round_trip,257
 pucch_rx,cell_area_um2,5846.48
