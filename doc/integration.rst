@@ -14,10 +14,10 @@ and top-release-2). Every measured figure stands in one table (Figures), and the
 targets that are still missed are listed under Open items.
 
 Release 1.2 is in preparation and has not been released. Its RTL gates each SRAM's clock by the
-macro's chip enable, and its sixth full pass (runs carrier-route-8 and top-route-15, record
-"Sixth full pass") passed both levels' sign-off runs with ``--record``. The figures below stay
-those of release 1.1 until the clean-checkout run of release 1.2 is made; the pass's own figures
-stand in its record and in the README.
+macro's chip enable and holds two fixes of the soft buffer, and its seventh full pass (runs
+carrier-route-14 and top-route-20, record "Seventh full pass") passed both levels' sign-off runs
+with ``--record``. The figures below stay those of release 1.1 until the clean-checkout run of
+release 1.2 is made; the pass's own figures stand in its record and in the README.
 
 Hand-off
 --------
@@ -257,7 +257,9 @@ or 521, and its 93 ``pclk`` flops in chain 91 (``scan_chains.txt`` of each level
 folder, runs carrier-release-2 and top-release-2). At 100 MHz the longest chain shifts in
 9.28 us. The chains are stitched
 after placement by location, with the flops of one clock gate kept together, and each starts and
-ends at the flop nearest its pins among those clocked straight from the clock port. The partitions'
+ends at the flop nearest its pins among those clocked straight from the clock port. After the clock
+tree each chain is stitched again with the flops of one leaf buffer together, its first and last
+flops in place, so ``scan_chains.txt`` gives each chain's flops and the routed netlist their order. The partitions'
 scan ports are on the north edge over their own column (chains 0 to 19 and 40 to 59 over the west
 column, 20 to 39 and 60 to 79 over the east one). The top's own chains 80 to 91 start and end on
 the east edge, level with the band. No test patterns are delivered. The shift through every chain
@@ -276,8 +278,8 @@ from the synthesized area since the fourth full pass, it measures 202.18 x 202.2
 .. image:: images/pucch_carrier_routed.png
    :width: 300
 
-The picture shows the routed partition of the sixth full pass (run carrier-route-8, on the RTL
-of release 1.2, which has not been released yet), drawn without its power grid, with its eight SRAM macros in a row along the edge away from the band.
+The picture shows the routed partition of the seventh full pass (run carrier-route-14, on the
+RTL of release 1.2, which has not been released yet), drawn without its power grid, with its eight SRAM macros in a row along the edge away from the band.
 
 The partitions stand in two rows and two columns. P0 (carrier 0) and P1 form the north row in R0,
 and P2 and P3 the south row, mirrored about the x axis, so that each partition's link edge faces the

@@ -672,35 +672,46 @@ earliest arrival over its pins and the four partitions, rounded down to 5 ps.
 The arrivals below are those of run top-route-7 in flat timing, which set the
 first budgets, of run top-route-11 (release 1.1), on which the control and
 scan inputs kept only 9.1 and 5.4 ps, so their budgets came down to 25 and
-20 ps for release 1.2, and of run top-route-15 (the sixth full pass).
+20 ps for release 1.2, and of runs top-route-15 and top-route-20 (the sixth and
+seventh full passes).
 
-=============================================  ============  ============  ============  ===========
-inputs                                         earliest,     earliest,     earliest,     minimum
-                                               top-route-7   top-route-11  top-route-15  delay (ps)
-                                               (ps)          (ps)          (ps)
-=============================================  ============  ============  ============  ===========
-``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          28.1          0
-links (``user_*``, ``cov_ready``,              40.8          43.8          54.5          30
+=============================================  ============  ============  ============  ============  ===========
+inputs                                         earliest,     earliest,     earliest,     earliest,     minimum
+                                               top-route-7   top-route-11  top-route-15  top-route-20  delay (ps)
+                                               (ps)          (ps)          (ps)          (ps)
+=============================================  ============  ============  ============  ============  ===========
+``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          28.1          35.8          0
+links (``user_*``, ``cov_ready``,              40.8          43.8          54.5          25.5          30
 ``whiten_*``, ``result_ready``)
-``cfg_*``, ``rst_n``                           41.9          39.1          45.1          25
-``scan_in``                                    36.1          30.4          34.4          20
-=============================================  ============  ============  ============  ===========
+``cfg_*``, ``rst_n``                           41.9          39.1          45.1          31.5          25
+``scan_in``                                    36.1          30.4          34.4          47.8          20
+=============================================  ============  ============  ============  ============  ===========
 
 The grid inputs come from the die's ports, whose own minimum delay is 0, so
-their budget stays 0. The same minimum delays hold in ``shift``.
+their budget stays 0. The die's grid ports of partitions 0 and 2 lie a few
+microns from the partitions' pins, so the top has no room for their hold
+delay: with the budget at 15 ps, the top's hold repair put 1,831 buffers in
+that strip and its global route failed there (top-route-16). The same
+minimum delays hold in ``shift``.
 
 A partition's timing views ask the top only for what the partition's own hold
 repair left, which can lie below the budget, so the top's hold repair alone
 does not keep the margin: on top-route-13 the links kept 7.9 ps and the
 control inputs 6.9 ps, and on top-route-14 the grid inputs 8.3 ps. The views
 also hold no derate inside the partition, and the grid streams, whose paths
-inside the partition are long (about 180 ps at SS with their hold cells),
+inside the partition are long (about 180 ps at SS with their hold buffers),
 met setup by +4.3 ps on the views but missed by -24.7 ps in flat timing on
 top-route-13. The top is therefore laid out with its own constraints
 (``flow/pucch_rx.layout.sdc``): the sign-off constraints, with the grid
-streams 35 ps earlier for setup and 20 ps earlier for hold, and 10 ps more
-hold uncertainty at the partitions' clock pins. Sign-off and the flat and
-budget checks use the sign-off constraints alone.
+streams 35 ps earlier for setup and 5 ps later for hold, and 20 ps more hold
+uncertainty at the partitions' clock pins. The top pads the grid streams by
+the die's west edge, where the grid ports of partitions 0 and 2 lie a few
+microns from the partitions' pins, and with RVT buffers alone that strip
+cannot take more: asked for 30 ps over the views, as on top-route-15, the
+global route failed there (top-route-19). On top-route-20 the links keep
+-4.5 ps and the control inputs 6.5 ps against their budgets, under the
+margin, while flat timing passes hold at FF by 5.1 ps. Sign-off and the flat
+and budget checks use the sign-off constraints alone.
 ``make input-budget`` times the flat top at FF in both modes and fails where a
 group keeps less than the margin of 10 ps below its earliest arrival.
 
@@ -1003,7 +1014,7 @@ seldom load                                       ungated registers draw 7.2 mW,
                                                   balance within its 340 ps budget
 hold buffers repaired only where    under 0.2 mW  taken for area and routing rather than power:
 the margin is missed, with RVT                    the die's 14,076 hold buffers draw 0.2 mW, and
-buffers and the kit's hold cells                  the partition's fall from 3,222 to about 1,100
+buffers alone                                     the partition's fall from 3,222 to about 1,550
                                                   (see Hold buffers below)
 threshold voltage recovered by      under 2 mW    not taken: leakage is 1.1 mW a partition at TT,
 slack                                             and the partition closes with 1.4 ps of setup
@@ -1100,21 +1111,34 @@ credit from the common path, and 110 of the 545 such links keep a buffer.
 
 On the RTL of release 1.2, with its SRAM clock gates, repair with the RVT
 buffers alone routed the partition with 1,777 hold buffers, over the target:
-1,129 on input ports, 376 on scan data, 252 on SRAM inputs and 20 between
-flops (``make hold-buffers-pucch_carrier`` on that run's ECO stage). Each
-port bit still took about three BUFx2. The kit's RVT hold cells HB1xp67 to
-HB4xp67 give more delay for their area than a BUFx2, so hold repair now takes
-them beside the buffers. The kit's configuration bars every xp cell, these
-too, and the technology set-up keeps them barred for synthesis and every
-other repair, freeing them for hold repair alone. A trial routed with 1,088:
-531 on input ports, 294 on scan data, 243 on SRAM inputs and 20 between
-flops. The sign-off command's DRC and LVS judge the layouts that hold them.
+1,129 on input ports (854 on ``grid_data``), 376 on scan data, 252 on SRAM
+inputs and 20 between flops (``make hold-buffers-pucch_carrier``, runs
+carrier-route-7 and carrier-route-9). Each port bit still took about three
+BUFx2. The kit's hold cells HB1xp67 to HB4xp67 would give more delay for their
+area, but the kit's configuration bars every xp cell, and the technology
+set-up keeps the kit's list as it is. Regrouped scan chains bring the count
+under the target. After the clock tree, each scan chain is stitched again so that the
+flops under one leaf buffer follow one another, in the order in which the
+chain first meets each leaf, with its first and last flops in place. Each
+flop keeps the net that carried its data to the next scan input, with
+whatever buffers and inverters repair put on it. A link under one leaf gets
+back the derate of its whole clock path but the last wire, where a link
+between leaves gets about 5 ps. Run carrier-route-14 routed with 1,546 hold
+buffers: 1,131 on input ports (856 on ``grid_data``), 276 on scan data, 114
+on SRAM inputs and 25 between flops. On the trials of this pass the SRAM
+inputs alone took from 114 to 286 buffers as the tree changed, so the margin
+of 65 below the target is thin.
 
-The SRAM inputs gain their buffers after the clock tree (6 there, 243 at the
-routed ECO), where the extracted macros' clock arrives about 15 ps after
-their input registers' at FF; bringing the macros earlier in the tree would
-take most of them, at the cost of the skew that the clock-tree check judges
-over flops and SRAMs together, and was not tried.
+The SRAM inputs gain their buffers after the clock tree, where the extracted
+macros' clock arrives about 11 ps after their input registers' at FF. Lifting
+the store macros' clock gates one or two levels up the tree, until the
+estimate after the tree put each macro 10 to 15 ps ahead of its earliest
+input register, did not bring them earlier on the extracted layout (174.1
+against 175.8 ps at FF on ``u_store.g_pair[0].u_high``) and added 5 ps of
+derate on the longer branch. The SRAM inputs then took 575 and 286 buffers
+(carrier-route-11 and carrier-route-12) against 114 without the lift
+(carrier-route-14), so the flow keeps each gate where it brings its macro
+nearest the flops' mean.
 
 How the plan is checked
 -----------------------
