@@ -49,6 +49,17 @@ carrier-route-8     e51775b   pucch_carrier        GDS, sign-off   +14.1     0.0
 top-route-13        e51775b   pucch_rx             GDS             +4.7      0.0       +6.1   2 edges   0     40,504 routed   171,523
 top-route-14        6f278fc   pucch_rx             GDS [10]        +8.0      0.0       +5.2   0 [9]     0                     171,806
 top-route-15        523cd4d   pucch_rx             GDS, sign-off   +11.8     0.0       +7.1   0 [9]     0     41,270 routed   171,620
+carrier-route-9     [11]      pucch_carrier        GDS, trial      +15.1     0.0       +4.9   0 [9]     0     69,691 routed   23,679
+carrier-route-10    [11]      pucch_carrier        trial [12]
+carrier-route-11    [11]      pucch_carrier        GDS, trial      +7.7      0.0       +5.0   0 [9]     0     69,795 routed   23,692
+carrier-route-12    [11]      pucch_carrier        GDS, trial      +10.6     0.0       +5.1   0 [9]     0     69,563 routed   23,674
+carrier-route-13    a768476   pucch_carrier        GDS, trial      +11.2     0.0       +5.4   0 [9]     0     69,204 routed   23,647
+top-route-16        a768476   pucch_rx             global route    +4.3      [13]      +5.2   1,116
+carrier-route-14    471065f   pucch_carrier        GDS, sign-off   +10.4     0.0       +5.2   0 [9]     0     69,489 routed   23,665
+top-route-17        [14]      pucch_rx             GDS [10]        +13.5     0.0       -7.2   0 [9]     0                     172,137
+top-route-18        [15]      pucch_rx             global route    -44.2     [13]      +5.6   564
+top-route-19        15afb27   pucch_rx             global route    -59.1     [13]      +5.9   1,475
+top-route-20        be1ee7d   pucch_rx             GDS, sign-off   +19.7     0.0       +6.7   2 edges   0     43,111 routed   172,029
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -68,12 +79,24 @@ groups of 301ae91.
 and the streams kept to M4 to M7; its ECO did not yet count the router's markers.
 [9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8), 173 (top-route-9),
 26 (top-route-11), 2 (carrier-route-7), 26 (top-route-12), 6 (carrier-route-8), 22
-(top-route-14) and 1 (top-route-15) edges use the share of tracks that the layer adjustments keep
-for pin access.
-[10] top-route-14 and top-route-15 are laid out with the top's layout constraints
+(top-route-14), 1 (top-route-15), 2 (carrier-route-9), 12 (carrier-route-11), 3 (carrier-route-12),
+2 (carrier-route-13), 5 (carrier-route-14) and 8 (top-route-17) edges use the share of tracks that
+the layer adjustments keep for pin access.
+[10] top-route-14 to top-route-18 are laid out with the top's layout constraints
 (``flow/pucch_rx.layout.sdc``), and their flow figures are those of these constraints, which
-budget the grid streams tighter than sign-off; top-route-15's WNS and hold are those of its
-sign-off run.
+budget the grid streams tighter than sign-off; the WNS and hold of top-route-15 and top-route-20
+are those of their sign-off runs.
+[11] The flow of c3177ab with the hold list of a768476, the RVT BUFx2 to BUFx4 alone; the chains of
+carrier-route-11 and carrier-route-12 are regrouped as in a768476, and their SRAM clock gates lifted
+further up the tree (record "Seventh full pass").
+[12] Two runs wrote one folder, one of them with a chain trace that stopped at the first inverter of
+a link.
+[13] At the clock tree; the global route stopped on congested gcells by the die's west edge, whose
+count the overflow column gives.
+[14] The flow of 471065f on a netlist synthesized against carrier-route-13's views, which a make
+call that also rebuilt the views kept (15afb27 mends it), so a clean build does not give it again.
+[15] The flow of 15afb27 with 20 ps more hold uncertainty at the partitions' clock pins and the grid
+streams 5 ps earlier in the top's layout constraints.
 
 From carrier-route-5 on, the ECO and the final stage time the layout with OpenSTA on OpenRCX's
 extraction, one corner a session, as sign-off does, and the DRC column counts the detailed
@@ -93,7 +116,8 @@ Each run has its record in this folder: "First synthesis of the carrier partitio
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
 "Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
 "Release 1.0 from a clean checkout", "Fourth full pass", "Fifth full pass", "Release 1.1 from a
-clean checkout", "Power at release 1.1" and "Sixth full pass".
+clean checkout", "Power at release 1.1", "Sixth full pass" and "Seventh full pass". The top
+runs from top-route-16 on carry the soft buffer of 3ceb068.
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of
