@@ -185,7 +185,9 @@ closed only when that run passes on the RTL and layout that are signed off.
      - No change to the design. Don't-use only keeps synthesis and repair
        from choosing a cell. The scan step swaps flops to SDFH by name,
        ``clock_gate`` instantiates the ICG by name, and the generated list
-       still only removes or tightens. The plan now says so.
+       still only removes or tightens. Hold repair takes the RVT BUFx2 to
+       BUFx4, which the list leaves free, and frees no barred cell. The
+       plan now says so.
      - Scan shift simulation through every chain. The settings check in CI
        shows that the don't-use list holds SDF* and ICG*.
    * - R11
@@ -390,7 +392,7 @@ runs carrier-release-1 and top-release-1 (``make signoff`` at commit 730b060, li
 of runs), whose sign-off runs hold the testbench runs named in the table above, and the
 continuous-integration run of commit 0ce925b, whose RTL, testbenches and cases release 1.0 holds
 unchanged. A row that the runs do not close says so. Rows R19 to R23 are closed on the RTL of
-release 1.2 and the layouts of the sixth full pass, carrier-route-8 and top-route-15, by their
+release 1.2 and the layouts of the seventh full pass, carrier-route-14 and top-route-20, by their
 sign-off runs with ``--record`` (both SIGNOFF PASS) and the project's own checks on them; the
 clean-checkout run of release 1.2 has not been made yet.
 
@@ -485,30 +487,32 @@ clean-checkout run of release 1.2 has not been made yet.
        the continuous-integration run of commit 0ce925b.
      - closed
    * - R19
-     - Runs carrier-route-8 and top-route-15 of the sixth pass (record "Sixth full pass"): every
-       SRAM's gate is ICGx8DC after the scan swap, the slowest SRAM clock slew is 25.2 ps in the
-       partition and 30.1 ps at the top against 60 ps (``make clock-tree-pucch_carrier`` and
+     - Runs carrier-route-14 and top-route-20 of the seventh pass (record "Seventh full pass"):
+       every SRAM's gate is ICGx8DC after the scan swap, the slowest SRAM clock slew is 25.1 ps in
+       the partition and 27.4 ps at the top against 60 ps (``make clock-tree-pucch_carrier`` and
        ``make clock-tree-pucch_rx``), the electrical checks of both levels' sign-off runs pass,
        and ``make equiv-final-carrier`` proves the partition's final netlist equal to its RTL.
      - closed; the release run of 1.2 has not been made
    * - R20
-     - ``make clock-tree-pucch_carrier`` on carrier-route-8: flops 308.7 to 327.4 ps and SRAMs
-       305.3 to 319.1 ps at SS, insertion 327.4 ps and skew 22.1 ps over both; the top's own and
-       flat trees on top-route-15 (SRAMs 517.6 to 546.6 ps, registers 521.1 to 549.6 ps flat).
+     - ``make clock-tree-pucch_carrier`` on carrier-route-14: flops 304.4 to 330.4 ps and SRAMs
+       303.8 to 327.5 ps at SS, insertion 330.4 ps and skew 26.6 ps over both; the top's own and
+       flat trees on top-route-20 (SRAMs 480.4 to 509.1 ps, flops 466.9 to 515.9 ps flat).
      - closed; the release run of 1.2 has not been made
    * - R21
-     - ``make hold-buffers-pucch_carrier`` on carrier-route-8: 243 buffers on SRAM inputs (346 on
-       carrier-route-6) and 1,088 in all against the target of 1,611, and hold met at FF in the
-       partition's sign-off run (+6.0 ps). The fix's reading at the clock-tree stage does not
-       hold: that stage counts 6 on SRAM inputs, and the rest come after it, where the macros'
-       extracted clock arrives about 12.5 ps after their input registers' at FF.
+     - ``make hold-buffers-pucch_carrier`` on carrier-route-14: 114 buffers on SRAM inputs (346 on
+       carrier-route-6) and 1,546 in all against the target of 1,611, with the kit's don't-use
+       list kept, and hold met at FF in the partition's sign-off run (+5.2 ps). The fix's reading
+       at the clock-tree stage does not hold: the SRAM inputs gain their buffers after it, where
+       the macros' extracted clock arrives about 12 ps after their input registers' at FF, and
+       their count ranged from 114 to 575 over the trials of the seventh pass.
      - closed by the target and the sign-off run; the release run of 1.2 has not been made
    * - R22
-     - The partition's sign-off run on carrier-route-8 passes setup at SS in ``func``; at the
-       gates' ``ENA`` pins the estimate store's enables keep 96.5 ps and the ingest's 177.8 ps
-       (record "Sixth full pass"), less than the 160 ps that the arithmetic gave for the store.
+     - The partition's sign-off runs on carrier-route-8 and carrier-route-14 pass setup at SS in
+       ``func``; at the gates' ``ENA`` pins the estimate store's enables kept 96.5 ps and the
+       ingest's 177.8 ps on carrier-route-8 (record "Sixth full pass"), less than the 160 ps that
+       the arithmetic gave for the store. The pins were not read again on carrier-route-14.
      - closed; the release run of 1.2 has not been made
    * - R23
-     - The bench, gate-level and mutation checks of the sign-off runs of carrier-route-8 and
-       top-route-15, and ``signoff lock``.
+     - The bench, gate-level and mutation checks of the sign-off runs of carrier-route-14 and
+       top-route-20, and ``signoff lock``.
      - closed; the release run of 1.2 has not been made
