@@ -302,7 +302,10 @@ in the cycle after the slot end reaches the soft buffer. Once a slot's stream
 has started, every record that carries that slot number is taken and dropped
 in the same way, whenever it arrives, and changes neither the buffer, nor the
 set of written addresses, nor any carrier's finished state. It can therefore never be
-streamed with a later slot of the parity. A slot end of the slot that the parity
+streamed with a later slot of the parity. In general, a record is written while
+its slot is open on its parity and waits at its port while its slot is
+remembered there, and any other record is taken and dropped, however many
+processings of the slot its carrier still owes. A slot end of the slot that the parity
 streamed last stays late while the parity is busy with another slot, and for
 DEADLINE + 1 cycles after that stream ends. After that, a slot end with the
 same slot number opens the parity as a new slot (the same ns one frame
@@ -312,9 +315,16 @@ When a slot ends on a parity that is still open or streaming for another slot,
 the new slot is remembered, with the ``stat_done`` pulses that arrive for it,
 and the parity opens for it as soon as the current stream ends. Its deadline
 count runs from its own last slot end, as an open slot's does, and goes on
-when the parity opens. If the count expires first, the slot streams as soon
-as the parity opens for it, with the records taken until its stream starts.
-With no slot remembered, a slot end of another slot that arrives in the cycle in
+when the parity opens. When its count comes within 512 cycles of its expiry
+while the slot ahead of it is still open, the open slot's count expires at
+once: that slot streams with the records that have arrived, the missed bits
+of its unfinished carriers are set, and the remembered slot opens when that
+stream ends, with its own count still running. With DEADLINE at 512 or more,
+the parity therefore opens for the remembered slot before its count expires,
+and the remembered slot streams by its own deadline as an open slot does.
+With a smaller DEADLINE the count can expire first, and the slot then streams
+as soon as the parity opens for it, with the records taken until its stream
+starts. With no slot remembered, a slot end of another slot that arrives in the cycle in
 which the stream ends opens the parity at once. Records of a remembered slot
 wait at their partitions until the parity opens. They then arrive together,
 up to five from each partition, and if the count expires while they arrive,

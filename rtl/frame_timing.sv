@@ -1,6 +1,9 @@
 // Frame counter and deadline timers
 
-module frame_timing (
+module frame_timing #(
+    // cycles before expiry from which a timer reports that it is near
+    parameter int NEAR_LEAD = 512
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        frame_strobe,
@@ -8,6 +11,7 @@ module frame_timing (
     input  logic [3:0]  timer_start,
     input  logic [3:0]  timer_stop,
     output logic [3:0]  timer_expired,
+    output logic [3:0]  timer_near,
     output logic        frame_pulse,
     output logic [31:0] frame_count
 );
@@ -41,12 +45,15 @@ module frame_timing (
         if (!rst_n) begin
             running <= '0;
             timer_expired <= '0;
+            timer_near <= '0;
             for (int timer = 0; timer < 4; timer++) begin
                 elapsed[timer] <= '0;
             end
         end else begin
             for (int timer = 0; timer < 4; timer++) begin
                 timer_expired[timer] <= 1'b0;
+                timer_near[timer] <= running[timer] && !timer_start[timer] && !timer_stop[timer] &&
+                                     ({1'b0, elapsed[timer]} + 18'(NEAR_LEAD) >= {1'b0, deadline});
                 if (timer_start[timer]) begin
                     running[timer] <= 1'b1;
                     elapsed[timer] <= 17'd1;

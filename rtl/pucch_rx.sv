@@ -392,6 +392,7 @@ module pucch_rx (
     logic [3:0]  timer_start;
     logic [3:0]  timer_stop;
     logic [3:0]  timer_expired;
+    logic [3:0]  timer_near;
 
     apb_bridge u_apb_bridge (
         .pclk           (pclk),
@@ -483,6 +484,7 @@ module pucch_rx (
         .timer_start   (timer_start),
         .timer_stop    (timer_stop),
         .timer_expired (timer_expired),
+        .timer_near    (timer_near),
         .frame_pulse   (frame_pulse),
         .frame_count   (frame_count)
     );
@@ -502,6 +504,7 @@ module pucch_rx (
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),
+        .timer_near      (timer_near),
         .soft_valid      (soft_valid),
         .soft_last       (soft_last),
         .soft_data       (soft_data),

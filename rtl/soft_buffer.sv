@@ -21,6 +21,7 @@ module soft_buffer (
     output logic [3:0]  timer_start,
     output logic [3:0]  timer_stop,
     input  logic [3:0]  timer_expired,
+    input  logic [3:0]  timer_near,
 
     // east edge
     output logic        soft_valid,
@@ -51,17 +52,13 @@ module soft_buffer (
     // so that its count runs on.
     logic [1:0]  swapped;
 
-    // Records that a carrier can still send for a slot the parity no longer
-    // takes, one flag a carrier and slot number. A flag is set when the slot
-    // streams without the carrier's stat_done, or when the carrier's slot end
-    // is late or repeats one that it has finished. Its stat_done clears it.
-    localparam int SLOTS = 20;
-    logic [SLOTS-1:0] stale [4];
-
     // written flags, one a record address and parity
     logic [255:0] written [2];
 
-    // record classification
+    // Record classification. A record is written while its slot is open on
+    // its parity and waits at its port while its slot is remembered there.
+    // Any other record belongs to a slot whose stream has started, or to a
+    // processing whose slot end was late, and is taken and dropped.
     logic [3:0]  accept;
     logic [3:0]  discard;
 
@@ -72,8 +69,7 @@ module soft_buffer (
             ns = result_data[p][56:52];
             parity = ns[0];
             accept[p] = open[parity] && (slot_ns[parity] == ns);
-            discard[p] = !accept[p] && ((closed_valid[parity] && (closed_ns[parity] == ns)) ||
-                                        ((ns < 5'(SLOTS)) && stale[p][ns]));
+            discard[p] = !accept[p] && !(pending[parity] && (pending_ns[parity] == ns));
         end
     end
 
@@ -222,9 +218,6 @@ module soft_buffer (
                 pending_done[parity] <= '0;
                 written[parity] <= '0;
             end
-            for (int c = 0; c < 4; c++) begin
-                stale[c] <= '0;
-            end
         end else begin
             logic [1:0] open_next;
             logic [4:0] slot_next [2];
@@ -241,8 +234,7 @@ module soft_buffer (
             logic [3:0] missed_next;
             logic [1:0] open_expiry;
             logic [1:0] other_expiry;
-            logic [SLOTS-1:0] stale_next [4];
-            logic [SLOTS-1:0] stale_set [4];
+            logic [1:0] forced;
 
             open_next = open;
             pending_next = pending;
@@ -262,10 +254,11 @@ module soft_buffer (
                                       !timer_start[{swapped[parity], 1'(parity)}];
                 other_expiry[parity] = timer_expired[{!swapped[parity], 1'(parity)}] &&
                                        !timer_start[{!swapped[parity], 1'(parity)}];
-            end
-            for (int c = 0; c < 4; c++) begin
-                stale_next[c] = stale[c];
-                stale_set[c] = '0;
+                // A remembered slot whose count is near its end takes the
+                // parity: the open slot's count expires at once.
+                forced[parity] = pending[parity] && open[parity] &&
+                                 timer_near[{!swapped[parity], 1'(parity)}] &&
+                                 !timer_start[{!swapped[parity], 1'(parity)}];
             end
 
             // start a stream, report the carriers that missed the deadline
@@ -277,11 +270,6 @@ module soft_buffer (
                 expired[start_parity] <= 1'b0;
                 if (expired[start_parity]) begin
                     missed_next = cfg_enable & ~done[start_parity];
-                end
-                for (int c = 0; c < 4; c++) begin
-                    if (!done[start_parity][c] && (slot_ns[start_parity] < 5'(SLOTS))) begin
-                        stale_set[c][slot_ns[start_parity]] = 1'b1;
-                    end
                 end
             end
 
@@ -314,29 +302,23 @@ module soft_buffer (
                     logic ending;
                     logic busy;
                     logic shut;
-                    logic known;
                     parity = stat_slot[c][0];
-                    known = stat_slot[c] < 5'(SLOTS);
                     sending = streaming[parity] || (start_stream && (start_parity == parity));
                     ending = streaming[parity] && !stream_any;
                     busy = open_next[parity] || start_next[parity] || (sending && !ending);
                     shut = sending && (slot_ns[parity] == stat_slot[c]);
                     if (shut) begin
                         missed_next[c] = 1'b1;
-                        if (known) stale_set[c][stat_slot[c]] = 1'b1;
                     end else if ((open_next[parity] || start_next[parity]) && (slot_next[parity] == stat_slot[c])) begin
                         start_next[parity] = 1'b1;
-                        if (known && done_next[parity][c]) stale_set[c][stat_slot[c]] = 1'b1;
                     end else if (closed_valid[parity] && (closed_ns[parity] == stat_slot[c]) &&
                                  (late_window[parity] || busy)) begin
                         missed_next[c] = 1'b1;
-                        if (known) stale_set[c][stat_slot[c]] = 1'b1;
                     end else if (!busy) begin
                         open_next[parity] = 1'b1;
                         slot_next[parity] = stat_slot[c];
                         done_next[parity] = '0;
                         start_next[parity] = 1'b1;
-                        if (known) stale_next[c][stat_slot[c]] = 1'b0;
                     end else begin
                         if (!pending_next[parity] || (pending_ns_next[parity] != stat_slot[c])) begin
                             pending_done_next[parity] = '0;
@@ -344,7 +326,6 @@ module soft_buffer (
                         pending_next[parity] = 1'b1;
                         pending_ns_next[parity] = stat_slot[c];
                         pending_start[parity] = 1'b1;
-                        if (known) stale_next[c][stat_slot[c]] = 1'b0;
                     end
                 end
             end
@@ -359,15 +340,7 @@ module soft_buffer (
                     end else if (pending_next[parity] && (pending_ns_next[parity] == stat_done_slot[c])) begin
                         pending_done_next[parity][c] = 1'b1;
                     end
-                    if (stat_done_slot[c] < 5'(SLOTS)) begin
-                        stale_next[c][stat_done_slot[c]] = 1'b0;
-                    end
                 end
-            end
-
-            // A set wins over a clear, since a repeated slot end means more records.
-            for (int c = 0; c < 4; c++) begin
-                stale[c] <= stale_next[c] | stale_set[c];
             end
 
             // restart the open and remembered slots' counts
@@ -388,7 +361,7 @@ module soft_buffer (
             deadline_missed <= missed_next;
 
             // An expiry that meets a restart of the same timer is stale and is
-            // ignored. Once a stream has ended, the open slot's timer measures the
+            // ignored. A remembered slot near its deadline expires the open slot. Once a stream has ended, the open slot's timer measures the
             // window in which a slot end for the streamed slot still counts as late.
             // A remembered slot whose count has run out opens expired.
             for (int parity = 0; parity < 2; parity++) begin
@@ -415,6 +388,9 @@ module soft_buffer (
                 end
                 if (start_next[parity]) begin
                     expired[parity] <= 1'b0;
+                end
+                if (forced[parity]) begin
+                    expired[parity] <= 1'b1;
                 end
             end
 

@@ -7,6 +7,7 @@ module soft_buffer_tb;
     localparam int DEADLINE = 100;
     localparam int STREAM_LATENCY = 10;
     localparam int READY_TIMEOUT = 50;
+    localparam int NEAR_LEAD = 20;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -21,6 +22,7 @@ module soft_buffer_tb;
     logic [3:0]  timer_start;
     logic [3:0]  timer_stop;
     logic [3:0]  timer_expired;
+    logic [3:0]  timer_near;
     logic        soft_valid;
     logic        soft_last;
     logic [63:0] soft_data;
@@ -46,6 +48,7 @@ module soft_buffer_tb;
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),
+        .timer_near      (timer_near),
         .soft_valid      (soft_valid),
         .soft_last       (soft_last),
         .soft_data       (soft_data),
@@ -53,7 +56,7 @@ module soft_buffer_tb;
         .stream_active   (stream_active)
     );
 
-    frame_timing u_timing (
+    frame_timing #(.NEAR_LEAD(NEAR_LEAD)) u_timing (
         .clk           (clk),
         .rst_n         (rst_n),
         .frame_strobe  (1'b0),
@@ -61,6 +64,7 @@ module soft_buffer_tb;
         .timer_start   (timer_start),
         .timer_stop    (timer_stop),
         .timer_expired (timer_expired),
+        .timer_near    (timer_near),
         .frame_pulse   (frame_pulse),
         .frame_count   (frame_count)
     );
@@ -72,6 +76,7 @@ module soft_buffer_tb;
     int          first_valid = -1;
     logic [3:0]  missed_seen = '0;
     logic        in_stream = 1'b0;
+    int          stream_starts [$];
     logic [7:0]  last_address;
 
     // Reporting
@@ -103,6 +108,9 @@ module soft_buffer_tb;
         if (rst_n && soft_valid) begin
             if (first_valid < 0) begin
                 first_valid = cycle;
+            end
+            if (!in_stream) begin
+                stream_starts.push_back(cycle);
             end
             if (in_stream && soft_data[51:44] <= last_address) begin
                 fail($sformatf("stream address %0d after %0d", soft_data[51:44], last_address));
@@ -144,13 +152,17 @@ module soft_buffer_tb;
 
     // Offer one record and hold it until the buffer takes it.
     task automatic offer(input int carrier, input int ns, input int user);
+        offer_wait(carrier, ns, user, READY_TIMEOUT);
+    endtask
+
+    task automatic offer_wait(input int carrier, input int ns, input int user, input int timeout);
         int waited = 0;
         result_data[carrier] = (64'(ns) << 52) | (64'(carrier) << 50) | (64'(user) << 44) | 64'(cycle);
         result_valid[carrier] = 1'b1;
         tick();
         while (result_ready[carrier] !== 1'b1) begin
             waited++;
-            if (waited > READY_TIMEOUT) begin
+            if (waited > timeout) begin
                 fail($sformatf("carrier %0d slot %0d user %0d not taken", carrier, ns, user));
                 break;
             end
@@ -162,6 +174,7 @@ module soft_buffer_tb;
 
     task automatic clear_seen();
         streamed.delete();
+        stream_starts.delete();
         lasts = 0;
         first_valid = -1;
         missed_seen = '0;
@@ -494,8 +507,8 @@ module soft_buffer_tb;
         expect_value("records of slot 4", streamed.size(), 1);
         expect_value("missed bits of slot 4", missed_seen, 4'b0010);
 
-        // a remembered slot whose count runs out before the parity opens for it
-        $display("-- slot 8's count runs out while slot 6 is open");
+        // a remembered slot whose records come after its count has run out
+        $display("-- slot 8 remembered while slot 6 is open, its records after its deadline");
         tick(3 * DEADLINE);
         clear_seen();
         slot_end(0, 6);
@@ -517,6 +530,128 @@ module soft_buffer_tb;
         tick(3 * DEADLINE);
         expect_value("records after slot 8's deadline", streamed.size(), 1);
         expect_value("stream active", stream_active, 0);
+
+        // a late slot end twice: the records of both processings are dropped, also
+        // after the parity has streamed another slot
+        $display("-- carrier 1 ends slot 10 late twice, its second records after slot 12's stream");
+        tick(3 * DEADLINE);
+        clear_seen();
+        cfg_enable = 4'b0001;
+        slot_end(0, 10);
+        offer(0, 10, 40);
+        slot_done(0, 10);
+        wait_stream();
+        cfg_enable = 4'b0011;
+        tick(20);
+        slot_end(0, 12);
+        offer(0, 12, 41);
+        slot_done(0, 12);
+        slot_end(1, 10);
+        tick(5);
+        slot_end(1, 10);
+        tick(3);
+        expect_value("missed bits of the late slot ends", missed_seen, 4'b0010);
+        offer(1, 10, 42);
+        slot_done(1, 10);
+        wait_idle();
+        tick(DEADLINE);
+        wait_idle();
+        expect_value("records of slots 10 and 12", streamed.size(), 2);
+        expect_value("soft_last pulses", lasts, 2);
+        offer(1, 10, 43);
+        offer(1, 10, 44);
+        slot_done(1, 10);
+        tick(20);
+        clear_seen();
+        slot_end(0, 14);
+        slot_end(1, 14);
+        offer(0, 14, 45);
+        offer(1, 14, 46);
+        slot_done(0, 14);
+        slot_done(1, 14);
+        tick(50);
+        expect_value("records of slot 14", streamed.size(), 2);
+        expect_value("missed bits of slot 14", missed_seen, 0);
+
+        // a carrier that ends the open slot twice before its first stat_done: the
+        // second processing's records are dropped after another slot's stream
+        $display("-- carrier 1 ends slot 16 twice before finishing it, its second records after slot 18");
+        tick(3 * DEADLINE);
+        clear_seen();
+        slot_end(0, 16);
+        slot_end(1, 16);
+        tick(3);
+        slot_end(1, 16);
+        offer(0, 16, 47);
+        offer(1, 16, 48);
+        slot_done(0, 16);
+        slot_done(1, 16);
+        wait_stream();
+        slot_end(0, 18);
+        slot_end(1, 18);
+        offer(0, 18, 49);
+        slot_done(0, 18);
+        slot_done(1, 18);
+        tick(20);
+        wait_idle();
+        expect_value("records of slots 16 and 18", streamed.size(), 3);
+        offer(1, 16, 50);
+        slot_done(1, 16);
+        tick(20);
+        clear_seen();
+        slot_end(0, 0);
+        slot_end(1, 0);
+        offer(0, 0, 51);
+        offer(1, 0, 52);
+        slot_done(0, 0);
+        slot_done(1, 0);
+        tick(50);
+        expect_value("records of slot 0", streamed.size(), 2);
+        expect_value("soft_last pulses", lasts, 1);
+        expect_value("missed bits", missed_seen, 0);
+
+        // A remembered slot near its deadline takes the parity from an open slot
+        // whose count was restarted: the open slot streams first with what has
+        // arrived, and the remembered slot by its own deadline with its records.
+        $display("-- slot 4 remembered while slot 2 is held open past slot 4's deadline");
+        tick(3 * DEADLINE);
+        clear_seen();
+        cfg_enable = 4'b0111;
+        slot_end(0, 2);
+        offer(0, 2, 53);
+        slot_done(0, 2);
+        slot_end(0, 4);
+        second_end = cycle;
+        fork
+            begin
+                offer_wait(0, 4, 54, 4 * DEADLINE);
+                slot_done(0, 4);
+            end
+            begin
+                tick(second_end + 50 - cycle);
+                slot_end(1, 2);
+                offer(1, 2, 55);
+                slot_done(1, 2);
+            end
+        join
+        tick(3 * DEADLINE);
+        expect_value("streams of slots 2 and 4", stream_starts.size(), 2);
+        expect_value("records of slots 2 and 4", streamed.size(), 3);
+        if (streamed.size() == 3) begin
+            expect_value("slot of the first stream", int'(streamed[0][56:52]), 2);
+            expect_value("slot of the second stream", int'(streamed[2][56:52]), 4);
+        end
+        if (stream_starts.size() == 2) begin
+            if (stream_starts[1] <= second_end || stream_starts[1] > second_end + DEADLINE + STREAM_LATENCY) begin
+                fail($sformatf("remembered slot 4 streamed %0d cycles after its slot end, expected at most %0d",
+                               stream_starts[1] - second_end, DEADLINE + STREAM_LATENCY));
+            end else begin
+                $display("ok   remembered slot 4 streamed %0d cycles after its slot end", stream_starts[1] - second_end);
+            end
+        end
+        expect_value("missed bits of slots 2 and 4", missed_seen, 4'b0110);
+        expect_value("stream active", stream_active, 0);
+        cfg_enable = 4'b0011;
 
         if (errors == 0) begin
             $display("BENCH PASS");
