@@ -30,9 +30,11 @@ repair_timing -setup -setup_margin 0
 set slack [sta::worst_slack -max]
 puts [format "detail place: worst slack %.1f ps without new SLVT" $slack]
 
-# Free SLVT only where paths still miss
+# Free SLVT only where paths still miss, and bar the kit's don't-use cells again at once, since
+# freeing every SLVT cell also frees those that the kit's list bars
 if {$slack < 0} {
     unset_dont_use $slvt_cells
+    set_dont_use $tech(DONT_USE_CELLS)
     repair_timing -setup -setup_margin 0
     set slack [sta::worst_slack -max]
     puts [format "detail place: worst slack %.1f ps with SLVT" $slack]

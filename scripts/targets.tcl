@@ -65,6 +65,26 @@ puts [format "targets: %d standard cells, %d SLVT, %d fill and tap cells left ou
 set limit [format %g [expr {100 * $SLVT_MAX_SHARE}]]
 target slvt_share_pct [format %.1f $share] $limit [expr {$share <= $limit}]
 
+# Count the logic cells on the don't-use list. The scan flop and the clock gate match the kit's
+# SDF* and ICG* but are placed by name, by the scan swap and by synthesis's clock gating; every
+# other match was chosen by a repair that the list should have barred.
+set placed_by_name {SDFHx1_ASAP7_75t_R ICGx1_ASAP7_75t_R}
+set barred_count 0
+set barred_masters {}
+foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {$name in $placed_by_name} { continue }
+    foreach pattern $tech(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            incr barred_count
+            dict incr barred_masters $name
+            break
+        }
+    }
+}
+dict for {name count} $barred_masters { puts "targets: $count cells of the barred $name" }
+target barred_cells $barred_count 0 [expr {$barred_count == 0}]
+
 # Count the hold buffers of a routed level against its limit
 if {[info exists ::env(HOLD_BUFFER_LIMIT)] && $::env(HOLD_BUFFER_LIMIT) ne ""} {
     set hold 0

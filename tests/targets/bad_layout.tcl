@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
 }
 puts "bad input: $swapped cells moved to SLVT"
 
+# Move the first ten LVT or RVT INVx1 cells onto the kit's barred SLVT INVxp67 and INVxp33
+set barred 0
+foreach inst [$block getInsts] {
+    if {$barred >= 10} { break }
+    if {[regexp {^INVx1_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster [expr {$barred % 2 ? "INVxp33_ASAP7_75t_SL" : "INVxp67_ASAP7_75t_SL"}]]
+        incr barred
+    }
+}
+puts "bad input: $barred inverters moved to cells that the kit's list bars"
+
 if {$level eq "pucch_carrier"} {
     # Stretch the die and core 30% to the east: utilization falls and the outline is no longer square
     set die [$block getDieArea]
