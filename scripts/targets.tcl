@@ -65,15 +65,20 @@ puts [format "targets: %d standard cells, %d SLVT, %d fill and tap cells left ou
 set limit [format %g [expr {100 * $SLVT_MAX_SHARE}]]
 target slvt_share_pct [format %.1f $share] $limit [expr {$share <= $limit}]
 
-# Count the logic cells on the don't-use list. The scan flop and the clock gate match the kit's
-# SDF* and ICG* but are placed by name, by the scan swap and by synthesis's clock gating; every
-# other match was chosen by a repair that the list should have barred.
-set placed_by_name {SDFHx1_ASAP7_75t_R ICGx1_ASAP7_75t_R}
+# Count the logic cells on the don't-use list. The RVT scan flops and clock gates match the kit's
+# SDF* and ICG* but are placed by name, by synthesis's clock gating and by the scan swap (which
+# keeps each flop's drive and gives the SRAM gates ICGx8DC); every other match was chosen by a
+# repair that the list should have barred.
+set placed_by_name {SDFH*_ASAP7_75t_R ICG*_ASAP7_75t_R}
 set barred_count 0
 set barred_masters {}
 foreach inst $cells {
     set name [[$inst getMaster] getName]
-    if {$name in $placed_by_name} { continue }
+    set by_name 0
+    foreach pattern $placed_by_name {
+        if {[string match $pattern $name]} { set by_name 1 }
+    }
+    if {$by_name} { continue }
     foreach pattern $tech(DONT_USE_CELLS) {
         if {[string match $pattern $name]} {
             incr barred_count
