@@ -296,23 +296,46 @@ not finished it, so the parity streams at its deadline and that carrier's
 deadline-missed bit is set.
 
 A slot end of the slot that its parity is streaming, starts to stream in that
-cycle or streamed last is late, and opens nothing. That carrier's records of
-the slot are taken and dropped, and only its own deadline-missed bit is set,
-in the cycle after the slot end reaches the soft buffer. Once a slot's stream
-has started, every record that carries that slot number is taken and dropped
-in the same way, whenever it arrives, and changes neither the buffer, nor the
-set of written addresses, nor any carrier's finished state. It can therefore never be
-streamed with a later slot of the parity. In general, a record is written while
-its slot is open on its parity and waits at its port while its slot is
-remembered there, and any other record is taken and dropped, however many
-processings of the slot its carrier still owes. A slot end of the slot that the parity
+cycle or streamed last is late, and opens nothing. The records of its
+processing are taken and dropped, its ``stat_done`` is ignored, and only its
+carrier's deadline-missed bit is set, in the cycle after the slot end reaches
+the soft buffer. Once a slot's stream has started, every record of a
+processing that answers a slot end of that slot is taken and dropped in the
+same way, whenever it arrives, and changes neither the buffer, nor the set of
+written addresses, nor any carrier's finished state. It can therefore never be
+streamed with a later slot of the parity, even one with the same number.
+
+Records and ``stat_done`` pulses are matched to the slot end that they
+answer. For each carrier the soft buffer keeps the slot ends that it has not
+yet answered with ``stat_done``, oldest first, each with what it was answered
+with: the slot open on its parity, the slot remembered there, or nothing. A
+partition processes its slot ends in order and has at most four outstanding
+(two queued, one fetched or transformed, one in the lanes; see Slot
+sequencing), so a record or a done pulse belongs to the oldest kept
+slot end with its slot number. A record is written while the slot that its
+slot end was answered with is open, waits at its port while that slot is
+remembered, and is otherwise taken and dropped: after a late slot end, or once
+that slot has started to stream, also while a later slot with the same number
+is open or remembered. A done pulse likewise counts only while that slot is
+open or remembered, and is otherwise ignored. Disabling a carrier drops its
+queued slots, which then never answer, so once a disabled carrier's
+``stat_busy`` has been 0 for two cycles at the soft buffer, its kept slot ends
+are forgotten. Enable a carrier again only after STATUS shows it not busy:
+otherwise the slot ends that its partition dropped stay kept, and records of a
+later slot with the same number are matched to them. Should a fifth slot end
+come, the oldest kept one is forgotten. Where the done pulse of an empty list
+overtakes the one of the slot before it and both carry the same slot number
+(the same slot ended twice, with its list emptied in between), the done pulse
+is matched to the older slot end.
+
+A slot end of the slot that the parity
 streamed last stays late while the parity is busy with another slot, and for
 DEADLINE + 1 cycles after that stream ends. After that, a slot end with the
 same slot number opens the parity as a new slot (the same ns one frame
 later). A slot end of slot ns + 2 (mod 20) opens the parity as usual.
 
 When a slot ends on a parity that is still open or streaming for another slot,
-the new slot is remembered, with the ``stat_done`` pulses that arrive for it,
+the new slot is remembered, with the ``stat_done`` pulses that answer its slot ends,
 and the parity opens for it as soon as the current stream ends. Its deadline
 count runs from its own last slot end, as an open slot's does, and goes on
 when the parity opens. When its count comes within 512 cycles of its expiry

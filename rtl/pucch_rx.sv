@@ -501,6 +501,7 @@ module pucch_rx (
         .stat_slot       (status_slot),
         .stat_done       (status_done),
         .stat_done_slot  (status_done_slot),
+        .stat_busy       (status_busy),
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),

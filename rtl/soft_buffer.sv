@@ -16,6 +16,7 @@ module soft_buffer (
     input  logic [4:0]  stat_slot [4],
     input  logic [3:0]  stat_done,
     input  logic [4:0]  stat_done_slot [4],
+    input  logic [3:0]  stat_busy,
 
     // deadline timers, {role, parity}
     output logic [3:0]  timer_start,
@@ -55,10 +56,28 @@ module soft_buffer (
     // written flags, one a record address and parity
     logic [255:0] written [2];
 
-    // Record classification. A record is written while its slot is open on
-    // its parity and waits at its port while its slot is remembered there.
-    // Any other record belongs to a slot whose stream has started, or to a
-    // processing whose slot end was late, and is taken and dropped.
+    // Processings owed. Each carrier's slot ends are kept in order, oldest
+    // first, until its stat_done for them. Each holds its slot number and what
+    // the slot end was answered with: the slot open on its parity, the slot
+    // remembered there, or nothing (a late slot end, or a slot whose stream has
+    // started). A partition has at most four slot ends outstanding, and its
+    // records and done pulses come in the order of its slot ends, so each
+    // record and done pulse belongs to the oldest entry of its slot number.
+    // A disabled carrier that is no longer busy owes nothing, and its entries
+    // are cleared, since disabling drops its queued slots. When a fifth entry
+    // comes, the oldest is forgotten.
+    localparam logic [1:0] OWED_NONE = 2'd0;
+    localparam logic [1:0] OWED_OPEN = 2'd1;
+    localparam logic [1:0] OWED_REMEMBERED = 2'd2;
+
+    logic [3:0]  owed_valid [4];
+    logic [4:0]  owed_ns [16];
+    logic [1:0]  owed_state [16];
+    logic [3:0]  busy_seen;
+
+    // Record classification. A record is written while the slot that its
+    // processing answers is open on its parity, and waits at its port while
+    // that slot is remembered there. Any other record is taken and dropped.
     logic [3:0]  accept;
     logic [3:0]  discard;
 
@@ -66,10 +85,19 @@ module soft_buffer (
         for (int p = 0; p < 4; p++) begin
             logic       parity;
             logic [4:0] ns;
+            logic [1:0] state;
+            logic       hold;
             ns = result_data[p][56:52];
             parity = ns[0];
-            accept[p] = open[parity] && (slot_ns[parity] == ns);
-            discard[p] = !accept[p] && !(pending[parity] && (pending_ns[parity] == ns));
+            state = OWED_NONE;
+            for (int i = 3; i >= 0; i--) begin
+                if (owed_valid[p][i] && (owed_ns[4 * p + i] == ns)) begin
+                    state = owed_state[4 * p + i];
+                end
+            end
+            accept[p] = (state == OWED_OPEN) && open[parity] && (slot_ns[parity] == ns);
+            hold = (state == OWED_REMEMBERED) && pending[parity] && (pending_ns[parity] == ns);
+            discard[p] = !accept[p] && !hold;
         end
     end
 
@@ -213,6 +241,10 @@ module soft_buffer (
             timer_start <= '0;
             timer_stop <= '0;
             deadline_missed <= '0;
+            busy_seen <= '0;
+            for (int c = 0; c < 4; c++) begin
+                owed_valid[c] <= '0;
+            end
             for (int parity = 0; parity < 2; parity++) begin
                 done[parity] <= '0;
                 pending_done[parity] <= '0;
@@ -235,6 +267,9 @@ module soft_buffer (
             logic [1:0] open_expiry;
             logic [1:0] other_expiry;
             logic [1:0] forced;
+            logic [1:0] verdict [4];
+            logic [3:0] done_found;
+            logic [1:0] done_index [4];
 
             open_next = open;
             pending_next = pending;
@@ -296,6 +331,7 @@ module soft_buffer (
             // that the parity streams or has streamed is late: the carrier alone is
             // reported, and the parity stays shut for that slot.
             for (int c = 0; c < 4; c++) begin
+                verdict[c] = OWED_NONE;
                 if (stat_slot_end[c]) begin
                     logic parity;
                     logic sending;
@@ -311,6 +347,7 @@ module soft_buffer (
                         missed_next[c] = 1'b1;
                     end else if ((open_next[parity] || start_next[parity]) && (slot_next[parity] == stat_slot[c])) begin
                         start_next[parity] = 1'b1;
+                        verdict[c] = OWED_OPEN;
                     end else if (closed_valid[parity] && (closed_ns[parity] == stat_slot[c]) &&
                                  (late_window[parity] || busy)) begin
                         missed_next[c] = 1'b1;
@@ -319,6 +356,7 @@ module soft_buffer (
                         slot_next[parity] = stat_slot[c];
                         done_next[parity] = '0;
                         start_next[parity] = 1'b1;
+                        verdict[c] = OWED_OPEN;
                     end else begin
                         if (!pending_next[parity] || (pending_ns_next[parity] != stat_slot[c])) begin
                             pending_done_next[parity] = '0;
@@ -326,22 +364,103 @@ module soft_buffer (
                         pending_next[parity] = 1'b1;
                         pending_ns_next[parity] = stat_slot[c];
                         pending_start[parity] = 1'b1;
+                        verdict[c] = OWED_REMEMBERED;
                     end
                 end
             end
 
-            // carriers done
+            // Carriers done. A done pulse belongs to the oldest entry of its slot
+            // number, and counts only while the slot that the entry's slot end
+            // was answered with is open or remembered.
             for (int c = 0; c < 4; c++) begin
+                done_found[c] = 1'b0;
+                done_index[c] = '0;
                 if (stat_done[c]) begin
-                    logic parity;
+                    logic       parity;
+                    logic [1:0] state;
                     parity = stat_done_slot[c][0];
-                    if ((open_next[parity] || streaming[parity]) && (slot_next[parity] == stat_done_slot[c])) begin
+                    state = OWED_NONE;
+                    for (int i = 3; i >= 0; i--) begin
+                        if (owed_valid[c][i] && (owed_ns[4 * c + i] == stat_done_slot[c])) begin
+                            state = owed_state[4 * c + i];
+                            done_found[c] = 1'b1;
+                            done_index[c] = 2'(i);
+                        end
+                    end
+                    if ((state == OWED_REMEMBERED) && opened[parity]) begin
+                        state = OWED_OPEN;
+                    end
+                    if ((state == OWED_OPEN) && open_next[parity] && (slot_next[parity] == stat_done_slot[c])) begin
                         done_next[parity][c] = 1'b1;
-                    end else if (pending_next[parity] && (pending_ns_next[parity] == stat_done_slot[c])) begin
+                    end else if ((state == OWED_REMEMBERED) && pending_next[parity] &&
+                                 (pending_ns_next[parity] == stat_done_slot[c])) begin
                         pending_done_next[parity][c] = 1'b1;
                     end
                 end
             end
+
+            // Entries: a stream's start leaves its slot's entries with nothing,
+            // and a remembered slot's entries follow it when it opens. Then the
+            // done pulse's entry leaves, and the slot end's enters.
+            for (int c = 0; c < 4; c++) begin
+                logic [3:0] valid_next;
+                logic [4:0] ns_next [4];
+                logic [1:0] state_next [4];
+                logic       entry_parity;
+                logic [1:0] position;
+                for (int i = 0; i < 4; i++) begin
+                    valid_next[i] = owed_valid[c][i];
+                    ns_next[i] = owed_ns[4 * c + i];
+                    state_next[i] = owed_state[4 * c + i];
+                    entry_parity = ns_next[i][0];
+                    if ((state_next[i] == OWED_OPEN) && start_stream && (start_parity == entry_parity)) begin
+                        state_next[i] = OWED_NONE;
+                    end
+                    if ((state_next[i] == OWED_REMEMBERED) && opened[entry_parity]) begin
+                        state_next[i] = OWED_OPEN;
+                    end
+                end
+                if (done_found[c]) begin
+                    for (int i = 0; i < 3; i++) begin
+                        if (i >= int'(done_index[c])) begin
+                            ns_next[i] = ns_next[i + 1];
+                            state_next[i] = state_next[i + 1];
+                        end
+                    end
+                    valid_next = {1'b0, valid_next[3:1]};
+                end
+                if (!cfg_enable[c] && !stat_busy[c] && !busy_seen[c]) begin
+                    valid_next = '0;
+                end
+                if (stat_slot_end[c]) begin
+                    if (valid_next[3]) begin
+                        for (int i = 0; i < 3; i++) begin
+                            ns_next[i] = ns_next[i + 1];
+                            state_next[i] = state_next[i + 1];
+                        end
+                        valid_next = 4'b0111;
+                    end
+                    position = 2'd3;
+                    for (int i = 3; i >= 0; i--) begin
+                        if (!valid_next[i]) begin
+                            position = 2'(i);
+                        end
+                    end
+                    for (int i = 0; i < 4; i++) begin
+                        if (i == int'(position)) begin
+                            ns_next[i] = stat_slot[c];
+                            state_next[i] = verdict[c];
+                        end
+                    end
+                    valid_next = {valid_next[2:0], 1'b1};
+                end
+                owed_valid[c] <= valid_next;
+                for (int i = 0; i < 4; i++) begin
+                    owed_ns[4 * c + i] <= ns_next[i];
+                    owed_state[4 * c + i] <= state_next[i];
+                end
+            end
+            busy_seen <= stat_busy;
 
             // restart the open and remembered slots' counts
             for (int parity = 0; parity < 2; parity++) begin

@@ -19,6 +19,7 @@ module soft_buffer_tb;
     logic [4:0]  stat_slot [4];
     logic [3:0]  stat_done = '0;
     logic [4:0]  stat_done_slot [4];
+    logic [3:0]  stat_busy = '0;
     logic [3:0]  timer_start;
     logic [3:0]  timer_stop;
     logic [3:0]  timer_expired;
@@ -45,6 +46,7 @@ module soft_buffer_tb;
         .stat_slot       (stat_slot),
         .stat_done       (stat_done),
         .stat_done_slot  (stat_done_slot),
+        .stat_busy       (stat_busy),
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),
@@ -255,6 +257,7 @@ module soft_buffer_tb;
         expect_deadline_from("deadline from the last slot end", second_end);
         expect_value("records of slot 8", streamed.size(), 1);
         expect_value("missed bits", missed_seen, 4'b0010);
+        slot_done(1, 8);
 
         // late carrier beyond the deadline: streamed without it, once
         $display("-- carrier 1 ends 150 cycles late");
@@ -316,6 +319,7 @@ module soft_buffer_tb;
                                first_valid - second_end));
             end
             $display("offset %0d: stream %0d cycles after the second end", offset, first_valid - second_end);
+            slot_done(1, ns);
             tick(2 * DEADLINE);
         end
 
@@ -332,6 +336,7 @@ module soft_buffer_tb;
         end
         slot_end(1, 14);
         wait_idle();
+        slot_done(1, 14);
         expect_value("missed bits, late during the stream", missed_seen, 4'b0010);
         missed_seen = '0;
         tick(20);
@@ -506,6 +511,7 @@ module soft_buffer_tb;
         expect_deadline_from("remembered slot's deadline from its slot end", second_end);
         expect_value("records of slot 4", streamed.size(), 1);
         expect_value("missed bits of slot 4", missed_seen, 4'b0010);
+        slot_done(1, 4);
 
         // a remembered slot whose records come after its count has run out
         $display("-- slot 8 remembered while slot 6 is open, its records after its deadline");
@@ -530,6 +536,8 @@ module soft_buffer_tb;
         tick(3 * DEADLINE);
         expect_value("records after slot 8's deadline", streamed.size(), 1);
         expect_value("stream active", stream_active, 0);
+        slot_done(1, 6);
+        slot_done(1, 6);
 
         // a late slot end twice: the records of both processings are dropped, also
         // after the parity has streamed another slot
@@ -652,6 +660,128 @@ module soft_buffer_tb;
         expect_value("missed bits of slots 2 and 4", missed_seen, 4'b0110);
         expect_value("stream active", stream_active, 0);
         cfg_enable = 4'b0011;
+
+        // A late processing whose records and stat_done come while a new slot
+        // of the same number is open: they answer the late slot end and are
+        // dropped, and the new slot waits for its deadline.
+        $display("-- carrier 1 ends slot 10 late, and its processing ends while a new slot 10 is open");
+        tick(3 * DEADLINE);
+        clear_seen();
+        cfg_enable = 4'b0001;
+        slot_end(0, 10);
+        offer(0, 10, 56);
+        slot_done(0, 10);
+        wait_stream();
+        cfg_enable = 4'b0011;
+        tick(20);
+        slot_end(1, 10);
+        tick(3);
+        expect_value("missed bits of the late slot end", missed_seen, 4'b0010);
+        tick(DEADLINE + 10);
+        clear_seen();
+        slot_end(0, 10);
+        second_end = cycle;
+        offer(1, 10, 57);
+        offer(1, 10, 58);
+        slot_done(1, 10);
+        offer(0, 10, 59);
+        slot_done(0, 10);
+        wait_stream();
+        expect_deadline_from("new slot 10 at its deadline", second_end);
+        expect_value("records of the new slot 10", streamed.size(), 1);
+        if (streamed.size() == 1) begin
+            expect_value("carrier of the new slot 10's record", int'(streamed[0][51:50]), 0);
+        end
+        expect_value("missed bits of the new slot 10", missed_seen, 4'b0010);
+
+        // The same while the new slot is remembered behind another slot.
+        $display("-- carrier 1 ends slot 12 late, and its processing ends while a new slot 12 is remembered");
+        tick(3 * DEADLINE);
+        clear_seen();
+        cfg_enable = 4'b0001;
+        slot_end(0, 12);
+        offer(0, 12, 60);
+        slot_done(0, 12);
+        wait_stream();
+        clear_seen();
+        cfg_enable = 4'b0011;
+        tick(20);
+        slot_end(0, 14);
+        offer(0, 14, 61);
+        slot_done(0, 14);
+        tick(5);
+        slot_end(1, 12);
+        tick(3);
+        expect_value("missed bits of the late slot end", missed_seen, 4'b0010);
+        wait_stream();
+        expect_value("records of slot 14", streamed.size(), 1);
+        clear_seen();
+        slot_end(0, 16);
+        offer(0, 16, 62);
+        slot_done(0, 16);
+        tick(5);
+        slot_end(0, 12);
+        second_end = cycle;
+        fork
+            begin
+                offer_wait(1, 12, 63, 4 * DEADLINE);
+                slot_done(1, 12);
+            end
+            begin
+                offer_wait(0, 12, 1, 4 * DEADLINE);
+                slot_done(0, 12);
+            end
+        join
+        tick(3 * DEADLINE);
+        expect_value("streams of slots 16 and 12", stream_starts.size(), 2);
+        expect_value("records of slots 16 and 12", streamed.size(), 2);
+        if (streamed.size() == 2) begin
+            expect_value("slot of the second stream", int'(streamed[1][56:52]), 12);
+            expect_value("carrier of the new slot 12's record", int'(streamed[1][51:50]), 0);
+        end
+        if (stream_starts.size() == 2) begin
+            if (stream_starts[1] <= second_end + DEADLINE || stream_starts[1] > second_end + DEADLINE + STREAM_LATENCY) begin
+                fail($sformatf("new slot 12 streamed %0d cycles after its slot end, expected %0d to %0d",
+                               stream_starts[1] - second_end, DEADLINE + 1, DEADLINE + STREAM_LATENCY));
+            end else begin
+                $display("ok   new slot 12 streamed %0d cycles after its slot end", stream_starts[1] - second_end);
+            end
+        end
+        expect_value("missed bits of slots 16 and 12", missed_seen, 4'b0010);
+
+        // Disabling a carrier drops its queued slots, which then never end.
+        // Once it is idle, nothing of it is owed, and its next processing of
+        // the same slot number counts.
+        $display("-- carrier 1 is disabled while it owes slot 4, and ends slot 4 again once enabled");
+        tick(3 * DEADLINE);
+        clear_seen();
+        stat_busy = 4'b0010;
+        slot_end(0, 2);
+        slot_end(1, 2);
+        slot_end(1, 4);
+        offer(0, 2, 2);
+        offer(1, 2, 3);
+        slot_done(0, 2);
+        slot_done(1, 2);
+        cfg_enable = 4'b0001;
+        wait_stream();
+        expect_value("records of slot 2", streamed.size(), 2);
+        tick(3 * DEADLINE);
+        stat_busy = 4'b0000;
+        tick(5);
+        cfg_enable = 4'b0011;
+        tick(3 * DEADLINE);
+        clear_seen();
+        slot_end(0, 4);
+        slot_end(1, 4);
+        offer(0, 4, 4);
+        offer(1, 4, 5);
+        slot_done(0, 4);
+        slot_done(1, 4);
+        tick(50);
+        expect_value("records of the new slot 4", streamed.size(), 2);
+        expect_value("soft_last pulses", lasts, 1);
+        expect_value("missed bits of the new slot 4", missed_seen, 0);
 
         if (errors == 0) begin
             $display("BENCH PASS");
