@@ -392,9 +392,10 @@ runs carrier-release-1 and top-release-1 (``make signoff`` at commit 730b060, li
 of runs), whose sign-off runs hold the testbench runs named in the table above, and the
 continuous-integration run of commit 0ce925b, whose RTL, testbenches and cases release 1.0 holds
 unchanged. A row that the runs do not close says so. Rows R19 to R23 are closed on the RTL of
-release 1.2 and the layouts of the seventh full pass, carrier-route-14 and top-route-20, by their
-sign-off runs with ``--record`` (both SIGNOFF PASS) and the project's own checks on them; the
-clean-checkout run of release 1.2 has not been made yet.
+release 1.2 and the layouts of the eighth full pass, carrier-route-15 and top-route-21, by their
+sign-off runs with ``--record`` (both SIGNOFF PASS) and the project's own checks on them.
+carrier-route-15 is the same layout as the seventh pass's carrier-route-14, whose partition
+figures the rows quote; the clean-checkout run of release 1.2 has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -487,16 +488,16 @@ clean-checkout run of release 1.2 has not been made yet.
        the continuous-integration run of commit 0ce925b.
      - closed
    * - R19
-     - Runs carrier-route-14 and top-route-20 of the seventh pass (record "Seventh full pass"):
+     - Runs carrier-route-15 and top-route-21 of the eighth pass (record "Eighth full pass"):
        every SRAM's gate is ICGx8DC after the scan swap, the slowest SRAM clock slew is 25.1 ps in
-       the partition and 27.4 ps at the top against 60 ps (``make clock-tree-pucch_carrier`` and
+       the partition and 28.2 ps at the top against 60 ps (``make clock-tree-pucch_carrier`` and
        ``make clock-tree-pucch_rx``), the electrical checks of both levels' sign-off runs pass,
        and ``make equiv-final-carrier`` proves the partition's final netlist equal to its RTL.
      - closed; the release run of 1.2 has not been made
    * - R20
-     - ``make clock-tree-pucch_carrier`` on carrier-route-14: flops 304.4 to 330.4 ps and SRAMs
+     - ``make clock-tree-pucch_carrier`` on carrier-route-15: flops 304.4 to 330.4 ps and SRAMs
        303.8 to 327.5 ps at SS, insertion 330.4 ps and skew 26.6 ps over both; the top's own and
-       flat trees on top-route-20 (SRAMs 480.4 to 509.1 ps, flops 466.9 to 515.9 ps flat).
+       flat trees on top-route-21 (SRAMs 496.5 to 525.1 ps, flops 499.8 to 534.5 ps flat).
      - closed; the release run of 1.2 has not been made
    * - R21
      - ``make hold-buffers-pucch_carrier`` on carrier-route-14: 114 buffers on SRAM inputs (346 on
@@ -513,6 +514,6 @@ clean-checkout run of release 1.2 has not been made yet.
        the arithmetic gave for the store. The pins were not read again on carrier-route-14.
      - closed; the release run of 1.2 has not been made
    * - R23
-     - The bench, gate-level and mutation checks of the sign-off runs of carrier-route-14 and
-       top-route-20, and ``signoff lock``.
+     - The bench, gate-level and mutation checks of the sign-off runs of carrier-route-15 and
+       top-route-21, and ``signoff lock``.
      - closed; the release run of 1.2 has not been made

@@ -14,9 +14,9 @@ and top-release-2). Every measured figure stands in one table (Figures), and the
 targets that are still missed are listed under Open items.
 
 Release 1.2 is in preparation and has not been released. Its RTL gates each SRAM's clock by the
-macro's chip enable and holds two fixes of the soft buffer, and its seventh full pass (runs
-carrier-route-14 and top-route-20, record "Seventh full pass") passed both levels' sign-off runs
-with ``--record``. The figures below stay those of release 1.1 until the clean-checkout run of
+macro's chip enable and holds the soft buffer's mends since release 1.1, and its eighth full pass
+(runs carrier-route-15 and top-route-21, record "Eighth full pass") passed both levels' sign-off
+runs with ``--record``. The figures below stay those of release 1.1 until the clean-checkout run of
 release 1.2 is made; the pass's own figures stand in its record and in the README.
 
 Hand-off
@@ -278,7 +278,7 @@ from the synthesized area since the fourth full pass, it measures 202.18 x 202.2
 .. image:: images/pucch_carrier_routed.png
    :width: 300
 
-The picture shows the routed partition of the seventh full pass (run carrier-route-14, on the
+The picture shows the routed partition of the eighth full pass (run carrier-route-15, on the
 RTL of release 1.2, which has not been released yet), drawn without its power grid, with its eight SRAM macros in a row along the edge away from the band.
 
 The partitions stand in two rows and two columns. P0 (carrier 0) and P1 form the north row in R0,

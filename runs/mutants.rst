@@ -219,5 +219,7 @@ layout runs) and the sources' stream of ``make ci`` on a clean clone of the pass
 mutants and caught 27 of 30 with the same three survivors; in the ``--record`` run the logs of
 mutants 1 and 16 are empty and that of mutant 21 stops at 13.5 s of ``pdr``'s own clock, each cut
 at the CPU limit. The top's ``--record`` run on top-route-15 caught 29 of 30 over all modules,
-with the survivors of release 1.1 (3, 90, 92, 108 and 109). The release run of 1.2, whose count
-the release is judged on, has not been made.
+with the survivors of release 1.1 (3, 90, 92, 108 and 109). The ``--record`` runs of the eighth
+pass (carrier-route-15 and top-route-21, on the soft buffer of commit 5ea5d09) caught 27 of 30
+(survivors 1, 16 and 21) and 29 of 30 over all modules with 16 of 20 in the control logic (the
+survivors of release 1.1). The release run of 1.2, whose count the release is judged on, has not been made.

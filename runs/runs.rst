@@ -60,6 +60,8 @@ top-route-17        [14]      pucch_rx             GDS [10]        +13.5     0.0
 top-route-18        [15]      pucch_rx             global route    -44.2     [13]      +5.6   564
 top-route-19        15afb27   pucch_rx             global route    -59.1     [13]      +5.9   1,475
 top-route-20        be1ee7d   pucch_rx             GDS, sign-off   +19.7     0.0       +6.7   2 edges   0     43,111 routed   172,029
+carrier-route-15    5ea5d09   pucch_carrier        GDS, sign-off   +10.4     0.0       +5.2   0 [9]     0     69,489 routed   23,665
+top-route-21        5ea5d09   pucch_rx             GDS, sign-off   +16.7     0.0       +5.5   0 [9]     0     43,603 routed   171,979
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -80,8 +82,8 @@ and the streams kept to M4 to M7; its ECO did not yet count the router's markers
 [9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8), 173 (top-route-9),
 26 (top-route-11), 2 (carrier-route-7), 26 (top-route-12), 6 (carrier-route-8), 22
 (top-route-14), 1 (top-route-15), 2 (carrier-route-9), 12 (carrier-route-11), 3 (carrier-route-12),
-2 (carrier-route-13), 5 (carrier-route-14) and 8 (top-route-17) edges use the share of tracks that
-the layer adjustments keep for pin access.
+2 (carrier-route-13), 5 (carrier-route-14), 8 (top-route-17), 5 (carrier-route-15) and 34
+(top-route-21) edges use the share of tracks that the layer adjustments keep for pin access.
 [10] top-route-14 to top-route-18 are laid out with the top's layout constraints
 (``flow/pucch_rx.layout.sdc``), and their flow figures are those of these constraints, which
 budget the grid streams tighter than sign-off; the WNS and hold of top-route-15 and top-route-20
@@ -116,8 +118,9 @@ Each run has its record in this folder: "First synthesis of the carrier partitio
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
 "Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
 "Release 1.0 from a clean checkout", "Fourth full pass", "Fifth full pass", "Release 1.1 from a
-clean checkout", "Power at release 1.1", "Sixth full pass" and "Seventh full pass". The top
-runs from top-route-16 on carry the soft buffer of 3ceb068.
+clean checkout", "Power at release 1.1", "Sixth full pass", "Seventh full pass" and "Eighth full pass". The
+top runs from top-route-16 to top-route-20 carry the soft buffer of 3ceb068, and top-route-21 that
+of 5ea5d09.
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of

@@ -15,16 +15,16 @@ pucch_carrier,timed_endpoints,76802
 pucch_carrier,wire_length_um,548002
 pucch_rx,bench_slot_cycles,64989
 pucch_rx,bench_whiten_round_trip,257
-pucch_rx,cell_area_um2,6255.75
+pucch_rx,cell_area_um2,6205.89
 pucch_rx,core_area_um2,194657
 pucch_rx,die_area_um2,195612
 pucch_rx,excepted_endpoints,1288
 pucch_rx,exceptions,14
-pucch_rx,hold_slack_ns,0.006692
+pucch_rx,hold_slack_ns,0.005488
 pucch_rx,max_delays_ns,10.9042
 pucch_rx,period_ns,0.9042
-pucch_rx,power_mw,168.335
-pucch_rx,setup_slack_ns,0.019698
-pucch_rx,synth_cells,33598
-pucch_rx,timed_endpoints,27950
-pucch_rx,wire_length_um,587173
+pucch_rx,power_mw,168.489
+pucch_rx,setup_slack_ns,0.01671
+pucch_rx,synth_cells,34252
+pucch_rx,timed_endpoints,28174
+pucch_rx,wire_length_um,602935
