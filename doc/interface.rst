@@ -317,12 +317,9 @@ slot end was answered with is open, waits at its port while that slot is
 remembered, and is otherwise taken and dropped: after a late slot end, or once
 that slot has started to stream, also while a later slot with the same number
 is open or remembered. A done pulse likewise counts only while that slot is
-open or remembered, and is otherwise ignored. Disabling a carrier drops its
-queued slots, which then never answer, so once a disabled carrier's
-``stat_busy`` has been 0 for two cycles at the soft buffer, its kept slot ends
-are forgotten. Enable a carrier again only after STATUS shows it not busy:
-otherwise the slot ends that its partition dropped stay kept, and records of a
-later slot with the same number are matched to them. Should a fifth slot end
+open or remembered, and is otherwise ignored. A partition reports each slot
+end that a disable drops with ``stat_dropped``, and the newest kept slot end
+with that slot number is then forgotten. Should a fifth slot end
 come, the oldest kept one is forgotten. Where the done pulse of an empty list
 overtakes the one of the slot before it and both carry the same slot number
 (the same slot ended twice, with its list emptied in between), the done pulse
@@ -649,14 +646,16 @@ partition.
      - delay window of the per-subcarrier estimate, 1 to 3 bins (0 is
        taken as 1)
    * - ``stat_slot_end``, ``stat_list_fetched``, ``stat_done``,
-       ``stat_skipped``, ``stat_overflow``, ``stat_flagged``, ``stat_busy``
+       ``stat_dropped``, ``stat_skipped``, ``stat_overflow``, ``stat_flagged``,
+       ``stat_busy``
      - out
      - 1
      - status, see Status outputs
    * - ``stat_slot``, ``stat_done_slot``
      - out
      - 5
-     - slot numbers of ``stat_slot_end`` and ``stat_done``
+     - slot numbers of ``stat_slot_end``, and of ``stat_done`` or
+       ``stat_dropped``
    * - ``scan_en``
      - in
      - 1
@@ -694,6 +693,10 @@ nothing.
      - pulse when every record of the slot has been taken at the result
        port, or at once for an empty list, and its slot number, held until
        the next pulse
+   * - ``stat_dropped``
+     - pulse when a disable dropped a slot end, with its slot number on
+       ``stat_done_slot``. The dropped slot ends are the queued ones, and one
+       whose last element was written as the disable arrived
    * - ``stat_skipped``
      - pulse when ingest dropped part of a slot
    * - ``stat_overflow``
@@ -703,7 +706,7 @@ nothing.
        the start of its covariance transfer
    * - ``stat_busy``
      - level, 1 while a slot is queued, fetched, transformed or combined, or
-       its done pulse is pending
+       its done pulse or drop report is pending
 
 ``stat_slot`` and ``stat_done_slot`` reset to 0. An empty list is done at its
 fetch, so the ``stat_done`` of an empty slot can come before the previous
@@ -711,7 +714,7 @@ slot's last record has left the result port. The done pulses are then not in
 slot order, and you must match them to slots by ``stat_done_slot``. When the
 done pulses of an empty list and of the lanes fall in the same cycle, the
 lanes' pulse goes first and the empty list's follows one cycle later, each
-with its own slot number.
+with its own slot number. A drop report waits for both.
 
 The top registers every status output once before its soft buffers and
 registers use it, so a pulse acts at the top one cycle after it stands at the
@@ -841,7 +844,7 @@ A partition works on one slot at a time.
 #. Each slot end enters a queue of two. Two is the most that can wait,
    because a third slot needs the pair of the first, which ingest keeps
    closed until the first slot's transform has run. Disabling the carrier
-   empties the queue.
+   empties the queue and frees the pairs of the slots that it drops.
 #. A queued slot starts when the transform of the previous slot is done and
    its lanes have finished reading the estimate store. It fetches its list
    and writes it to words 488 to 492, and ``stat_list_fetched`` follows the

@@ -39,7 +39,9 @@ module carrier_ctrl (
     input  logic [4:0] lanes_done_ns,
 
     output logic       done,
+    output logic       dropped,
     output logic [4:0] done_ns,
+    output logic [1:0] drop_release,
     output logic       busy
 );
 
@@ -91,6 +93,59 @@ module carrier_ctrl (
         end
     end
 
+    // Slots dropped by a disable: the queued ones but one that pops in the
+    // same cycle, and a slot end that comes while the carrier is disabled (its
+    // last element can be written as the disable arrives). Each frees its pair
+    // at once and is reported as dropped. They hold different pairs, so one
+    // report waits for each pair.
+    logic [1:0] drop_pending;
+    logic [4:0] drop_ns [2];
+    logic       drop_send;
+    logic       drop_pair;
+    logic       empty_done;
+    logic       done_waiting;
+
+    assign drop_send = drop_pending != 2'b00 && !lanes_done && !empty_done && !done_waiting;
+    assign drop_pair = !drop_pending[0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            drop_release <= '0;
+            drop_pending <= '0;
+            dropped <= 1'b0;
+        end else begin
+            drop_release <= '0;
+            dropped <= drop_send;
+            if (drop_send) begin
+                drop_pending[drop_pair] <= 1'b0;
+            end
+            if (!enable && queue_count != 2'd0 && !pop) begin
+                drop_release[queue[queue_read][5]] <= 1'b1;
+                drop_pending[queue[queue_read][5]] <= 1'b1;
+            end
+            if (!enable && queue_count == 2'd2) begin
+                drop_release[queue[!queue_read][5]] <= 1'b1;
+                drop_pending[queue[!queue_read][5]] <= 1'b1;
+            end
+            if (!enable && slot_end) begin
+                drop_release[slot_end_pair] <= 1'b1;
+                drop_pending[slot_end_pair] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!enable && queue_count != 2'd0 && !pop) begin
+            drop_ns[queue[queue_read][5]] <= queue[queue_read][4:0];
+        end
+        if (!enable && queue_count == 2'd2) begin
+            drop_ns[queue[!queue_read][5]] <= queue[!queue_read][4:0];
+        end
+        if (!enable && slot_end) begin
+            drop_ns[slot_end_pair] <= slot_end_ns;
+        end
+    end
+
     // run the list, transform and covariances of one slot
     logic [4:0] slot_ns;
     logic       slot_pair;
@@ -98,7 +153,6 @@ module carrier_ctrl (
     logic [5:0] slot_count;
     logic       transform_seen;
     logic       lanes_started;
-    logic       empty_done;
 
     always_ff @(posedge clk) begin
         if (pop) begin
@@ -201,8 +255,7 @@ module carrier_ctrl (
     assign lanes_nprb = slot_nprb;
 
     // Pass on the done pulses. An empty list that meets a finished slot waits
-    // one cycle.
-    logic       done_waiting;
+    // one cycle, and drop reports wait for both.
     logic [4:0] done_waiting_ns;
 
     always_ff @(posedge clk) begin
@@ -220,6 +273,8 @@ module carrier_ctrl (
             done_ns <= lanes_done_ns;
         end else if (done_waiting) begin
             done_ns <= done_waiting_ns;
+        end else if (drop_send) begin
+            done_ns <= drop_ns[drop_pair];
         end else begin
             done_ns <= slot_ns;
         end
@@ -228,6 +283,7 @@ module carrier_ctrl (
         end
     end
 
-    assign busy = queue_count != 2'd0 || state != FRONT_IDLE || lanes_busy || lanes_reading || done_waiting;
+    assign busy = queue_count != 2'd0 || state != FRONT_IDLE || lanes_busy || lanes_reading || done_waiting ||
+                  drop_pending != 2'b00;
 
 endmodule

@@ -40,6 +40,7 @@ module carrier_link
     output logic         stat_list_fetched,
     output logic         stat_done,
     output logic [4:0]   stat_done_slot,
+    output logic         stat_dropped,
     output logic         stat_skipped,
     output logic         stat_overflow,
     output logic         stat_flagged,
@@ -87,6 +88,7 @@ module carrier_link
     input  logic [4:0]   slot_end_ns,
     input  logic         skipped,
     input  logic         done,
+    input  logic         dropped,
     input  logic [4:0]   done_ns,
     input  logic         flagged,
     input  logic         busy
@@ -400,6 +402,7 @@ module carrier_link
             stat_slot_end <= 1'b0;
             stat_list_fetched <= 1'b0;
             stat_done <= 1'b0;
+            stat_dropped <= 1'b0;
             stat_skipped <= 1'b0;
             stat_overflow <= 1'b0;
             stat_flagged <= 1'b0;
@@ -409,6 +412,7 @@ module carrier_link
             stat_slot_end <= slot_end;
             stat_list_fetched <= rewrite_permit;
             stat_done <= done;
+            stat_dropped <= dropped;
             stat_skipped <= skipped;
             stat_overflow <= overflow_seen;
             stat_flagged <= flagged;
@@ -424,7 +428,7 @@ module carrier_link
             if (slot_end) begin
                 stat_slot <= slot_end_ns;
             end
-            if (done) begin
+            if (done || dropped) begin
                 stat_done_slot <= done_ns;
             end
         end

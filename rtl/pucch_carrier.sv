@@ -40,6 +40,7 @@ module pucch_carrier
     output logic         stat_list_fetched,
     output logic         stat_done,
     output logic [4:0]   stat_done_slot,
+    output logic         stat_dropped,
     output logic         stat_skipped,
     output logic         stat_overflow,
     output logic         stat_flagged,
@@ -74,6 +75,7 @@ module pucch_carrier
     logic         slot_end_pair;
     logic         skipped;
     logic [1:0]   pair_release;
+    logic [1:0]   drop_release;
     logic [4:0]   pair_ns0;
     logic [1:0]   pair_nprb0;
     logic [27:0]  pair_ncs0;
@@ -122,7 +124,7 @@ module pucch_carrier
         .slot_end_ns   (slot_end_ns),
         .slot_end_pair (slot_end_pair),
         .skipped       (skipped),
-        .pair_release  (pair_release),
+        .pair_release  (pair_release | drop_release),
         .pair_ns0      (pair_ns0),
         .pair_nprb0    (pair_nprb0),
         .pair_ncs0     (pair_ncs0),
@@ -195,6 +197,7 @@ module pucch_carrier
     logic         record_ready;
     logic         record_accepted;
     logic         done;
+    logic         dropped;
     logic [4:0]   done_ns;
     logic         flagged;
     logic         busy;
@@ -227,6 +230,7 @@ module pucch_carrier
         .stat_list_fetched (stat_list_fetched),
         .stat_done         (stat_done),
         .stat_done_slot    (stat_done_slot),
+        .stat_dropped      (stat_dropped),
         .stat_skipped      (stat_skipped),
         .stat_overflow     (stat_overflow),
         .stat_flagged      (stat_flagged),
@@ -262,6 +266,7 @@ module pucch_carrier
         .slot_end_ns       (slot_end_ns),
         .skipped           (skipped),
         .done              (done),
+        .dropped           (dropped),
         .done_ns           (done_ns),
         .flagged           (flagged),
         .busy              (busy)
@@ -308,7 +313,9 @@ module pucch_carrier
         .lanes_done       (lanes_done),
         .lanes_done_ns    (lanes_done_ns),
         .done             (done),
+        .dropped          (dropped),
         .done_ns          (done_ns),
+        .drop_release     (drop_release),
         .busy             (busy)
     );
 

@@ -95,6 +95,7 @@ module pucch_rx (
     logic [3:0]   stat_list_fetched;
     logic [3:0]   stat_done;
     logic [4:0]   stat_done_slot [4];
+    logic [3:0]   stat_dropped;
     logic [3:0]   stat_skipped;
     logic [3:0]   stat_overflow;
     logic [3:0]   stat_flagged;
@@ -152,6 +153,7 @@ module pucch_rx (
         .stat_list_fetched (stat_list_fetched[0]),
         .stat_done         (stat_done[0]),
         .stat_done_slot    (stat_done_slot[0]),
+        .stat_dropped      (stat_dropped[0]),
         .stat_skipped      (stat_skipped[0]),
         .stat_overflow     (stat_overflow[0]),
         .stat_flagged      (stat_flagged[0]),
@@ -192,6 +194,7 @@ module pucch_rx (
         .stat_list_fetched (stat_list_fetched[1]),
         .stat_done         (stat_done[1]),
         .stat_done_slot    (stat_done_slot[1]),
+        .stat_dropped      (stat_dropped[1]),
         .stat_skipped      (stat_skipped[1]),
         .stat_overflow     (stat_overflow[1]),
         .stat_flagged      (stat_flagged[1]),
@@ -232,6 +235,7 @@ module pucch_rx (
         .stat_list_fetched (stat_list_fetched[2]),
         .stat_done         (stat_done[2]),
         .stat_done_slot    (stat_done_slot[2]),
+        .stat_dropped      (stat_dropped[2]),
         .stat_skipped      (stat_skipped[2]),
         .stat_overflow     (stat_overflow[2]),
         .stat_flagged      (stat_flagged[2]),
@@ -272,6 +276,7 @@ module pucch_rx (
         .stat_list_fetched (stat_list_fetched[3]),
         .stat_done         (stat_done[3]),
         .stat_done_slot    (stat_done_slot[3]),
+        .stat_dropped      (stat_dropped[3]),
         .stat_skipped      (stat_skipped[3]),
         .stat_overflow     (stat_overflow[3]),
         .stat_flagged      (stat_flagged[3]),
@@ -288,6 +293,7 @@ module pucch_rx (
     logic [3:0]   status_list_fetched;
     logic [3:0]   status_done;
     logic [4:0]   status_done_slot [4];
+    logic [3:0]   status_dropped;
     logic [3:0]   status_skipped;
     logic [3:0]   status_overflow;
     logic [3:0]   status_flagged;
@@ -298,6 +304,7 @@ module pucch_rx (
             status_slot_end <= '0;
             status_list_fetched <= '0;
             status_done <= '0;
+            status_dropped <= '0;
             status_skipped <= '0;
             status_overflow <= '0;
             status_flagged <= '0;
@@ -310,6 +317,7 @@ module pucch_rx (
             status_slot_end <= stat_slot_end;
             status_list_fetched <= stat_list_fetched;
             status_done <= stat_done;
+            status_dropped <= stat_dropped;
             status_skipped <= stat_skipped;
             status_overflow <= stat_overflow;
             status_flagged <= stat_flagged;
@@ -501,7 +509,7 @@ module pucch_rx (
         .stat_slot       (status_slot),
         .stat_done       (status_done),
         .stat_done_slot  (status_done_slot),
-        .stat_busy       (status_busy),
+        .stat_dropped    (status_dropped),
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),

@@ -16,7 +16,7 @@ module soft_buffer (
     input  logic [4:0]  stat_slot [4],
     input  logic [3:0]  stat_done,
     input  logic [4:0]  stat_done_slot [4],
-    input  logic [3:0]  stat_busy,
+    input  logic [3:0]  stat_dropped,
 
     // deadline timers, {role, parity}
     output logic [3:0]  timer_start,
@@ -57,15 +57,15 @@ module soft_buffer (
     logic [255:0] written [2];
 
     // Processings owed. Each carrier's slot ends are kept in order, oldest
-    // first, until its stat_done for them. Each holds its slot number and what
-    // the slot end was answered with: the slot open on its parity, the slot
-    // remembered there, or nothing (a late slot end, or a slot whose stream has
-    // started). A partition has at most four slot ends outstanding, and its
-    // records and done pulses come in the order of its slot ends, so each
-    // record and done pulse belongs to the oldest entry of its slot number.
-    // A disabled carrier that is no longer busy owes nothing, and its entries
-    // are cleared, since disabling drops its queued slots. When a fifth entry
-    // comes, the oldest is forgotten.
+    // first, until its stat_done or stat_dropped for them. Each holds its slot
+    // number and what the slot end was answered with: the slot open on its
+    // parity, the slot remembered there, or nothing (a late slot end, or a slot
+    // whose stream has started). A partition has at most four slot ends
+    // outstanding, and its records and done pulses come in the order of its
+    // slot ends, so each record and done pulse belongs to the oldest entry of
+    // its slot number. A disable drops the newest slot ends, so a drop report
+    // takes the newest entry of its slot number. When a fifth entry comes, the
+    // oldest is forgotten.
     localparam logic [1:0] OWED_NONE = 2'd0;
     localparam logic [1:0] OWED_OPEN = 2'd1;
     localparam logic [1:0] OWED_REMEMBERED = 2'd2;
@@ -73,7 +73,6 @@ module soft_buffer (
     logic [3:0]  owed_valid [4];
     logic [4:0]  owed_ns [16];
     logic [1:0]  owed_state [16];
-    logic [3:0]  busy_seen;
 
     // Record classification. A record is written while the slot that its
     // processing answers is open on its parity, and waits at its port while
@@ -241,7 +240,6 @@ module soft_buffer (
             timer_start <= '0;
             timer_stop <= '0;
             deadline_missed <= '0;
-            busy_seen <= '0;
             for (int c = 0; c < 4; c++) begin
                 owed_valid[c] <= '0;
             end
@@ -371,10 +369,17 @@ module soft_buffer (
 
             // Carriers done. A done pulse belongs to the oldest entry of its slot
             // number, and counts only while the slot that the entry's slot end
-            // was answered with is open or remembered.
+            // was answered with is open or remembered. A dropped slot end leaves
+            // its entry and counts nothing.
             for (int c = 0; c < 4; c++) begin
                 done_found[c] = 1'b0;
                 done_index[c] = '0;
+                for (int i = 0; i < 4; i++) begin
+                    if (stat_dropped[c] && owed_valid[c][i] && (owed_ns[4 * c + i] == stat_done_slot[c])) begin
+                        done_found[c] = 1'b1;
+                        done_index[c] = 2'(i);
+                    end
+                end
                 if (stat_done[c]) begin
                     logic       parity;
                     logic [1:0] state;
@@ -429,9 +434,6 @@ module soft_buffer (
                     end
                     valid_next = {1'b0, valid_next[3:1]};
                 end
-                if (!cfg_enable[c] && !stat_busy[c] && !busy_seen[c]) begin
-                    valid_next = '0;
-                end
                 if (stat_slot_end[c]) begin
                     if (valid_next[3]) begin
                         for (int i = 0; i < 3; i++) begin
@@ -460,7 +462,6 @@ module soft_buffer (
                     owed_state[4 * c + i] <= state_next[i];
                 end
             end
-            busy_seen <= stat_busy;
 
             // restart the open and remembered slots' counts
             for (int parity = 0; parity < 2; parity++) begin

@@ -24,7 +24,7 @@ LEVELS = {
                  "result_ready", "cfg_enable", "scan_en"],
         "controls": {
             "clk": ["grid_ready", "user_req", "cov_valid", "cov_last", "result_valid", "stat_slot_end",
-                    "stat_slot", "stat_list_fetched", "stat_done", "stat_done_slot", "stat_skipped",
+                    "stat_slot", "stat_list_fetched", "stat_done", "stat_done_slot", "stat_dropped", "stat_skipped",
                     "stat_overflow", "stat_flagged", "stat_busy"],
         },
     },

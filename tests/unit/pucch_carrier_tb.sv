@@ -37,6 +37,7 @@ module pucch_carrier_tb;
     logic         stat_list_fetched;
     logic         stat_done;
     logic [4:0]   stat_done_slot;
+    logic         stat_dropped;
     logic         stat_skipped;
     logic         stat_overflow;
     logic         stat_flagged;
@@ -76,6 +77,7 @@ module pucch_carrier_tb;
         .stat_list_fetched (stat_list_fetched),
         .stat_done         (stat_done),
         .stat_done_slot    (stat_done_slot),
+        .stat_dropped      (stat_dropped),
         .stat_skipped      (stat_skipped),
         .stat_overflow     (stat_overflow),
         .stat_flagged      (stat_flagged),
@@ -97,6 +99,7 @@ module pucch_carrier_tb;
     bit           reset_seen = 1'b0;
     int           checking = 0;
     int           skipped_seen = 0;
+    int           dropped_seen = 0;
     int           overflow_seen = 0;
     int           overflow_expected = 0;
     longint       cycle = 0;
@@ -322,13 +325,16 @@ module pucch_carrier_tb;
         if (rst_n && stat_overflow) begin
             overflow_seen++;
         end
+        if (rst_n && stat_dropped) begin
+            dropped_seen++;
+        end
     end
 
     // check that no control output is unknown once reset has acted
     always @(posedge clk) begin
         if (cfg_enable && $isunknown({grid_ready, user_req, cov_valid, cov_last, result_valid, stat_slot_end,
-                                      stat_slot, stat_list_fetched, stat_done, stat_done_slot, stat_skipped,
-                                      stat_overflow, stat_flagged, stat_busy, scan_out})) begin
+                                      stat_slot, stat_list_fetched, stat_done, stat_done_slot, stat_dropped,
+                                      stat_skipped, stat_overflow, stat_flagged, stat_busy, scan_out})) begin
             $error("unknown control output at cycle %0d: ready %b req %b cov %b%b result %b stat %b %h %b %b %h %b %b %b %b",
                    cycle, grid_ready, user_req, cov_valid, cov_last, result_valid, stat_slot_end, stat_slot,
                    stat_list_fetched, stat_done, stat_done_slot, stat_skipped, stat_overflow, stat_flagged,
@@ -450,6 +456,10 @@ module pucch_carrier_tb;
         end
         if ((reset_slot >= 0 && reset_phase == 0) != (skipped_seen > 0)) begin
             $error("%0d skipped pulses", skipped_seen);
+            errors++;
+        end
+        if (dropped_seen != 0) begin
+            $error("%0d drop reports from a partition that stayed enabled", dropped_seen);
             errors++;
         end
         if (overflow_seen != overflow_expected) begin

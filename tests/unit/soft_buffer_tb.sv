@@ -19,7 +19,7 @@ module soft_buffer_tb;
     logic [4:0]  stat_slot [4];
     logic [3:0]  stat_done = '0;
     logic [4:0]  stat_done_slot [4];
-    logic [3:0]  stat_busy = '0;
+    logic [3:0]  stat_dropped = '0;
     logic [3:0]  timer_start;
     logic [3:0]  timer_stop;
     logic [3:0]  timer_expired;
@@ -46,7 +46,7 @@ module soft_buffer_tb;
         .stat_slot       (stat_slot),
         .stat_done       (stat_done),
         .stat_done_slot  (stat_done_slot),
-        .stat_busy       (stat_busy),
+        .stat_dropped    (stat_dropped),
         .timer_start     (timer_start),
         .timer_stop      (timer_stop),
         .timer_expired   (timer_expired),
@@ -150,6 +150,13 @@ module soft_buffer_tb;
         stat_done_slot[carrier] = 5'(ns);
         tick();
         stat_done[carrier] = 1'b0;
+    endtask
+
+    task automatic slot_dropped(input int carrier, input int ns);
+        stat_dropped[carrier] = 1'b1;
+        stat_done_slot[carrier] = 5'(ns);
+        tick();
+        stat_dropped[carrier] = 1'b0;
     endtask
 
     // Offer one record and hold it until the buffer takes it.
@@ -749,13 +756,11 @@ module soft_buffer_tb;
         end
         expect_value("missed bits of slots 16 and 12", missed_seen, 4'b0010);
 
-        // Disabling a carrier drops its queued slots, which then never end.
-        // Once it is idle, nothing of it is owed, and its next processing of
-        // the same slot number counts.
+        // Disabling a carrier drops its queued slots, and the partition reports
+        // each drop. Its next processing of the same slot number then counts.
         $display("-- carrier 1 is disabled while it owes slot 4, and ends slot 4 again once enabled");
         tick(3 * DEADLINE);
         clear_seen();
-        stat_busy = 4'b0010;
         slot_end(0, 2);
         slot_end(1, 2);
         slot_end(1, 4);
@@ -764,11 +769,11 @@ module soft_buffer_tb;
         slot_done(0, 2);
         slot_done(1, 2);
         cfg_enable = 4'b0001;
+        tick(3);
+        slot_dropped(1, 4);
         wait_stream();
         expect_value("records of slot 2", streamed.size(), 2);
         tick(3 * DEADLINE);
-        stat_busy = 4'b0000;
-        tick(5);
         cfg_enable = 4'b0011;
         tick(3 * DEADLINE);
         clear_seen();
@@ -782,6 +787,78 @@ module soft_buffer_tb;
         expect_value("records of the new slot 4", streamed.size(), 2);
         expect_value("soft_last pulses", lasts, 1);
         expect_value("missed bits of the new slot 4", missed_seen, 0);
+
+        // A carrier enabled again while it still runs slot 0: slot 1, which
+        // the disable dropped, is forgotten at its drop report, so the next
+        // slot 1 is matched to its own slot end.
+        $display("-- carrier 1 is disabled with slot 1 queued behind slot 0, and enabled again while busy");
+        tick(3 * DEADLINE);
+        clear_seen();
+        cfg_enable = 4'b0010;
+        slot_end(1, 0);
+        slot_end(1, 1);
+        tick(20);
+        cfg_enable = 4'b0000;
+        tick(3);
+        slot_dropped(1, 1);
+        tick(5);
+        cfg_enable = 4'b0010;
+        offer(1, 0, 6);
+        slot_done(1, 0);
+        tick(3 * DEADLINE);
+        expect_value("records of the dropped slots", streamed.size(), 0);
+        clear_seen();
+        slot_end(1, 1);
+        offer(1, 1, 7);
+        offer(1, 1, 8);
+        slot_done(1, 1);
+        tick(50);
+        expect_value("records of the new slot 1", streamed.size(), 2);
+        expect_value("missed bits of the new slot 1", missed_seen, 0);
+        tick(3 * DEADLINE);
+        clear_seen();
+        slot_end(1, 0);
+        offer(1, 0, 9);
+        slot_done(1, 0);
+        tick(50);
+        expect_value("records of the new slot 0", streamed.size(), 1);
+        expect_value("missed bits of the new slot 0", missed_seen, 0);
+
+        // A drop report takes the newest slot end of its number. Here carrier 1
+        // still runs a late slot end of slot 10 when its slot end of a new slot
+        // 10 is dropped, so the late records stay out of the new slot.
+        $display("-- carrier 1's new slot 10 is dropped while its late slot 10 still runs");
+        tick(3 * DEADLINE);
+        clear_seen();
+        cfg_enable = 4'b0001;
+        slot_end(0, 10);
+        offer(0, 10, 10);
+        slot_done(0, 10);
+        wait_stream();
+        cfg_enable = 4'b0011;
+        tick(20);
+        slot_end(1, 10);
+        tick(DEADLINE + 10);
+        clear_seen();
+        slot_end(0, 10);
+        second_end = cycle;
+        slot_end(1, 10);
+        cfg_enable = 4'b0001;
+        tick(3);
+        slot_dropped(1, 10);
+        tick(5);
+        cfg_enable = 4'b0011;
+        offer(1, 10, 11);
+        slot_done(1, 10);
+        offer(0, 10, 12);
+        slot_done(0, 10);
+        wait_stream();
+        expect_deadline_from("new slot 10 at its deadline", second_end);
+        expect_value("records of the new slot 10", streamed.size(), 1);
+        if (streamed.size() == 1) begin
+            expect_value("carrier of the new slot 10's record", int'(streamed[0][51:50]), 0);
+        end
+        expect_value("missed bits of the new slot 10", missed_seen, 4'b0010);
 
         if (errors == 0) begin
             $display("BENCH PASS");
