@@ -9,7 +9,9 @@ module carrier_ctrl (
     input  logic       slot_end,
     input  logic [4:0] slot_end_ns,
     input  logic       slot_end_pair,
+    input  logic [4:0] pair_ns0,
     input  logic [1:0] pair_nprb0,
+    input  logic [4:0] pair_ns1,
     input  logic [1:0] pair_nprb1,
 
     // user list
@@ -97,9 +99,11 @@ module carrier_ctrl (
     // same cycle, and a slot end that comes while the carrier is disabled (its
     // last element can be written as the disable arrives). Each frees its pair
     // at once and is reported as dropped. They hold different pairs, so one
-    // report waits for each pair.
+    // report waits for each pair, with the pair's slot number from ingest. A
+    // report leaves within four cycles of the release, and ingest takes a new
+    // slot into the pair only after its sequence generator has run, which is
+    // longer.
     logic [1:0] drop_pending;
-    logic [4:0] drop_ns [2];
     logic       drop_send;
     logic       drop_pair;
     logic       empty_done;
@@ -131,18 +135,6 @@ module carrier_ctrl (
                 drop_release[slot_end_pair] <= 1'b1;
                 drop_pending[slot_end_pair] <= 1'b1;
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!enable && queue_count != 2'd0 && !pop) begin
-            drop_ns[queue[queue_read][5]] <= queue[queue_read][4:0];
-        end
-        if (!enable && queue_count == 2'd2) begin
-            drop_ns[queue[!queue_read][5]] <= queue[!queue_read][4:0];
-        end
-        if (!enable && slot_end) begin
-            drop_ns[slot_end_pair] <= slot_end_ns;
         end
     end
 
@@ -274,7 +266,7 @@ module carrier_ctrl (
         end else if (done_waiting) begin
             done_ns <= done_waiting_ns;
         end else if (drop_send) begin
-            done_ns <= drop_ns[drop_pair];
+            done_ns <= drop_pair ? pair_ns1 : pair_ns0;
         end else begin
             done_ns <= slot_ns;
         end
