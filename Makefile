@@ -156,6 +156,7 @@ unit:
 	BUILD_DIR=$(BUILD)/unit/engine FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_engine.sh
 	BUILD_DIR=$(BUILD)/unit/soft_buffer FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_soft_buffer.sh
 	BUILD_DIR=$(BUILD)/unit/carrier_disable FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_carrier_disable.sh
+	BUILD_DIR=$(BUILD)/unit/carrier_drop FOUR_STATE_SIM="$(SIM_RUN)" sh tests/unit/run_carrier_drop.sh
 
 cases-check:
 	python3 tests/gen_cases.py --check

@@ -82,3 +82,11 @@ reason = "scan flops and chains are inserted after the floorplan"
 [[mutants.keep]]
 module = "covariance_accum"
 reason = "the flattened accumulator races between gated clocks in the compiled simulator only"
+
+# The partition alone, for what the receiver's bench cannot reach from the die's ports: the
+# reset values of the status outputs and the slots that a disable drops.
+[[extra_bench]]
+top = "carrier_drop_tb"
+files = ["tests/unit/carrier_drop_tb.sv"]
+plusargs = ["+run=drops"]
+timescale = "1ns/1ps"
