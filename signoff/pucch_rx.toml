@@ -80,3 +80,11 @@ reason = "scan flops and chains are inserted after the floorplan"
 [[mutants.keep]]
 module = "covariance_accum"
 reason = "the flattened accumulator races between gated clocks in the compiled simulator only"
+
+# The receiver through a disable with slots queued, which no run of the receiver's bench makes:
+# the drop reports and the pairs that they free.
+[[extra_bench]]
+top = "carrier_disable_tb"
+files = ["tests/unit/carrier_disable_tb.sv"]
+plusargs = ["+case=queued_pair", "+case=late_slot_end", "+case=quick_enable"]
+timescale = "1ns/1ps"
