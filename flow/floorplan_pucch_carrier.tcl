@@ -100,12 +100,27 @@ proc ports_matching {patterns} {
     return [lsort -dictionary $names]
 }
 
-# Put the grid stream on the west edge, inside the logic band
+# Put the grid stream on the west edge, spread over the logic band on every fourth track. The
+# top pads each grid bit with buffers in the few microns between its die edge and this edge, so
+# each bit's cells must find room level with its pin: packed at the least pitch, the 273 pins
+# spanned 26 um and the top's strip shorted where the cells spilled past them (top-route-23).
 set band_low  [expr {$margin_y + 1.0}]
 set band_high [expr {$margin_y + $LOGIC_BAND}]
 set grid_ports [ports_matching $PIN_GROUPS_WEST]
-set_io_pin_constraint -pin_names $grid_ports -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $grid_ports -group -order
+set grid_layer [[ord::get_db_tech] findLayer [lindex $IO_PLACER_H 0]]
+set grid_tracks {}
+foreach y [[[ord::get_db_block] findTrackGrid $grid_layer] getGridY] {
+    if {$y >= round($band_low * $dbu) && $y <= round($band_high * $dbu)} { lappend grid_tracks $y }
+}
+set grid_step 4
+if {[llength $grid_tracks] < $grid_step * [llength $grid_ports]} {
+    error "floorplan: [llength $grid_tracks] tracks in the logic band for [llength $grid_ports] grid pins"
+}
+foreach port $grid_ports {
+    set y [expr {double([lindex $grid_tracks 0]) / $dbu}]
+    set grid_tracks [lrange $grid_tracks $grid_step end]
+    place_pin -pin_name $port -layer [$grid_layer getName] -location [list 0 $y] -force_to_die_boundary
+}
 
 # Put the clock at the centre of the band edge
 set centre_x [expr {$die_width / 2.0}]
