@@ -70,7 +70,7 @@ endef
 # The final stage starts from the last route stage, or from an ECO on it, and extracts in OpenROAD
 EXTRACT_RUN ?= openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 FINISH_FROM_pucch_carrier ?= 10_eco
-FINISH_FROM_pucch_rx ?= 10_eco
+FINISH_FROM_pucch_rx ?= 10_1_eco_inputs
 MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 block_gds_pucch_carrier :=
 block_gds_pucch_rx := build/pucch_carrier/final/final.gds
@@ -141,6 +141,9 @@ views-$(1): $(LAYOUT_BUILD)/$(1)/views/$(1).v $(LAYOUT_BUILD)/$(1)/views/$(1).le
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+
+# The top's delay ECO on partition inputs that flat timing finds under their budget margin
+$(eval $(call route_stage,pucch_rx,10_1_eco_inputs,route/10_eco,eco_inputs,$(NET_LAYERS_HOOK),NET_LAYERS_HOOK=$(NET_LAYERS_HOOK)))
 
 # Floorplan check on a bad input: a macro moved onto its neighbour must fail
 BAD_CASE := tests/cases/floorplan_bad
