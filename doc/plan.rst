@@ -672,20 +672,20 @@ earliest arrival over its pins and the four partitions, rounded down to 5 ps.
 The arrivals below are those of run top-route-7 in flat timing, which set the
 first budgets, of run top-route-11 (release 1.1), on which the control and
 scan inputs kept only 9.1 and 5.4 ps, so their budgets came down to 25 and
-20 ps for release 1.2, and of runs top-route-15, top-route-20 and top-route-21
-(the sixth, seventh and eighth full passes).
+20 ps for release 1.2, and of runs top-route-15, top-route-20, top-route-21 and
+top-route-24 (the sixth to ninth full passes).
 
-=============================================  ============  ============  ============  ============  ============  ===========
-inputs                                         earliest,     earliest,     earliest,     earliest,     earliest,     minimum
-                                               top-route-7   top-route-11  top-route-15  top-route-20  top-route-21  delay (ps)
-                                               (ps)          (ps)          (ps)          (ps)          (ps)
-=============================================  ============  ============  ============  ============  ============  ===========
-``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          28.1          35.8          29.2          0
-links (``user_*``, ``cov_ready``,              40.8          43.8          54.5          25.5          42.1          30
+=============================================  ============  ============  ============  ============  ============  ============  ===========
+inputs                                         earliest,     earliest,     earliest,     earliest,     earliest,     earliest,     minimum
+                                               top-route-7   top-route-11  top-route-15  top-route-20  top-route-21  top-route-24  delay (ps)
+                                               (ps)          (ps)          (ps)          (ps)          (ps)          (ps)
+=============================================  ============  ============  ============  ============  ============  ============  ===========
+``grid_valid``, ``grid_data``, ``grid_tag``    7.3           15.2          28.1          35.8          29.2          16.6          0
+links (``user_*``, ``cov_ready``,              40.8          43.8          54.5          25.5          42.1          40.7          30
 ``whiten_*``, ``result_ready``)
-``cfg_*``, ``rst_n``                           41.9          39.1          45.1          31.5          37.3          25
-``scan_in``                                    36.1          30.4          34.4          47.8          44.4          20
-=============================================  ============  ============  ============  ============  ============  ===========
+``cfg_*``, ``rst_n``                           41.9          39.1          45.1          31.5          37.3          38.6          25
+``scan_in``                                    36.1          30.4          34.4          47.8          44.4          31.7          20
+=============================================  ============  ============  ============  ============  ============  ============  ===========
 
 The grid inputs come from the die's ports, whose own minimum delay is 0, so
 their budget stays 0. The die's grid ports of partitions 0 and 2 lie a few
@@ -712,7 +712,10 @@ global route failed there (top-route-19). On top-route-20 the links kept
 -4.5 ps and the control inputs 6.5 ps against their budgets, under the
 margin, while flat timing passed hold at FF by 5.1 ps. On top-route-21,
 under the same constraints, every group keeps the margin: the links 12.1 ps
-and the control inputs 12.3 ps. Sign-off and the flat
+and the control inputs 12.3 ps. On top-route-24 two scan inputs of partition 1
+kept 8.8 ps in ``shift``, which the layout's repair does not time, and a delay
+ECO on the routed layout (``flow/eco_inputs.tcl``) put one hold buffer in
+front of each; the table gives the arrivals after it. Sign-off and the flat
 and budget checks use the sign-off constraints alone.
 ``make input-budget`` times the flat top at FF in both modes and fails where a
 group keeps less than the margin of 10 ps below its earliest arrival.

@@ -223,3 +223,18 @@ with the survivors of release 1.1 (3, 90, 92, 108 and 109). The ``--record`` run
 pass (carrier-route-15 and top-route-21, on the soft buffer of commit 5ea5d09) caught 27 of 30
 (survivors 1, 16 and 21) and 29 of 30 over all modules with 16 of 20 in the control logic (the
 survivors of release 1.1). The release run of 1.2, whose count the release is judged on, has not been made.
+
+The ninth pass added the slot drops of a disable (commits 619086b and 829b336), which no run of the
+receiver's bench reaches, since none disables a carrier with a slot queued. The partition's
+sign-off run on carrier-route-17 drew two new mutants there and caught 25 of 30, under the bar:
+survivor 4, the select of a drop report's slot number (``carrier_ctrl.sv:269``), and survivor 11,
+the reset value of ``stat_slot`` (``carrier_link.sv:424``), which the top reads only with a slot
+end. The partition drop bench (``tests/unit/carrier_drop_tb.sv``), an extra bench of the
+partition's configuration, catches both, and the top's configuration takes the carrier disable
+bench (``tests/unit/carrier_disable_tb.sv``) as its extra bench for the top's new survivor 25, the
+registered ``stat_dropped`` of carrier 1 stuck at 0. The ``--record`` runs of the ninth pass
+(carrier-route-18 and top-route-24) caught 27 of 30 in the partition (survivors 1, 16 and 21, as
+before) and 29 of 30 over all modules in the top, with 16 of 20 in the control logic (survivor 3,
+and 90, 92, 108 and 109 in the control logic, those of release 1.1). An extra bench does not count
+at a release: on the receiver's bench alone the partition reads 25 of 30 (83.3%), under its bar,
+and the top 28 of 30 (93.3%) and 16 of 20 (80.0%).

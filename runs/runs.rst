@@ -62,6 +62,12 @@ top-route-19        15afb27   pucch_rx             global route    -59.1     [13
 top-route-20        be1ee7d   pucch_rx             GDS, sign-off   +19.7     0.0       +6.7   2 edges   0     43,111 routed   172,029
 carrier-route-15    5ea5d09   pucch_carrier        GDS, sign-off   +10.4     0.0       +5.2   0 [9]     0     69,489 routed   23,665
 top-route-21        5ea5d09   pucch_rx             GDS, sign-off   +16.7     0.0       +5.5   0 [9]     0     43,603 routed   171,979
+carrier-route-16    619086b   pucch_carrier        GDS, sign-off   +13.3     0.0       +5.9   0 [9]     0                     23,700
+top-route-22        619086b   pucch_rx             GDS             +6.8      0.0       +5.7   0 [9]     0                     172,312
+carrier-route-17    829b336   pucch_carrier        GDS, sign-off   +9.0      0.0       +3.3   0 [9]     0     68,418 routed   23,644
+top-route-23        829b336   pucch_rx             GDS [16]        +21.2               -3.3   0 [9]     52                    171,496
+carrier-route-18    6075487   pucch_carrier        GDS, sign-off   +10.9     0.0       +4.7   0 [9]     0     67,753 routed   23,539
+top-route-24        06e23df   pucch_rx             GDS, sign-off   +40.1     0.0       +8.7   0 [9]     0     42,119 routed   171,495
 ==================  ========  ===================  ==============  ========  ========  =====  ========  ====  ==============  =============
 
 [1] The synthesis estimate of the layout, not a placement.
@@ -82,8 +88,10 @@ and the streams kept to M4 to M7; its ECO did not yet count the router's markers
 [9] No gcell edge over its tracks; 8 (carrier-route-5), 210 (top-route-8), 173 (top-route-9),
 26 (top-route-11), 2 (carrier-route-7), 26 (top-route-12), 6 (carrier-route-8), 22
 (top-route-14), 1 (top-route-15), 2 (carrier-route-9), 12 (carrier-route-11), 3 (carrier-route-12),
-2 (carrier-route-13), 5 (carrier-route-14), 8 (top-route-17), 5 (carrier-route-15) and 34
-(top-route-21) edges use the share of tracks that the layer adjustments keep for pin access.
+2 (carrier-route-13), 5 (carrier-route-14), 8 (top-route-17), 5 (carrier-route-15), 34
+(top-route-21), 9 (carrier-route-16), 46 (top-route-22), 7 (carrier-route-17), 574 (top-route-23),
+1 (carrier-route-18) and 20 (top-route-24) edges use the share of tracks that the layer
+adjustments keep for pin access.
 [10] top-route-14 to top-route-18 are laid out with the top's layout constraints
 (``flow/pucch_rx.layout.sdc``), and their flow figures are those of these constraints, which
 budget the grid streams tighter than sign-off; the WNS and hold of top-route-15 and top-route-20
@@ -99,6 +107,8 @@ count the overflow column gives.
 call that also rebuilt the views kept (15afb27 mends it), so a clean build does not give it again.
 [15] The flow of 15afb27 with 20 ps more hold uncertainty at the partitions' clock pins and the grid
 streams 5 ps earlier in the top's layout constraints.
+[16] The ECO's three rounds left the router's markers in the strip beside partition 0's grid pins,
+and the run was not taken further (record "Ninth full pass").
 
 From carrier-route-5 on, the ECO and the final stage time the layout with OpenSTA on OpenRCX's
 extraction, one corner a session, as sign-off does, and the DRC column counts the detailed
@@ -118,9 +128,9 @@ Each run has its record in this folder: "First synthesis of the carrier partitio
 "Mutation runs", "Reciprocal square root overflow", "First full pass", "Second full pass",
 "Third full pass", "Unit wire values against extraction", "Path delay before and after routing",
 "Release 1.0 from a clean checkout", "Fourth full pass", "Fifth full pass", "Release 1.1 from a
-clean checkout", "Power at release 1.1", "Sixth full pass", "Seventh full pass" and "Eighth full pass". The
-top runs from top-route-16 to top-route-20 carry the soft buffer of 3ceb068, and top-route-21 that
-of 5ea5d09.
+clean checkout", "Power at release 1.1", "Sixth full pass", "Seventh full pass", "Eighth full
+pass" and "Ninth full pass". The top runs from top-route-16 to top-route-20 carry the soft buffer
+of 3ceb068, top-route-21 that of 5ea5d09, and top-route-22 to top-route-24 that of 619086b.
 
 carrier-release-1 and top-release-1 are one ``make signoff`` with ``--release`` on a fresh clone of
 730b060, whose commit is that of the whole repository. They rebuilt the layouts of
